@@ -1,0 +1,293 @@
+==========================
+Forktail-EDC design review
+==========================
+
+The plan was reviewed by reading, before any design work, by reviewers who had
+only the requirements and the plan. They worked concrete cases through it
+from three directions (ordinary operation, limits and errors, and budgets) and
+reported findings DR-1 to DR-20. A second review of the plan worked six more
+cases by reading, which are entered here as DR-21 to DR-26. Each fix below is
+now part of *Forktail-EDC specification* and *Forktail-EDC interface*.
+
+A finding is serious when it can lose or corrupt a sector, stop a queue, or
+miss one of the specification's targets. It is minor when it costs area,
+margin or a clear statement. Tests named ``test=...`` are runs of the
+top-level testbench. No test or run in the table has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-1
+     - With credit and grant registered one after the other, a buffer entry is
+       held for 7 to 9 writes. At the planned depth of 8 every full-rate burst
+       drops its ninth word and flushes the channel, and the workload cannot
+       reach 128 bytes a cycle.
+     - serious
+     - The credit leaves the channel unregistered and the grant registers in
+       the same cycle. The Gray pointers are constrained to 0.4 ns, the loop
+       is recounted, and ``DEPTH`` is 12 rather than chosen from the cell
+       count.
+     - ``test=full_rate_burst``, ``test=workload``, 40,000-cycle run
+     - not yet run
+   * - DR-2
+     - Prefetch and reissue share the scoreboard register file's one read
+       port. At full rate a kill either starves prefetch, so grants are missed
+       and the buffer overflows, or waits behind the burst and holds the
+       scoreboard.
+     - serious
+     - A 16-entry in-flight list in flops holds each entry until its pass or
+       its reissue. The register file serves only prefetch and the flush walk.
+     - ``test=full_rate_burst`` (kills inside a burst, throughput checked)
+     - not yet run
+   * - DR-3
+     - A wire stage on channel 3 alone lets a grant to channel 3 and a grant
+       to channel 0 one cycle later meet at one queue's write port, so a
+       sector is lost and the queue stops. A verdict stage on the far route
+       pushes a deadline kill to R+10.
+     - serious
+     - Grant-to-crossbar latency is equal on all channels, and any wire stage
+       goes on all four. Each verdict stage moves the CRC deadline one edge
+       earlier.
+     - ``test=shared_queue`` (channels 3 and 0 alternating), ``test=late_crc``
+     - not yet run
+   * - DR-4
+     - A verdict that releases a position through the pop-time check also
+       sets its bits at the next edge. The next lap of that position then pops
+       before its own verdict, and a failed sector can leave unpoisoned.
+     - serious
+     - Bits clear at reservation, ``filled`` is set only at the write edge, a
+       verdict used by the check sets nothing, and a verdict for a position
+       that is not reserved and unchecked is ignored and flagged.
+     - Queue-pipeline model, ``test=pop_cycle_verdict``
+     - not yet run
+   * - DR-5
+     - The flush was undefined. After a PHY reset the reader stayed
+       misaligned, ready stayed high and reads accepted during the flush lost
+       their data. A 32-cycle quiet window ended before an old read's data
+       arrived, which then passed its CRC under a new read's tag.
+     - serious
+     - The flush holds ready low, moves the readers to the write pointers,
+       zeroes credits, and poisons and reissues ungranted reads. It ends after
+       ``FLUSH_QUIET`` + 16 quiet cycles, with ``FLUSH_QUIET`` 128 after reset
+       and at least 64.
+     - ``test=phy_reset``, ``test=core_reset``, ``test=config_traffic``
+       (``FLUSH_QUIET`` written with 0)
+     - not yet run
+   * - DR-6
+     - Nobody owned the grants already sent when the top learns of a flush.
+       They got either no data, which stops the queue, or a pass and a kill,
+       which delivers a sector twice and leaves stale bits.
+     - serious
+     - The grant is the cut. The channel answers each grant with a sector
+       and a verdict, a kill during the flush, and the top walks only
+       ungranted reads.
+     - ``test=overflow_flush`` (grants and a pass in flight), message model
+     - not yet run
+   * - DR-7
+     - A lost or extra CRC or half in mid-traffic pairs every later sector
+       with its neighbour's CRC. Each read then retries to the limit, and
+       nothing flushes the channel.
+     - serious
+     - Four consecutive kills, a half or CRC without its partner for 8 cycles,
+       a missing CRC at the deadline and a sector with no read each flush the
+       channel. The PHY bounds a CRC's lag at the pins to 4 ns.
+     - ``test=lane_faults``, ``test=late_crc``
+     - not yet run
+   * - DR-8
+     - A two-entry output stage behind the register file's one-cycle read and
+       a registered pop decision pops two sectors in three cycles, about 85
+       bytes a cycle in the workload.
+     - serious
+     - Three-entry output stage.
+     - ``test=workload``
+     - not yet run
+   * - DR-9
+     - A one-entry skid with a registered ready accepts every other cycle,
+       which caps the peak at 64 bytes a cycle.
+     - serious
+     - Two-entry skid per lane.
+     - ``test=workload``
+     - not yet run
+   * - DR-10
+     - When the channels' CRCs are late by different amounts, up to four
+       verdicts reach one queue in one cycle, but the pop-time check compared
+       only one.
+     - serious
+     - The pop-time check compares four verdicts, and the tracker keeps the
+       computed CRC while the received one is late.
+     - ``test=shared_queue`` (late CRCs on all channels into one queue),
+       queue-pipeline model
+     - not yet run
+   * - DR-11
+     - A register-file clock offset of 60 ps built at SS shrinks to about
+       29 ps at FF, which leaves about -19 ps of hold on some 1,570 inputs.
+     - minor
+     - The offset is sized at FF after derates (50 to 60 ps, about 100 to
+       120 ps at SS), room for hold buffers is kept by the pin edges, and
+       input setup at SS is checked with the offset.
+     - Hold at FF in sign-off, offset in the clock report
+     - not yet run
+   * - DR-12
+     - The plan called ``cells`` a ceiling without the 1.5 times allowance of
+       the size check. The listed units put the top near 27,000 to 30,000
+       cells and the channel near 9,000, so ``DEPTH`` cannot bring either to
+       its estimate.
+     - minor
+     - The ``cells`` setting is explained, and both planned sizes are
+       corrected from the first synthesis instead of being reached through
+       ``DEPTH``.
+     - First-synthesis cell counts in the run records
+     - not yet run
+   * - DR-13
+     - After ``core_rst_n`` fell the ports kept their values through the
+       synchronizer and distribution stages, so a bench written from "0 while
+       asserted" fails. Dropped words had no counter, and leaving scan could
+       start with shifted state in the reset flops.
+     - minor
+     - Port behaviour is stated from the edge at which the distributed reset
+       arrives, ``CH_DROPPED`` counts dropped words, ``test_mode`` changes only
+       under reset, and a reset pulse lasts at least three cycles.
+     - ``test=core_reset``, ``test=phy_reset``, four-state check
+     - not yet run
+   * - DR-14
+     - The retry limit, the meaning of check disable, the order of same-cycle
+       reservations, the scheduler and consumer contracts and the 64-cycle
+       limit on a queue's peak were not stated.
+     - minor
+     - ``RETRY_LIMIT`` register with flush kills counted, check disable
+       suppressing only CRC-mismatch kills, rotating lane priority, and the
+       contracts in the interface document.
+     - ``test=random_errors`` (retries to the limit), ``test=config_traffic``
+       (check toggled), ``test=shared_queue`` (four lanes into a nearly full
+       queue)
+     - not yet run
+   * - DR-15
+     - Sign-off adds ``macro_mw`` to the register files' Liberty power, which
+       already gives 5.5 mW each. The IR analysis would then see 9.5 and
+       10.5 mW per file, 110 mW more than the specification's figures.
+     - serious
+     - Sign-off reads a run-time copy of each register file's view with its
+       power groups removed, made by the build outside the repository.
+     - Power and IR items of the top's sign-off run
+     - not yet run
+   * - DR-16
+     - The scoreboard register files must stand upright, and four stacked
+       along the west edge need about 150 um where about 72 um is free above
+       channel 0.
+     - serious
+     - The four stand in a row near the west edge above channel 0 with their
+       pins east, all register files stand upright, and the outline is
+       derived again at RTL freeze.
+     - Floorplan check script (macro orientation and position), placed top
+     - not yet run
+   * - DR-17
+     - Four reservations a cycle into one queue cost about 5,600 cells per
+       queue and put the top near 34,000 to 39,000 cells, although a queue
+       takes only one write a cycle.
+     - minor
+     - One reservation per queue per cycle in rotating lane priority, with the
+       other lanes waiting in their skids (about 3,600 cells per queue).
+     - First synthesis of the top, ``test=shared_queue``
+     - not yet run
+   * - DR-18
+     - The drop along a partition's M5 straps between the top's M6 feeds is
+       in neither level's analysis, about 2% at a 50 um M6 pitch. Feeding the
+       top along the whole length of its straps also reads too low.
+     - minor
+     - The top's M6 crosses the partitions at a pitch of 10 um or less (about
+       0.08%), and the top is fed at points 40 um apart along its M9 straps.
+     - IR item of the top's sign-off run, M6 pitch in the floorplan check
+     - not yet run
+   * - DR-19
+     - A bit-serial CRC loop was kept as a chain by synthesis and missed the
+       1 ns period by 1.9 ns, where a flat XOR matrix met 800 ps in one stage.
+     - minor
+     - The CRC is written as an XOR matrix in two stages.
+     - Placed timing of the channel
+     - not yet run
+   * - DR-20
+     - The 0 ns minimum input delay on the core-clock ports asks for 30 to
+       75 ps of hold padding on about 200 inputs at FF.
+     - minor
+     - None. The requirements give no minimum, so the limits take the safe
+       reading and the padding is budgeted.
+     - Hold at FF in sign-off
+     - not yet run
+   * - DR-21
+     - A read waiting in the skid behind a full queue is missed by the flush
+       walk. Its sector arrives, finds no outstanding read and is dropped by
+       a flush. After the flush the read takes a position, the next read's
+       sector is granted to it with a passing CRC, and every later sector is
+       one read off.
+     - serious
+     - Reads in the skid count as outstanding, so their sectors wait in the
+       buffer. The flush walk removes each read from the skid and reissues it
+       without a placeholder before the flush can end.
+     - ``test=overflow_flush`` (read in the skid at the flush), message model
+     - not yet run
+   * - DR-22
+     - The quiet count could end before the last read accepted at the flush
+       start had returned. With ``FLUSH_QUIET`` at 128 its data may reach the
+       pins at the count's last edge and be granted to the next read with a
+       passing CRC. If idle cycles before the flush counted, a short PHY reset
+       ended the flush within a few cycles.
+     - serious
+     - The quiet count restarts at the flush start and at each word, and
+       runs to ``FLUSH_QUIET`` + 16. The 16 cycles cover the last acceptance,
+       the input capture, the synchronizers and any wire stages.
+     - ``test=overflow_flush`` (read accepted at the flush start returning at
+       the longest legal latency), message model
+     - not yet run
+   * - DR-23
+     - A sector with no outstanding read must flush the channel, but only the
+       top knows which reads are outstanding and no partition input carries
+       the event. A stray sector with a valid CRC on an idle channel is
+       granted to the next read, and every later read gets its predecessor's
+       data.
+     - serious
+     - The partition has a ``flush_request`` input. The top pulses it when a
+       channel's credits exceed its outstanding reads, sets ``ERROR[4+c]``
+       and makes no grant to the channel until the flush ends.
+     - ``test=lane_faults`` (stray sector on an idle channel), message model
+     - not yet run
+   * - DR-24
+     - With ``check_enable`` at 0 forcing all verdicts to pass, a grant that
+       the channel answers during an overflow flush is passed. Data read while
+       the pointers jump reaches the consumer unpoisoned, and the read retires
+       without a reissue.
+     - serious
+     - Check disable suppresses only CRC-mismatch kills. Deadline kills and
+       flush kills stay kills.
+     - ``test=config_traffic`` (check disabled during an overflow flush),
+       message model
+     - not yet run
+   * - DR-25
+     - The depth count assumed that both halves are written together, and no
+       skew between them was bounded. With lane A 6 cycles ahead of lane B, 13
+       entries are needed, so every full-rate burst overflows and flushes, and
+       reads retry until they reach the limit.
+     - serious
+     - The PHY contract bounds the skew between halves at the pins to 2 ns.
+       The depth count includes it (7 + 2 + 1 = 10 against a ``DEPTH`` of 12),
+       and the partner watchdog stays at 8 cycles, above the legal spread.
+     - ``test=full_rate_burst`` (2 ns between halves), 40,000-cycle run with
+       the full skew
+     - not yet run
+   * - DR-26
+     - A core reset restores ``FLUSH_QUIET`` to 128 while reads issued under a
+       setting of 250 are still returning from the device. The flush after the
+       reset ends first, and an old sector is granted to a new read with a
+       passing CRC.
+     - serious
+     - The flush after a core reset uses 255 + 16 cycles, whatever
+       ``FLUSH_QUIET`` holds.
+     - ``test=core_reset`` (``FLUSH_QUIET`` at 255, a read returning after the
+       reset)
+     - not yet run
