@@ -1,0 +1,329 @@
+// Retry scoreboard
+module retry_scoreboard (
+    input  wire        clk,
+    input  wire        reset,
+    input  wire        scan_en,
+    input  wire [2:0]  retry_limit,
+
+    input  wire        allocate_valid,
+    input  wire [9:0]  allocate_tag,
+    input  wire [31:0] allocate_addr,
+    input  wire [2:0]  allocate_retry,
+    input  wire [1:0]  allocate_queue,
+    input  wire [5:0]  allocate_position,
+    output wire        entry_room,
+
+    output wire        next_valid,
+    output wire [1:0]  next_queue,
+    output wire [5:0]  next_position,
+    output wire [6:0]  next_entry,
+    input  wire        grant_fire,
+
+    input  wire        verdict_valid,
+    input  wire        verdict_kill,
+
+    input  wire        flush_active,
+    input  wire        flush_request,
+    output wire        flushing,
+    output reg  [7:0]  outstanding,
+
+    input  wire        skid_read_valid,
+    input  wire        skid_empty,
+    input  wire [1:0]  skid_read_count,
+    input  wire [9:0]  skid_tag,
+    input  wire [31:0] skid_addr,
+    input  wire [2:0]  skid_retry,
+    input  wire [1:0]  skid_queue,
+    output wire        skid_remove,
+
+    output reg  [3:0]  placeholder_valid,
+    output reg  [5:0]  placeholder_position,
+
+    output wire        reissue_valid,
+    output wire        reissue_limit,
+    output wire [9:0]  reissue_tag,
+    output wire [31:0] reissue_addr,
+    output wire [1:0]  reissue_queue,
+    output wire [2:0]  reissue_retry,
+    input  wire        reissue_pop
+);
+
+    localparam WALK_IDLE  = 3'd0;
+    localparam WALK_DRAIN = 3'd1;
+    localparam WALK_LIST  = 3'd2;
+    localparam WALK_FILE  = 3'd3;
+    localparam WALK_SKID  = 3'd4;
+    localparam WALK_DONE  = 3'd5;
+
+    // Pointers run over 256 values, so 128 entries can be told from none. In order:
+    // head (oldest in the in-flight list), verdict, grant, landed (end of the list),
+    // fetch (next register-file read), tail (next allocation).
+    reg  [7:0]  head_pointer;
+    reg  [7:0]  verdict_pointer;
+    reg  [7:0]  grant_pointer;
+    reg  [7:0]  landed_pointer;
+    reg  [7:0]  fetch_pointer;
+    reg  [7:0]  tail_pointer;
+    reg  [7:0]  walk_pointer;
+    reg  [7:0]  occupancy;
+    reg         fetch_pending;
+    reg         landing_killed;
+    reg  [2:0]  walk_state;
+    reg         await_flush;
+
+    // In-flight list, indexed by the low pointer bits
+    wire [52:0] flight [0:15];
+    reg  [15:0] killed;
+    reg  [15:0] passed;
+
+    // One-hot copy of the head slot, to keep the head's flags off a decoder
+    reg  [15:0] head_slot;
+
+    wire [63:0] file_word;
+
+    assign flushing = (walk_state != WALK_IDLE) | await_flush | flush_active | flush_request;
+
+    // Prefetch, also used by the walk to bring in the register file's entries
+    wire [7:0] window = fetch_pointer - head_pointer;
+    wire       fetch_issue = ((walk_state == WALK_IDLE && !flushing) || walk_state == WALK_FILE)
+                           && fetch_pointer != tail_pointer && window < 8'd16;
+
+    regfile_128x64 u_entries (
+        .clk           (clk),
+        .write_enable  (allocate_valid),
+        .write_address (tail_pointer[6:0]),
+        .write_data    ({11'd0, allocate_position, allocate_queue, allocate_retry, allocate_addr, allocate_tag}),
+        .read_enable   (fetch_issue),
+        .read_address  (fetch_pointer[6:0]),
+        .read_data     (file_word)
+    );
+
+    wire [7:0] landed_next = landed_pointer + {7'd0, fetch_pending};
+
+    // Gate the clock of each list entry, which is written only when its prefetch lands
+    genvar entry;
+    generate
+        for (entry = 0; entry < 16; entry = entry + 1) begin : entries
+            wire        entry_clk;
+            reg  [52:0] word;
+
+            clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (fetch_pending && landed_pointer[3:0] == entry),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                word <= file_word[52:0];
+            end
+
+            assign flight[entry] = word;
+        end
+    endgenerate
+
+    // Verdicts arrive in grant order
+    wire verdict_take = verdict_valid & (verdict_pointer != grant_pointer);
+
+    // Walk the ungranted part of the list
+    wire list_take = (walk_state == WALK_LIST) & (walk_pointer != landed_pointer);
+
+    // Head of the list, or a read from the skid once the list is empty
+    wire        list_empty = head_pointer == landed_pointer;
+    wire        head_killed = |(killed & head_slot);
+    wire        skid_turn = (walk_state == WALK_SKID) & list_empty;
+    wire [46:0] head_item = flight[head_pointer[3:0]][46:0];
+    wire [46:0] source = skid_turn ? {skid_queue, skid_retry, skid_addr, skid_tag} : head_item;
+    wire [2:0]  source_retry = source[44:42];
+
+    assign reissue_valid = head_killed | (skid_turn & skid_read_valid);
+    assign reissue_limit = ~(source_retry < retry_limit);
+    assign reissue_retry = reissue_limit ? source_retry : source_retry + 3'd1;
+    assign reissue_queue = source[46:45];
+    assign reissue_addr = source[41:10];
+    assign reissue_tag = source[9:0];
+
+    // Retire a passed head, or a killed one whose response is taken
+    wire retire = (|(passed & head_slot)) | (head_killed & reissue_pop);
+
+    assign skid_remove = skid_turn & reissue_pop;
+
+    // Outcome flags of the list entries
+    genvar slot;
+    generate
+        for (slot = 0; slot < 16; slot = slot + 1) begin : slots
+            wire landing = fetch_pending & (landed_pointer[3:0] == slot);
+            wire leaving = retire & head_slot[slot];
+            wire verdict_here = verdict_take & (verdict_pointer[3:0] == slot);
+            wire walk_here = list_take & (walk_pointer[3:0] == slot);
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    killed[slot] <= 1'b0;
+                    passed[slot] <= 1'b0;
+                end else if (landing) begin
+                    killed[slot] <= landing_killed;
+                    passed[slot] <= 1'b0;
+                end else if (leaving) begin
+                    killed[slot] <= 1'b0;
+                    passed[slot] <= 1'b0;
+                end else begin
+                    killed[slot] <= killed[slot] | walk_here | (verdict_here & verdict_kill);
+                    passed[slot] <= passed[slot] | (verdict_here & ~verdict_kill);
+                end
+            end
+        end
+    endgenerate
+
+    // Pointers. The count is formed both ways ahead of the retire decision, which waits
+    // for the response arbiter.
+    wire [7:0] occupancy_kept = occupancy + {7'd0, allocate_valid};
+    wire [7:0] occupancy_retired = occupancy - 8'd1 + {7'd0, allocate_valid};
+    wire flush_ends = (walk_state == WALK_DONE) & ~flush_active & ~await_flush;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            head_pointer <= 8'd0;
+            head_slot <= 16'd1;
+            verdict_pointer <= 8'd0;
+            grant_pointer <= 8'd0;
+            landed_pointer <= 8'd0;
+            fetch_pointer <= 8'd0;
+            tail_pointer <= 8'd0;
+            occupancy <= 8'd0;
+            fetch_pending <= 1'b0;
+            landing_killed <= 1'b0;
+        end else begin
+            head_pointer <= head_pointer + {7'd0, retire};
+            head_slot <= retire ? {head_slot[14:0], head_slot[15]} : head_slot;
+            landed_pointer <= landed_next;
+            fetch_pointer <= fetch_pointer + {7'd0, fetch_issue};
+            tail_pointer <= tail_pointer + {7'd0, allocate_valid};
+            occupancy <= retire ? occupancy_retired : occupancy_kept;
+            fetch_pending <= fetch_issue;
+            landing_killed <= walk_state == WALK_FILE;
+
+            // The walk retired every entry past the grant pointer without a verdict
+            if (flush_ends) begin
+                grant_pointer <= tail_pointer;
+                verdict_pointer <= tail_pointer;
+            end else begin
+                grant_pointer <= grant_pointer + {7'd0, grant_fire};
+                verdict_pointer <= verdict_pointer + {7'd0, verdict_take};
+            end
+        end
+    end
+
+    // Flush walk
+    always @(posedge clk) begin
+        if (reset) begin
+            walk_state <= WALK_IDLE;
+            walk_pointer <= 8'd0;
+            await_flush <= 1'b1;
+        end else begin
+            await_flush <= (await_flush | flush_request) & ~flush_active;
+            case (walk_state)
+                WALK_IDLE: begin
+                    walk_pointer <= grant_pointer;
+                    if (flushing) begin
+                        walk_state <= WALK_DRAIN;
+                    end
+                end
+                WALK_DRAIN: begin
+                    if (!fetch_pending) begin
+                        walk_state <= WALK_LIST;
+                    end
+                end
+                WALK_LIST: begin
+                    walk_pointer <= walk_pointer + {7'd0, list_take};
+                    if (!list_take) begin
+                        walk_state <= WALK_FILE;
+                    end
+                end
+                WALK_FILE: begin
+                    if (fetch_pointer == tail_pointer && !fetch_pending) begin
+                        walk_state <= WALK_SKID;
+                    end
+                end
+                WALK_SKID: begin
+                    if (list_empty && skid_empty) begin
+                        walk_state <= WALK_DONE;
+                    end
+                end
+                default: begin
+                    if (flush_ends) begin
+                        walk_state <= WALK_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Poisoned placeholders for walked entries
+    wire [7:0] walk_target = flight[walk_pointer[3:0]][52:45];
+    wire       file_placeholder = fetch_pending & landing_killed;
+    wire [7:0] placeholder_target = list_take ? walk_target : file_word[52:45];
+    wire       placeholder_take = list_take | file_placeholder;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            placeholder_valid <= 4'd0;
+        end else begin
+            placeholder_valid[0] <= placeholder_take & (placeholder_target[1:0] == 2'd0);
+            placeholder_valid[1] <= placeholder_take & (placeholder_target[1:0] == 2'd1);
+            placeholder_valid[2] <= placeholder_take & (placeholder_target[1:0] == 2'd2);
+            placeholder_valid[3] <= placeholder_take & (placeholder_target[1:0] == 2'd3);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            placeholder_position <= 6'd0;
+        end else if (placeholder_take) begin
+            placeholder_position <= placeholder_target[7:2];
+        end
+    end
+
+    // Next entry for the grant arbiter, registered so that the arbiter starts from flops.
+    // It is the entry at the grant pointer after this edge, taken from the register file's
+    // output when that entry lands at this edge.
+    wire [7:0] grant_after = grant_pointer + 8'd1;
+    wire [7:0] item_at_grant = (fetch_pending && landed_pointer == grant_pointer)
+                             ? file_word[52:45] : flight[grant_pointer[3:0]][52:45];
+    wire [7:0] item_after_grant = (fetch_pending && landed_pointer == grant_after)
+                                ? file_word[52:45] : flight[grant_after[3:0]][52:45];
+    wire [7:0] unissued = tail_pointer - grant_pointer;
+    reg        next_ready;
+    reg  [7:0] next_item;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            next_ready <= 1'b0;
+        end else if (flush_ends) begin
+            next_ready <= 1'b0;
+        end else begin
+            next_ready <= grant_fire ? (grant_after != landed_next) : (grant_pointer != landed_next);
+        end
+    end
+
+    always @(posedge clk) begin
+        next_item <= grant_fire ? item_after_grant : item_at_grant;
+    end
+
+    // Outstanding reads, a cycle late. A late count errs towards more reads, because a
+    // grant lowers the credit count at once, so the unsolicited-sector check stays safe.
+    always @(posedge clk) begin
+        if (reset) begin
+            outstanding <= 8'd0;
+        end else begin
+            outstanding <= unissued + {6'd0, skid_read_count};
+        end
+    end
+
+    assign next_valid = (walk_state == WALK_IDLE) & next_ready;
+    assign next_queue = next_item[1:0];
+    assign next_position = next_item[7:2];
+    assign next_entry = grant_pointer[6:0];
+    assign entry_room = ~occupancy[7];
+
+endmodule
