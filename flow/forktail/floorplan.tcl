@@ -1,0 +1,209 @@
+# Forktail top floorplan
+
+set block [ord::get_db_block]
+
+proc um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap {value grid} {
+    return [expr {round($value / $grid) * $grid}]
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Read the L outline back from the die polygon
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set notch_x $die_width
+set notch_y $die_height
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    set x [um [lindex $point 0]]
+    set y [um [lindex $point 1]]
+    if {$y == 0.0 && $x > 0.0 && $x < $notch_x} {
+        set notch_x $x
+    }
+    if {$x == $die_width && $y > 0.0 && $y < $notch_y} {
+        set notch_y $y
+    }
+}
+if {$notch_x == $die_width || $notch_y == $die_height} {
+    error "floorplan: die outline has no south-east notch"
+}
+puts "floorplan: die $die_width x $die_height um, notch from x $notch_x up to y $notch_y"
+
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# Macro origins on the M4 and M5 track pitch keep their pins on tracks
+set track 0.048
+
+# The core stands a few rows inside the die, so pins on the die edge stay clear of the grid.
+set core [$block getCoreArea]
+set core_margin [um [$core yMin]]
+
+# Place the channel partitions
+set channels [instances_of read_channel]
+if {[llength $channels] != 4} {
+    error "floorplan: expected 4 read_channel instances, found [llength $channels]"
+}
+set partition_width [um [[[lindex $channels 0] getMaster] getWidth]]
+set partition_height [um [[[lindex $channels 0] getMaster] getHeight]]
+
+set channel_gap [expr {min(12.0, ($notch_x - 3 * $partition_width) / 4.0)}]
+set west_margin [expr {($notch_x - 3 * $partition_width - 2 * $channel_gap) / 2.0}]
+if {$channel_gap < 2.0} {
+    error "floorplan: channels 0 to 2 ($partition_width um each) do not fit beside the notch"
+}
+
+# Leave twelve rows under each partition for the buffers of its PHY ports
+set phy_strip [expr {12 * $row_height}]
+
+set channel_box {}
+foreach inst $channels {
+    if {![regexp {u_channel(\d)$} [$inst getName] -> index]} {
+        error "floorplan: cannot tell the channel of [$inst getName]"
+    }
+    if {$index < 3} {
+        set x [expr {$west_margin + $index * ($partition_width + $channel_gap)}]
+        set y [expr {$core_margin + $phy_strip}]
+    } else {
+        set x [expr {$notch_x + ($die_width - $notch_x - $partition_width) / 2.0}]
+        set y [expr {$core_margin + ceil($notch_y / $row_height) * $row_height + $phy_strip}]
+    }
+    set x [snap $x $track]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    dict set channel_box $index [list $x $y [expr {$x + $partition_width}] [expr {$y + $partition_height}]]
+    puts [format "floorplan: %s at (%.3f, %.3f)" [$inst getName] $x $y]
+}
+set channel_top [lindex [dict get $channel_box 0] 3]
+
+# Register files stand upright: R0 has its pins on the west edge, MY on the east edge.
+# Each pin edge faces a channel wide enough for a tapped row of hold buffers.
+set pin_channel 15.12
+
+# Place the consumer-queue files, four groups along the north edge
+set queue_files [instances_of fakeregfile_64x64]
+if {[llength $queue_files] != 16} {
+    error "floorplan: expected 16 fakeregfile_64x64 instances, found [llength $queue_files]"
+}
+set queue_width [um [[[lindex $queue_files 0] getMaster] getWidth]]
+set queue_height [um [[[lindex $queue_files 0] getMaster] getHeight]]
+set queue_members [dict create 0 {} 1 {} 2 {} 3 {}]
+foreach inst $queue_files {
+    if {![regexp {queue_?(\d)} [$inst getName] -> queue]} {
+        error "floorplan: cannot tell the queue of [$inst getName]"
+    }
+    dict lappend queue_members $queue $inst
+}
+
+# A group is two facing pairs: pins east, channel, pins west, back to back, pins east, channel, pins west.
+set group_width [expr {4 * $queue_width + 2 * $pin_channel}]
+set queue_y [expr {floor(([um [$core yMax]] - $queue_height) / $track) * $track}]
+set slot_offset [list 0.0 [expr {$queue_width + $pin_channel}] [expr {2 * $queue_width + $pin_channel}] \
+                     [expr {3 * $queue_width + 2 * $pin_channel}]]
+set slot_orient {MY R0 MY R0}
+for {set queue 0} {$queue < 4} {incr queue} {
+    set members [dict get $queue_members $queue]
+    if {[llength $members] != 4} {
+        error "floorplan: queue $queue has [llength $members] register files"
+    }
+    set centre [expr {$notch_x * (2 * $queue + 1) / 8.0}]
+    set group_x [snap [expr {$centre - $group_width / 2.0}] $track]
+    foreach inst $members slot {0 1 2 3} {
+        set x [expr {$group_x + [lindex $slot_offset $slot]}]
+        place_macro -macro_name [$inst getName] -location [list $x $queue_y] \
+            -orientation [lindex $slot_orient $slot] -exact
+        $inst setPlacementStatus FIRM
+    }
+    puts [format "floorplan: queue %d files at x %.3f to %.3f, y %.3f" $queue $group_x \
+              [expr {$group_x + $group_width}] $queue_y]
+}
+
+# Place the scoreboard files in a row above channel 0, pins east toward the intake logic
+set scoreboard_files [instances_of fakeregfile_128x64]
+if {[llength $scoreboard_files] != 4} {
+    error "floorplan: expected 4 fakeregfile_128x64 instances, found [llength $scoreboard_files]"
+}
+set scoreboard_width [um [[[lindex $scoreboard_files 0] getMaster] getWidth]]
+set scoreboard_height [um [[[lindex $scoreboard_files 0] getMaster] getHeight]]
+set scoreboard_x [snap [expr {[lindex [dict get $channel_box 0] 0] + 2.0}] $track]
+# Leave eight rows between the scoreboard row and the queue files, which both keep-outs cut away whole.
+set scoreboard_y [expr {floor(($queue_y - 8 * $row_height - $scoreboard_height) / $track) * $track}]
+if {$scoreboard_y < $channel_top + 4 * $row_height} {
+    error "floorplan: no room for the scoreboard row between channel 0 and the queue files"
+}
+set scoreboard_index 0
+foreach inst $scoreboard_files {
+    set x [expr {$scoreboard_x + $scoreboard_index * ($scoreboard_width + $pin_channel)}]
+    place_macro -macro_name [$inst getName] -location [list $x $scoreboard_y] -orientation MY -exact
+    $inst setPlacementStatus FIRM
+    incr scoreboard_index
+}
+puts [format "floorplan: scoreboard files from x %.3f at y %.3f" $scoreboard_x $scoreboard_y]
+
+# Keep a band beside each register file's pin edge for hold buffers at low density.
+# The register files need 50 ps of hold on every input, and the clock offset may fall short.
+# The band starts past the row keep-out and the end caps, which must not lie under it.
+set hold_band 3.0
+set band_offset 1.5
+foreach inst [concat $queue_files $scoreboard_files] {
+    set box [$inst getBBox]
+    set y0 [um [$box yMin]]
+    set y1 [um [$box yMax]]
+    if {[$inst getOrient] eq "MY"} {
+        set x0 [expr {[um [$box xMax]] + $band_offset}]
+    } else {
+        set x0 [expr {[um [$box xMin]] - $band_offset - $hold_band}]
+    }
+    create_blockage -region [list $x0 $y0 [expr {$x0 + $hold_band}] $y1] -max_density 40
+}
+
+# Guide the crossbar and the grant arbiter to the middle, just north of the channels
+proc guide_region {name pattern box} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            lappend members $inst
+        }
+    }
+    if {[llength $members] == 0} {
+        puts "floorplan: no instance matches $pattern, so $name gets no region"
+        return
+    }
+    set region [odb::dbRegion_create $block $name]
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    foreach inst $members {
+        $region addInst $inst
+    }
+    puts [format "floorplan: region %s (%.1f %.1f %.1f %.1f) holds %d cells" $name $x0 $y0 $x1 $y1 [llength $members]]
+}
+
+# The middle is the mean of the four channel centres, so that channel 3 beyond the notch is not left far out.
+set middle 0.0
+dict for {index box} $channel_box {
+    set middle [expr {$middle + ([lindex $box 0] + [lindex $box 2]) / 8.0}]
+}
+set band_bottom [expr {$channel_top + 2 * $row_height}]
+set band_top [expr {$queue_y - 2 * $row_height}]
+set grant_top [expr {$band_bottom + 10.0}]
+set crossbar_half_width [expr {$partition_width * 0.3}]
+guide_region grant_arbiter {u_grant.*} [list [expr {$middle - 15.0}] $band_bottom [expr {$middle + 15.0}] $grant_top]
+guide_region crossbar {u_crossbar.*} [list [expr {$middle - $crossbar_half_width}] $grant_top \
+                                            [expr {$middle + $crossbar_half_width}] $band_top]
+
+# Place the pins over the macros they serve
+source [file join [file dirname [info script]] pins.tcl]
