@@ -32,7 +32,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-flow-inputs top-floorplan top-place top-placed top-timing top-image top-views
+.PHONY: top-synth top-flow-inputs top-floorplan top-place top-placed top-timing top-image top-views top-early
 
 # Synthesize the top with the partitions as black boxes
 top-synth: $(TOP_NETLIST)
@@ -102,3 +102,9 @@ $(TOP_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	     /internal_power *\( *\) *\{/ { skip = 1; depth = 1; next } \
 	     /cell_leakage_power/ { next } { print }' $< > $@
 	@echo "views: $@ without power groups"
+
+# Early sign-off of the placed top: constraints, exceptions and taps in every mode and corner
+top-early: top-placed top-views
+	@echo "early sign-off: forktail"
+	$(SIGNOFF) run signoff/forktail.toml --early $(TOP_BUILD)/forktail.placed.def --out build/signoff_early_top \
+		> $(TOP_BUILD)/early.log 2>&1; status=$$?; tail -12 $(TOP_BUILD)/early.log; exit $$status
