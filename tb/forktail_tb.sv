@@ -1,0 +1,2080 @@
+// Forktail top-level testbench
+`timescale 1ns / 1ps
+
+`ifndef FORKTAIL_REFERENCE_MODEL_SV
+`include "reference_model.sv"
+`endif
+
+module forktail_tb;
+
+  import forktail_reference::*;
+
+  localparam int INJECT_BY_RATE = 0;
+  localparam int INJECT_BAD = 1;
+  localparam int INJECT_GOOD = 2;
+
+  localparam int CRC_EARLY = 0;
+  localparam int CRC_NORMAL = 1;
+  localparam int CRC_LATE = 2;
+
+  localparam int CRC_POLICY_NORMAL = 0;
+  localparam int CRC_POLICY_MIXED = 1;
+  localparam int CRC_POLICY_LATE = 2;
+  localparam int CRC_POLICY_EARLY = 3;
+
+  // Keep CRCs 0.1 ns inside the 4 ns limit, so that edge rounding never breaks it
+  localparam real CRC_WINDOW_NS = 3.9;
+  localparam int BYTES_PER_SECTOR = 32;
+
+  class request_item;
+    bit is_config;
+    bit config_write;
+    int config_index;
+    int config_value;
+    bit config_done;
+    int tag;
+    logic [31:0] address;
+    int queue;
+    int retry;
+    int inject;
+    int lane;
+    longint accept_cycle;
+  endclass
+
+  class phy_sector;
+    logic [255:0] data;
+    logic [15:0] crc;
+    real due;
+    real launch_a;
+    real launch_b;
+    real launch_crc;
+    int crc_mode;
+    real crc_lag;
+    bit faulty;
+  endclass
+
+  class phy_word;
+    phy_sector sector;
+    real due;
+    logic [127:0] data;
+  endclass
+
+  class phy_crc;
+    phy_sector sector;
+    logic [15:0] value;
+    real due;
+  endclass
+
+  // Ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic phy_clock [3][4] = '{default: '{default: 1'b0}};
+  logic dqa_rst_n [4] = '{default: 1'b0};
+  logic dqb_rst_n [4] = '{default: 1'b0};
+  logic edc_rst_n [4] = '{default: 1'b0};
+  logic dqa_valid [4] = '{default: 1'b0};
+  logic dqb_valid [4] = '{default: 1'b0};
+  logic [127:0] dqa_data [4] = '{default: '0};
+  logic [127:0] dqb_data [4] = '{default: '0};
+  logic [1:0] edc_valid [4] = '{default: 2'b00};
+  logic [31:0] edc_crc [4] = '{default: '0};
+  logic [3:0] sched_req_valid = '0;
+  logic [3:0] sched_req_ready;
+  logic [3:0] sched_req_kind = '0;
+  logic [39:0] sched_req_tag = '0;
+  logic [127:0] sched_req_addr = '0;
+  logic [7:0] sched_req_queue = '0;
+  logic [11:0] sched_req_retry = '0;
+  logic sched_rsp_valid;
+  logic sched_rsp_ready = 1'b0;
+  logic [1:0] sched_rsp_kind;
+  logic [1:0] sched_rsp_channel;
+  logic [9:0] sched_rsp_tag;
+  logic [31:0] sched_rsp_addr;
+  logic [1:0] sched_rsp_queue;
+  logic [2:0] sched_rsp_retry;
+  logic [3:0] cons_valid;
+  logic [3:0] cons_ready = '0;
+  logic [1023:0] cons_data;
+  logic [39:0] cons_tag;
+  logic [3:0] cons_poison;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [27:0] scan_in = '0;
+  logic [27:0] scan_out;
+
+  forktail dut (
+      .core_clk         (core_clk),
+      .core_rst_n       (core_rst_n),
+      .ch0_dqa_clk      (phy_clock[0][0]),
+      .ch0_dqa_rst_n    (dqa_rst_n[0]),
+      .ch0_dqa_valid    (dqa_valid[0]),
+      .ch0_dqa_data     (dqa_data[0]),
+      .ch0_dqb_clk      (phy_clock[1][0]),
+      .ch0_dqb_rst_n    (dqb_rst_n[0]),
+      .ch0_dqb_valid    (dqb_valid[0]),
+      .ch0_dqb_data     (dqb_data[0]),
+      .ch0_edc_clk      (phy_clock[2][0]),
+      .ch0_edc_rst_n    (edc_rst_n[0]),
+      .ch0_edc_valid    (edc_valid[0]),
+      .ch0_edc_crc      (edc_crc[0]),
+      .ch1_dqa_clk      (phy_clock[0][1]),
+      .ch1_dqa_rst_n    (dqa_rst_n[1]),
+      .ch1_dqa_valid    (dqa_valid[1]),
+      .ch1_dqa_data     (dqa_data[1]),
+      .ch1_dqb_clk      (phy_clock[1][1]),
+      .ch1_dqb_rst_n    (dqb_rst_n[1]),
+      .ch1_dqb_valid    (dqb_valid[1]),
+      .ch1_dqb_data     (dqb_data[1]),
+      .ch1_edc_clk      (phy_clock[2][1]),
+      .ch1_edc_rst_n    (edc_rst_n[1]),
+      .ch1_edc_valid    (edc_valid[1]),
+      .ch1_edc_crc      (edc_crc[1]),
+      .ch2_dqa_clk      (phy_clock[0][2]),
+      .ch2_dqa_rst_n    (dqa_rst_n[2]),
+      .ch2_dqa_valid    (dqa_valid[2]),
+      .ch2_dqa_data     (dqa_data[2]),
+      .ch2_dqb_clk      (phy_clock[1][2]),
+      .ch2_dqb_rst_n    (dqb_rst_n[2]),
+      .ch2_dqb_valid    (dqb_valid[2]),
+      .ch2_dqb_data     (dqb_data[2]),
+      .ch2_edc_clk      (phy_clock[2][2]),
+      .ch2_edc_rst_n    (edc_rst_n[2]),
+      .ch2_edc_valid    (edc_valid[2]),
+      .ch2_edc_crc      (edc_crc[2]),
+      .ch3_dqa_clk      (phy_clock[0][3]),
+      .ch3_dqa_rst_n    (dqa_rst_n[3]),
+      .ch3_dqa_valid    (dqa_valid[3]),
+      .ch3_dqa_data     (dqa_data[3]),
+      .ch3_dqb_clk      (phy_clock[1][3]),
+      .ch3_dqb_rst_n    (dqb_rst_n[3]),
+      .ch3_dqb_valid    (dqb_valid[3]),
+      .ch3_dqb_data     (dqb_data[3]),
+      .ch3_edc_clk      (phy_clock[2][3]),
+      .ch3_edc_rst_n    (edc_rst_n[3]),
+      .ch3_edc_valid    (edc_valid[3]),
+      .ch3_edc_crc      (edc_crc[3]),
+      .sched_req_valid  (sched_req_valid),
+      .sched_req_ready  (sched_req_ready),
+      .sched_req_kind   (sched_req_kind),
+      .sched_req_tag    (sched_req_tag),
+      .sched_req_addr   (sched_req_addr),
+      .sched_req_queue  (sched_req_queue),
+      .sched_req_retry  (sched_req_retry),
+      .sched_rsp_valid  (sched_rsp_valid),
+      .sched_rsp_ready  (sched_rsp_ready),
+      .sched_rsp_kind   (sched_rsp_kind),
+      .sched_rsp_channel(sched_rsp_channel),
+      .sched_rsp_tag    (sched_rsp_tag),
+      .sched_rsp_addr   (sched_rsp_addr),
+      .sched_rsp_queue  (sched_rsp_queue),
+      .sched_rsp_retry  (sched_rsp_retry),
+      .cons_valid       (cons_valid),
+      .cons_ready       (cons_ready),
+      .cons_data        (cons_data),
+      .cons_tag         (cons_tag),
+      .cons_poison      (cons_poison),
+      .scan_clk         (scan_clk),
+      .scan_en          (scan_en),
+      .test_mode        (test_mode),
+      .scan_in          (scan_in),
+      .scan_out         (scan_out)
+  );
+
+  // Run settings
+  string test_name = "";
+  int seed = 1;
+  real core_period = 1.0;
+  int read_latency = 40;
+  int channel_latency [4] = '{default: 40};
+  longint run_cycles = 0;
+  longint cycle_limit = 0;
+  bit clocks_ready = 1'b0;
+  longint cycle = 0;
+  int error_count = 0;
+  int trace_channel = -1;
+  int bench_minimum = 0;
+
+  reference_model model;
+  random_source traffic_random;
+  random_source port_random;
+  random_source phy_random;
+  random_source idle_random;
+
+  // Recovered clocks by domain (dqa, dqb, edc)
+  real clock_phase [3][4];
+  real clock_offset [3][4];
+  real clock_walk [3][4];
+  int clock_walk_edges = 2000;
+  real lane_skew [2][4];
+  bit drifting = 1'b0;
+
+  // Device state
+  phy_word lane_words [2][4][$];
+  phy_crc crc_words [4][$];
+  int crc_policy [4] = '{default: CRC_POLICY_NORMAL};
+  real crc_late_lag [4] = '{default: CRC_WINDOW_NS};
+  bit timing_exempt [4] = '{default: 1'b0};
+  int drop_half [2][4] = '{default: '{default: 0}};
+  int extra_half [2][4] = '{default: '{default: 0}};
+  int drop_crc [4] = '{default: 0};
+  int extra_crc [4] = '{default: 0};
+  int duplicate_left [4] = '{default: 0};
+  int duplicate_span [4] = '{default: 0};
+  phy_word duplicate_anchor [4];
+  int bad_crcs_sent [4] = '{default: 0};
+  phy_sector sector_of_attempt [int];
+  int single_high_percent = 0;
+
+  // Scheduler state
+  request_item lane_pending [4][$];
+  request_item lane_offer [4];
+  request_item config_waiting [4][$];
+  request_item deferred_reissues [$];
+  bit defer_reissues = 1'b0;
+  int traffic_rate [4] = '{default: 0};
+  int traffic_queue [4] = '{default: -1};
+  int traffic_left [4] = '{default: 0};
+  int traffic_period [4] = '{default: 1};
+  int traffic_phase [4] = '{default: 0};
+  int bad_percent [4] = '{default: 0};
+  int inject_pattern [4][$];
+  int always_bad_percent = 0;
+  bit always_bad_tag [TAG_COUNT] = '{default: 1'b0};
+  bit one_lane_per_queue = 1'b1;
+  bit allow_kill_run = 1'b0;
+  int bad_run [4] = '{default: 0};
+  bit clean_needed [4] = '{default: 1'b0};
+  int config_tag = 0;
+  read_attempt last_accepted [4];
+
+  // Consumer and response ports
+  int consumer_percent [4] = '{default: 100};
+  bit consumer_hold [4] = '{default: 1'b0};
+  int consumer_stall [4] = '{default: 0};
+  int stall_per_mille = 0;
+  int response_percent = 100;
+  bit response_hold = 1'b0;
+  int response_stall = 0;
+  int response_stall_per_mille = 0;
+
+  // Monitor state
+  int diagnosis_channel = -1;
+  string diagnosis_problem = "";
+  bit checks_armed = 1'b0;
+  bit core_reset_seen = 1'b0;
+  longint core_reset_fall = 0;
+  bit reset_window = 1'b0;
+  longint ignore_outputs_until = -1;
+  int phy_reset_low [4] = '{default: 0};
+  int phy_release_age [4] = '{default: 1000};
+  bit flush_armed [4] = '{default: 1'b0};
+  longint flush_arm_cycle [4] = '{default: 0};
+  longint flush_end_cycle [4] = '{default: 0};
+  int flush_low_length [4] = '{default: 0};
+  int ready_low_run [4] = '{default: 0};
+  int ready_low_cycles [4] = '{default: 0};
+  int pop_lane_log [$];
+  bit log_pop_lanes = 1'b0;
+  int log_pop_queue = 0;
+  longint log_pop_from = 0;
+  int pops_total = 0;
+  longint last_activity = 0;
+  int responses_total = 0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("BENCH FAIL: %s (cycle %0d)", message, cycle);
+    $error("%s", message);
+    if (error_count >= 20) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // Pick between two texts as strings, since a conditional on two literals pads the shorter one
+  function automatic string choose(input bit condition, input string chosen, input string other);
+    return condition ? chosen : other;
+  endfunction
+
+  function automatic real larger(input real first, input real second);
+    return (first > second) ? first : second;
+  endfunction
+
+  // Clocks
+
+  function automatic real half_period(input int domain, input int channel, input int edges);
+    real nominal;
+    real position;
+    real shape;
+    nominal = (domain == 2) ? 2.0 : 1.0;
+    position = real'(edges % clock_walk_edges) / real'(clock_walk_edges);
+    if (position < 0.25) begin
+      shape = 4.0 * position;
+    end else if (position < 0.75) begin
+      shape = 2.0 - 4.0 * position;
+    end else begin
+      shape = 4.0 * position - 4.0;
+    end
+    return nominal * (1.0 + clock_offset[domain][channel] + clock_walk[domain][channel] * shape) / 2.0;
+  endfunction
+
+  initial begin : core_clock_generator
+    wait (clocks_ready);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : scan_clock_generator
+    wait (clocks_ready);
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // Accumulate edge times as reals, so that rounding to the time precision never turns into drift
+  for (genvar domain = 0; domain < 3; domain++) begin : g_phy_domain
+    for (genvar channel = 0; channel < 4; channel++) begin : g_phy_clock
+      initial begin
+        real edge_time;
+        int edges;
+        edges = 0;
+        wait (clocks_ready);
+        edge_time = clock_phase[domain][channel];
+        forever begin
+          if (edge_time > $realtime) #(edge_time - $realtime);
+          phy_clock[domain][channel] = 1'b1;
+          edge_time += half_period(domain, channel, edges);
+          if (edge_time > $realtime) #(edge_time - $realtime);
+          phy_clock[domain][channel] = 1'b0;
+          edge_time += half_period(domain, channel, edges);
+          edges++;
+        end
+      end
+    end
+  end
+
+  // Device model
+
+  function automatic logic [127:0] idle_pattern();
+    return {idle_random.next(), idle_random.next()};
+  endfunction
+
+  function automatic void timing_error(input int channel, input string message);
+    if (!timing_exempt[channel]) begin
+      fail($sformatf("bench PHY model broke the PHY timing rules on channel %0d: %s", channel, message));
+    end
+  endfunction
+
+  function automatic void check_sector_timing(input int channel, input phy_sector sector);
+    real later;
+    if (sector.faulty || sector.launch_a < 0.0 || sector.launch_b < 0.0) begin
+      return;
+    end
+    later = larger(sector.launch_a, sector.launch_b);
+    if (sector.launch_a - sector.launch_b > 2.0 || sector.launch_b - sector.launch_a > 2.0) begin
+      timing_error(channel, $sformatf("halves %0.3f ns apart", sector.launch_a - sector.launch_b));
+    end
+    if (sector.launch_crc >= 0.0 && (sector.launch_crc - later > 4.0 || later - sector.launch_crc > 4.0)) begin
+      timing_error(channel, $sformatf("CRC %0.3f ns from the later half", sector.launch_crc - later));
+    end
+  endfunction
+
+  function automatic void choose_crc_timing(input int channel, input phy_sector sector);
+    int policy;
+    policy = crc_policy[channel];
+    if (policy == CRC_POLICY_MIXED) begin
+      policy = phy_random.below(3) + 1;
+      policy = (policy == 1) ? CRC_POLICY_NORMAL : (policy == 2) ? CRC_POLICY_LATE : CRC_POLICY_EARLY;
+    end
+    case (policy)
+      CRC_POLICY_EARLY: begin
+        sector.crc_mode = CRC_EARLY;
+        sector.crc_lag = -0.5 - 2.5 * phy_random.fraction();
+      end
+      CRC_POLICY_LATE: begin
+        sector.crc_mode = CRC_LATE;
+        sector.crc_lag = (crc_policy[channel] == CRC_POLICY_LATE) ? crc_late_lag[channel]
+                                                                  : 2.5 + 1.4 * phy_random.fraction();
+      end
+      default: begin
+        sector.crc_mode = CRC_NORMAL;
+        sector.crc_lag = (drifting ? 0.5 : 1.5) * phy_random.fraction();
+      end
+    endcase
+  endfunction
+
+  function automatic void push_half(input int lane, input int channel, input phy_sector sector, input phy_word word);
+    int index;
+    phy_word copy;
+
+    // Add a junk word first
+    if (extra_half[lane][channel] > 0) begin
+      extra_half[lane][channel]--;
+      copy = new();
+      copy.sector = null;
+      copy.due = word.due;
+      copy.data = idle_pattern();
+      lane_words[lane][channel].push_back(copy);
+      note($sformatf("channel %0d lane %s: extra word injected", channel, choose(lane == 0, "dqa", "dqb")));
+    end
+
+    // Leave the word out
+    if (drop_half[lane][channel] > 0) begin
+      drop_half[lane][channel]--;
+      sector.faulty = 1'b1;
+      note($sformatf("channel %0d lane %s: word left out", channel, choose(lane == 0, "dqa", "dqb")));
+      return;
+    end
+
+    // Send early copies of dqa words
+    if (lane == 0 && duplicate_left[channel] > 0) begin
+      copy = new();
+      copy.sector = null;
+      copy.due = word.due - real'(duplicate_span[channel]);
+      copy.data = word.data;
+      if (duplicate_anchor[channel] == null) begin
+        lane_words[lane][channel].push_back(copy);
+        lane_words[lane][channel].push_back(word);
+        duplicate_anchor[channel] = word;
+      end else begin
+        for (index = 0; index < lane_words[lane][channel].size(); index++) begin
+          if (lane_words[lane][channel][index] == duplicate_anchor[channel]) begin
+            break;
+          end
+        end
+        lane_words[lane][channel].insert(index, copy);
+        lane_words[lane][channel].push_back(word);
+      end
+      duplicate_left[channel]--;
+      if (duplicate_left[channel] == 0) begin
+        duplicate_anchor[channel] = null;
+      end
+      return;
+    end
+
+    lane_words[lane][channel].push_back(word);
+  endfunction
+
+  function automatic phy_sector device_sector(input int channel, input logic [255:0] data, input bit bad_crc,
+                                              input real due);
+    phy_sector sector;
+    phy_word word;
+    phy_crc entry;
+    logic [15:0] error_pattern;
+
+    sector = new();
+    sector.data = data;
+    sector.crc = sector_crc(data);
+    if (bad_crc) begin
+      error_pattern = 16'(phy_random.range(1, 65535));
+      sector.crc = sector.crc ^ error_pattern;
+      bad_crcs_sent[channel]++;
+    end
+    sector.due = due;
+    sector.launch_a = -1.0;
+    sector.launch_b = -1.0;
+    sector.launch_crc = -1.0;
+    sector.faulty = 1'b0;
+    choose_crc_timing(channel, sector);
+
+    // Queue both halves
+    for (int lane = 0; lane < 2; lane++) begin
+      word = new();
+      word.sector = sector;
+      word.due = due + lane_skew[lane][channel];
+      word.data = data[128*lane +: 128];
+      push_half(lane, channel, sector, word);
+    end
+
+    // Add a junk CRC first
+    if (extra_crc[channel] > 0) begin
+      extra_crc[channel]--;
+      entry = new();
+      entry.sector = null;
+      entry.value = 16'(phy_random.below(65536));
+      entry.due = due;
+      crc_words[channel].push_back(entry);
+      note($sformatf("channel %0d: extra CRC injected", channel));
+    end
+
+    // Queue the CRC
+    if (drop_crc[channel] > 0) begin
+      drop_crc[channel]--;
+      sector.faulty = 1'b1;
+      note($sformatf("channel %0d: CRC left out", channel));
+    end else begin
+      entry = new();
+      entry.sector = sector;
+      entry.value = sector.crc;
+      entry.due = due;
+      crc_words[channel].push_back(entry);
+    end
+    return sector;
+  endfunction
+
+  function automatic void device_read(input int channel, input read_attempt attempt);
+    phy_sector sector;
+    sector = device_sector(channel, attempt.data, attempt.bad_crc,
+                           $realtime + real'(channel_latency[channel]) * core_period);
+    sector_of_attempt[attempt.serial] = sector;
+  endfunction
+
+  // Describe how a sector was sent
+  function automatic string sector_story(input read_attempt attempt);
+    phy_sector sector;
+    string story;
+    if (attempt == null || !sector_of_attempt.exists(attempt.serial)) begin
+      return "";
+    end
+    sector = sector_of_attempt[attempt.serial];
+    story = $sformatf("accepted at cycle %0d, due %0.3f, dqa %0.3f, dqb %0.3f, CRC %0.3f (mode %0d lag %0.2f)",
+                      attempt.accept_cycle, sector.due, sector.launch_a, sector.launch_b, sector.launch_crc,
+                      sector.crc_mode, sector.crc_lag);
+    if (attempt.bad_crc) begin
+      story = {story, ", bad CRC"};
+    end
+    return story;
+  endfunction
+
+  // Send a sector that no request asked for
+  function automatic void device_unsolicited(input int channel);
+    phy_sector sector;
+    logic [255:0] data;
+    data = {idle_pattern(), idle_pattern()};
+    sector = device_sector(channel, data, 1'b0, $realtime + 1.0);
+    sector.faulty = 1'b1;
+  endfunction
+
+  // Send a CRC with no sector
+  function automatic void device_lone_crc(input int channel);
+    phy_crc entry;
+    entry = new();
+    entry.sector = null;
+    entry.value = 16'(phy_random.below(65536));
+    entry.due = $realtime;
+    crc_words[channel].push_back(entry);
+  endfunction
+
+  function automatic phy_word next_word(input int lane, input int channel);
+    phy_word word;
+    if (lane_words[lane][channel].size() == 0) begin
+      return null;
+    end
+    if (lane_words[lane][channel][0].due > $realtime + 0.000001) begin
+      return null;
+    end
+    word = lane_words[lane][channel].pop_front();
+    if (trace_channel == channel && word.sector != null) begin
+      $display("%0.3f ch%0d %s %h crc %h", $realtime, channel, choose(lane == 0, "dqa", "dqb"), word.data[15:0],
+               word.sector.crc);
+    end
+    if (word.sector != null) begin
+      if (lane == 0) begin
+        word.sector.launch_a = $realtime;
+      end else begin
+        word.sector.launch_b = $realtime;
+      end
+      check_sector_timing(channel, word.sector);
+    end
+    return word;
+  endfunction
+
+  // Latest time at which a half still queued in the device can leave
+  function automatic real launch_bound(input int lane, input int channel, input phy_sector sector);
+    real launched;
+    int index;
+    launched = (lane == 0) ? sector.launch_a : sector.launch_b;
+    if (launched >= 0.0) begin
+      return launched;
+    end
+    for (index = 0; index < lane_words[lane][channel].size(); index++) begin
+      if (lane_words[lane][channel][index].sector == sector) begin
+        return larger(lane_words[lane][channel][index].due, $realtime + 1.01 * real'(index)) + 1.01;
+      end
+    end
+    return 0.0;
+  endfunction
+
+  function automatic bit crc_ready(input int channel, input phy_crc entry);
+    phy_sector sector;
+    real now;
+    real later;
+    real next_edge;
+    now = $realtime;
+    next_edge = now + 2.02;
+    sector = entry.sector;
+    if (sector == null) begin
+      return now >= entry.due;
+    end
+    if (sector.faulty) begin
+      return now >= sector.due + 1.0;
+    end
+    if (sector.launch_a >= 0.0 && sector.launch_b >= 0.0) begin
+      later = larger(sector.launch_a, sector.launch_b);
+      if (next_edge > later + CRC_WINDOW_NS) begin
+        return 1'b1;
+      end
+      if (sector.crc_mode == CRC_LATE) begin
+        return next_edge > later + sector.crc_lag;
+      end
+      return now >= later + sector.crc_lag;
+    end
+    if (sector.crc_mode != CRC_EARLY || now < sector.due + sector.crc_lag) begin
+      return 1'b0;
+    end
+    return larger(launch_bound(0, channel, sector), launch_bound(1, channel, sector)) <= now + CRC_WINDOW_NS;
+  endfunction
+
+  function automatic void next_crc_word(input int channel, output logic [1:0] valid, output logic [31:0] value);
+    phy_crc entry;
+    int slots;
+    slots = 0;
+    valid = 2'b00;
+    value = 32'(idle_random.next());
+    while (slots < 2 && crc_words[channel].size() > 0) begin
+      entry = crc_words[channel][0];
+      if (!crc_ready(channel, entry)) begin
+        break;
+      end
+      void'(crc_words[channel].pop_front());
+      value[16*slots +: 16] = entry.value;
+      valid[slots] = 1'b1;
+      slots++;
+      if (entry.sector != null) begin
+        entry.sector.launch_crc = $realtime;
+        check_sector_timing(channel, entry.sector);
+      end
+    end
+
+    // Move a lone CRC to the upper half
+    if (slots == 1 && phy_random.percent(single_high_percent)) begin
+      value[31:16] = value[15:0];
+      value[15:0] = 16'hDEAD;
+      valid = 2'b10;
+    end
+  endfunction
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_phy_lanes
+    always @(negedge phy_clock[0][channel]) begin
+      phy_word word;
+      word = next_word(0, channel);
+      if (word != null) begin
+        dqa_valid[channel] = 1'b1;
+        dqa_data[channel] = word.data;
+      end else begin
+        dqa_valid[channel] = 1'b0;
+        dqa_data[channel] = idle_pattern();
+      end
+    end
+
+    always @(negedge phy_clock[1][channel]) begin
+      phy_word word;
+      word = next_word(1, channel);
+      if (word != null) begin
+        dqb_valid[channel] = 1'b1;
+        dqb_data[channel] = word.data;
+      end else begin
+        dqb_valid[channel] = 1'b0;
+        dqb_data[channel] = idle_pattern();
+      end
+    end
+
+    always @(negedge phy_clock[2][channel]) begin
+      logic [1:0] valid;
+      logic [31:0] value;
+      next_crc_word(channel, valid, value);
+      if (trace_channel == channel && valid != 2'b00) begin
+        $display("%0.3f ch%0d edc %b %h", $realtime, channel, valid, value);
+      end
+      edc_valid[channel] = valid;
+      edc_crc[channel] = value;
+    end
+  end
+
+  // Scheduler model
+
+  function automatic request_item new_read(input int tag, input int queue, input int retry, input int inject);
+    request_item item;
+    item = new();
+    item.is_config = 1'b0;
+    item.tag = tag;
+    item.address = 32'(traffic_random.next());
+    item.queue = queue;
+    item.retry = retry;
+    item.inject = inject;
+    item.lane = -1;
+    item.accept_cycle = -1;
+    return item;
+  endfunction
+
+  // Add a read to a lane, or return 0 when every tag is in use
+  function automatic bit queue_read(input int lane, input int queue, input int inject);
+    int tag;
+    request_item item;
+    tag = model.allocate_tag();
+    if (tag < 0) begin
+      return 1'b0;
+    end
+    always_bad_tag[tag] = traffic_random.percent(always_bad_percent);
+    item = new_read(tag, queue, 0, inject);
+    lane_pending[lane].push_back(item);
+    return 1'b1;
+  endfunction
+
+  // A lane held off by a flush or a full skid does not block the queue for the others
+  function automatic bit queue_offered_elsewhere(input int queue, input int lane);
+    for (int other = 0; other < 4; other++) begin
+      if (other == lane || lane_offer[other] == null || sched_req_ready[other] !== 1'b1) begin
+        continue;
+      end
+      if (!lane_offer[other].is_config && lane_offer[other].queue == queue) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] config_word(input request_item item);
+    return {item.config_write, 7'd0, 8'(item.config_index), 16'(item.config_value)};
+  endfunction
+
+  function automatic void generate_traffic();
+    int queue;
+    int inject;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (traffic_left[lane] == 0 || lane_offer[lane] != null || lane_pending[lane].size() != 0) begin
+        continue;
+      end
+      if ((cycle % longint'(traffic_period[lane])) != longint'(traffic_phase[lane])) begin
+        continue;
+      end
+      if (!traffic_random.percent(traffic_rate[lane])) begin
+        continue;
+      end
+      queue = (traffic_queue[lane] >= 0) ? traffic_queue[lane] : traffic_random.below(4);
+      inject = (inject_pattern[lane].size() != 0) ? inject_pattern[lane][0] : INJECT_BY_RATE;
+      if (!queue_read(lane, queue, inject)) begin
+        continue;
+      end
+      if (inject_pattern[lane].size() != 0) begin
+        void'(inject_pattern[lane].pop_front());
+      end
+      if (traffic_left[lane] > 0) begin
+        traffic_left[lane]--;
+      end
+    end
+  endfunction
+
+  // Lanes pick in rotating order, so that no lane is favoured when two want the same queue
+  function automatic void drive_requests();
+    request_item item;
+    int lane;
+    for (int step = 0; step < 4; step++) begin
+      lane = int'((cycle + longint'(step)) % 4);
+      if (lane_offer[lane] == null && lane_pending[lane].size() != 0) begin
+        item = lane_pending[lane][0];
+        if (item.is_config || !one_lane_per_queue || !queue_offered_elsewhere(item.queue, lane)) begin
+          lane_offer[lane] = lane_pending[lane].pop_front();
+        end
+      end
+      item = lane_offer[lane];
+      if (item != null) begin
+        sched_req_valid[lane] = 1'b1;
+        sched_req_kind[lane] = item.is_config;
+        sched_req_tag[10*lane +: 10] = 10'(item.tag);
+        sched_req_addr[32*lane +: 32] = item.is_config ? config_word(item) : item.address;
+        sched_req_queue[2*lane +: 2] = item.is_config ? 2'(idle_random.below(4)) : 2'(item.queue);
+        sched_req_retry[3*lane +: 3] = item.is_config ? 3'(idle_random.below(8)) : 3'(item.retry);
+      end else begin
+        sched_req_valid[lane] = 1'b0;
+        sched_req_kind[lane] = 1'(idle_random.below(2));
+        sched_req_tag[10*lane +: 10] = 10'(idle_random.below(1024));
+        sched_req_addr[32*lane +: 32] = 32'(idle_random.next());
+        sched_req_queue[2*lane +: 2] = 2'(idle_random.below(4));
+        sched_req_retry[3*lane +: 3] = 3'(idle_random.below(8));
+      end
+    end
+  endfunction
+
+  function automatic bit decide_bad_crc(input int lane, input request_item item);
+    bit bad;
+    case (item.inject)
+      INJECT_BAD: bad = 1'b1;
+      INJECT_GOOD: bad = 1'b0;
+      default: bad = always_bad_tag[item.tag] || traffic_random.percent(bad_percent[lane]);
+    endcase
+
+    // Stop at three bad CRCs in a row, because four kills flush the channel
+    if (!allow_kill_run && (bad_run[lane] >= 3 || clean_needed[lane])) begin
+      bad = 1'b0;
+    end
+    bad_run[lane] = bad ? bad_run[lane] + 1 : 0;
+    return bad;
+  endfunction
+
+  function automatic void accept_request(input int lane, input request_item item);
+    read_attempt attempt;
+    item.accept_cycle = cycle;
+    last_activity = cycle;
+    if (cycle < ignore_outputs_until) begin
+      note($sformatf("lane %0d took a request before the core reset took hold; nothing is owed for it", lane));
+      if (!item.is_config) begin
+        model.tag_busy[item.tag] = 1'b0;
+      end
+      return;
+    end
+    if (item.is_config) begin
+      if (trace_channel >= 0) begin
+        $display("[%0d] lane %0d accepted configuration %s of %02h tag %0d", cycle, lane,
+                 choose(item.config_write, "write", "read"), item.config_index, item.tag);
+      end
+      if (item.config_write) begin
+        case (item.config_index)
+          REGISTER_CONTROL: model.set_check_enable(item.config_value[0]);
+          REGISTER_RETRY_LIMIT: model.set_retry_limit(item.config_value & 7);
+          default: ;
+        endcase
+        item.config_done = 1'b1;
+      end else begin
+        config_waiting[lane].push_back(item);
+      end
+      return;
+    end
+    attempt = model.accept(lane, item.tag, item.address, item.queue, item.retry, decide_bad_crc(lane, item), cycle);
+    last_accepted[lane] = attempt;
+    if (trace_channel == lane) begin
+      $display("[%0d] lane %0d accepted read %0d tag %0d queue %0d retry %0d%s", cycle, lane, attempt.lane_serial,
+               attempt.tag, attempt.queue, attempt.retry, choose(attempt.bad_crc, " bad CRC", ""));
+    end
+    device_read(lane, attempt);
+  endfunction
+
+  // Consumer and response port models
+
+  function automatic void drive_consumers();
+    for (int queue = 0; queue < 4; queue++) begin
+      if (consumer_stall[queue] > 0) begin
+        consumer_stall[queue]--;
+      end else if (port_random.below(1000) < stall_per_mille) begin
+        consumer_stall[queue] = port_random.range(20, 150);
+      end
+      cons_ready[queue] = !consumer_hold[queue] && consumer_stall[queue] == 0 &&
+          port_random.percent(consumer_percent[queue]);
+    end
+    if (response_stall > 0) begin
+      response_stall--;
+    end else if (port_random.below(1000) < response_stall_per_mille) begin
+      response_stall = port_random.range(10, 40);
+    end
+    sched_rsp_ready = !response_hold && response_stall == 0 && port_random.percent(response_percent);
+  endfunction
+
+  // A kill that no CRC error or flush of the bench explains is reported with the channel status, which
+  // tells an overflow or a lost alignment from a plain fault. The channel is marked so that the kills that
+  // follow from the same flush add no further reports.
+  function automatic bit diagnose(input string problem);
+    if (!model.last_problem_unexplained || model.last_match == null) begin
+      return 1'b0;
+    end
+    diagnosis_channel = model.last_match.lane;
+    diagnosis_problem = {problem, "; ", sector_story(model.last_match)};
+    model.disturb(diagnosis_channel);
+    return 1'b1;
+  endfunction
+
+  function automatic string status_text(input int status);
+    string text;
+    string names [5];
+    names = '{"dqa overflow", "dqb overflow", "edc overflow", "missing CRC", "lost alignment"};
+    text = "";
+    for (int index = 0; index < 5; index++) begin
+      if (status[index]) begin
+        text = {text, ", ", names[index]};
+      end
+    end
+    return text;
+  endfunction
+
+  initial begin : diagnosis
+    int status;
+    int channel;
+    string problem;
+    wait (clocks_ready);
+    forever begin
+      wait (diagnosis_channel >= 0);
+      channel = diagnosis_channel;
+      problem = diagnosis_problem;
+      read_register(REGISTER_CHANNEL_STATUS + channel, status, (channel + 1) % 4);
+      fail($sformatf("%s; CH_STATUS of channel %0d reads %02h%s", problem, channel, status, status_text(status)));
+      diagnosis_channel = -1;
+    end
+  end
+
+  function automatic void handle_pop(input int queue);
+    string problem;
+    read_attempt attempt;
+    last_activity = cycle;
+    if (cycle < ignore_outputs_until) begin
+      return;
+    end
+    pops_total++;
+    if (trace_channel >= 0) begin
+      $display("[%0d] queue %0d pop tag %0d%s", cycle, queue, cons_tag[10*queue +: 10],
+               choose(cons_poison[queue], " poisoned", ""));
+    end
+    problem = model.pop(queue, int'(cons_tag[10*queue +: 10]), cons_data[256*queue +: 256], cons_poison[queue],
+                        cycle);
+    if (problem != "" && diagnosis_channel < 0 && diagnose(problem)) begin
+      problem = model.pop(queue, int'(cons_tag[10*queue +: 10]), cons_data[256*queue +: 256], cons_poison[queue],
+                          cycle);
+    end
+    if (problem != "") begin
+      fail({problem, "; ", sector_story(model.last_match)});
+      return;
+    end
+    attempt = model.last_match;
+    if (log_pop_lanes && queue == log_pop_queue && attempt.accept_cycle >= log_pop_from) begin
+      pop_lane_log.push_back(attempt.lane);
+    end
+    if (!cons_poison[queue] && clean_needed[attempt.lane] && !model.flush_pending[attempt.lane] &&
+        attempt.accept_cycle >= flush_end_cycle[attempt.lane]) begin
+      clean_needed[attempt.lane] = 1'b0;
+    end
+  endfunction
+
+  function automatic void handle_config_response();
+    request_item item;
+    int lane;
+    lane = int'(sched_rsp_channel);
+    if (trace_channel >= 0) begin
+      $display("[%0d] configuration data lane %0d tag %0d value %h", cycle, lane, sched_rsp_tag, sched_rsp_addr);
+    end
+    for (int index = 0; index < config_waiting[lane].size(); index++) begin
+      if (config_waiting[lane][index].tag == int'(sched_rsp_tag)) begin
+        item = config_waiting[lane][index];
+        config_waiting[lane].delete(index);
+        break;
+      end
+    end
+    if (item == null) begin
+      fail($sformatf("configuration read data for lane %0d tag %0d, which no read asked for", lane, sched_rsp_tag));
+      return;
+    end
+    if (sched_rsp_queue != 2'd0 || sched_rsp_retry != 3'd0 || sched_rsp_addr[31:16] != 16'd0) begin
+      fail($sformatf("configuration read data carries queue %0d retry %0d address %h", sched_rsp_queue,
+                     sched_rsp_retry, sched_rsp_addr));
+    end
+    item.config_value = int'(sched_rsp_addr);
+    item.config_done = 1'b1;
+  endfunction
+
+  function automatic void handle_response();
+    string problem;
+    read_attempt attempt;
+    request_item item;
+    last_activity = cycle;
+    if (cycle < ignore_outputs_until) begin
+      return;
+    end
+    responses_total++;
+    if (sched_rsp_kind == 2'd2) begin
+      handle_config_response();
+      return;
+    end
+    if (sched_rsp_kind == 2'd3) begin
+      fail("response of kind 3");
+      return;
+    end
+    problem = model.response(int'(sched_rsp_kind), int'(sched_rsp_channel), int'(sched_rsp_tag), sched_rsp_addr,
+                             int'(sched_rsp_queue), int'(sched_rsp_retry), cycle);
+    if (problem != "" && diagnosis_channel < 0 && diagnose(problem)) begin
+      problem = model.response(int'(sched_rsp_kind), int'(sched_rsp_channel), int'(sched_rsp_tag), sched_rsp_addr,
+                               int'(sched_rsp_queue), int'(sched_rsp_retry), cycle);
+    end
+    if (problem != "") begin
+      fail({problem, "; ", sector_story(model.last_match)});
+      return;
+    end
+    attempt = model.last_match;
+
+    // Send the reissue
+    if (sched_rsp_kind == 2'd0) begin
+      item = new_read(attempt.tag, attempt.queue, attempt.retry + 1, always_bad_tag[attempt.tag] ? INJECT_BAD
+                                                                                               : INJECT_BY_RATE);
+      item.address = attempt.address;
+      item.lane = attempt.lane;
+      if (defer_reissues) begin
+        deferred_reissues.push_back(item);
+      end else begin
+        lane_pending[attempt.lane].push_front(item);
+      end
+    end
+  endfunction
+
+  // Cycle processes
+
+  always @(negedge core_clk) begin
+    if (clocks_ready) begin
+      generate_traffic();
+      drive_requests();
+      drive_consumers();
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (clocks_ready) begin
+      monitor_ports();
+      for (int lane = 0; lane < 4; lane++) begin
+        if (sched_req_valid[lane] === 1'b1 && sched_req_ready[lane] === 1'b1 && lane_offer[lane] != null) begin
+          accept_request(lane, lane_offer[lane]);
+          lane_offer[lane] = null;
+        end
+      end
+      for (int queue = 0; queue < 4; queue++) begin
+        if (cons_valid[queue] === 1'b1 && cons_ready[queue] === 1'b1) begin
+          handle_pop(queue);
+        end
+      end
+      if (sched_rsp_valid === 1'b1 && sched_rsp_ready === 1'b1) begin
+        handle_response();
+      end
+      if (cycle_limit > 0 && cycle > cycle_limit) begin
+        $display("BENCH FAIL: watchdog, the run passed %0d cycles", cycle_limit);
+        $error("watchdog");
+        $finish;
+      end
+    end
+  end
+
+  // Port monitors
+
+  function automatic void monitor_ports();
+    bit phy_in_reset;
+
+    // Check quiet ports in core reset
+    if (!core_rst_n && !core_reset_seen) begin
+      core_reset_seen = 1'b1;
+      core_reset_fall = cycle;
+    end
+    if (core_reset_seen && cycle - core_reset_fall >= 7) begin
+      if (!reset_window) begin
+        reset_window = 1'b1;
+        checks_armed = 1'b1;
+      end else if (core_rst_n && sched_req_ready !== 4'b0000) begin
+        reset_window = 1'b0;
+        core_reset_seen = 1'b0;
+      end
+    end
+    if (reset_window && (sched_req_ready !== 4'b0000 || sched_rsp_valid !== 1'b0 || cons_valid !== 4'b0000)) begin
+      fail($sformatf("port active in core reset or its flush: ready %b response %b consumer %b", sched_req_ready,
+                     sched_rsp_valid, cons_valid));
+    end
+    if (!checks_armed) begin
+      return;
+    end
+
+    // Check for unknown outputs
+    if ($isunknown(sched_req_ready) || $isunknown(sched_rsp_valid) || $isunknown(cons_valid) ||
+        $isunknown(cons_poison)) begin
+      fail($sformatf("unknown control output: ready %b response %b consumer %b poison %b", sched_req_ready,
+                     sched_rsp_valid, cons_valid, cons_poison));
+    end
+
+    for (int channel = 0; channel < 4; channel++) begin
+      // Check the lane in PHY resets
+      phy_in_reset = !dqa_rst_n[channel] || !dqb_rst_n[channel] || !edc_rst_n[channel];
+      if (phy_in_reset) begin
+        phy_reset_low[channel]++;
+        phy_release_age[channel] = 0;
+      end else begin
+        phy_reset_low[channel] = 0;
+        if (phy_release_age[channel] < 1000) begin
+          phy_release_age[channel]++;
+        end
+      end
+      if (sched_req_ready[channel] === 1'b1 && !reset_window &&
+          (phy_reset_low[channel] >= 12 || (phy_release_age[channel] > 0 && phy_release_age[channel] < 64))) begin
+        fail($sformatf("lane %0d ready while its PHY domain is in reset or just out of it", channel));
+      end
+
+      // Detect the end of a flush
+      if (sched_req_ready[channel] !== 1'b1) begin
+        ready_low_run[channel]++;
+        ready_low_cycles[channel]++;
+      end else begin
+        if (flush_armed[channel] && ready_low_run[channel] >= 60 && cycle >= flush_arm_cycle[channel] + 60) begin
+          flush_armed[channel] = 1'b0;
+          flush_low_length[channel] = ready_low_run[channel];
+          finish_flush(channel);
+          note($sformatf("channel %0d flush over, ready was low for %0d cycles", channel, ready_low_run[channel]));
+        end
+        ready_low_run[channel] = 0;
+      end
+      if (flush_armed[channel] && cycle > flush_arm_cycle[channel] + 3000) begin
+        fail($sformatf("channel %0d never flushed after its fault", channel));
+        flush_armed[channel] = 1'b0;
+      end
+    end
+  endfunction
+
+  // Run steps
+
+  function automatic void finish_flush(input int channel);
+    model.flush_finished(channel);
+    flush_end_cycle[channel] = cycle;
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic void stop_traffic();
+    for (int lane = 0; lane < 4; lane++) begin
+      traffic_left[lane] = 0;
+      traffic_rate[lane] = 0;
+    end
+  endfunction
+
+  function automatic void start_traffic(input int lane, input int rate, input int queue, input int count);
+    traffic_rate[lane] = rate;
+    traffic_queue[lane] = queue;
+    traffic_left[lane] = count;
+    traffic_period[lane] = 1;
+    traffic_phase[lane] = 0;
+  endfunction
+
+  function automatic void ports_always_ready();
+    for (int queue = 0; queue < 4; queue++) begin
+      consumer_percent[queue] = 100;
+      consumer_hold[queue] = 1'b0;
+      consumer_stall[queue] = 0;
+    end
+    stall_per_mille = 0;
+    response_percent = 100;
+    response_hold = 1'b0;
+    response_stall = 0;
+    response_stall_per_mille = 0;
+  endfunction
+
+  // Let every read in flight on the channel end in any outcome
+  function automatic void disturb_channel(input int channel, input string cause, input bit whole_channel = 1'b1);
+    if (whole_channel) begin
+      model.disturb(channel);
+    end else begin
+      model.flush_pending[channel] = 1'b1;
+    end
+    clean_needed[channel] = 1'b1;
+    bad_run[channel] = 0;
+    flush_armed[channel] = 1'b1;
+    flush_arm_cycle[channel] = cycle;
+    note($sformatf("channel %0d: %s", channel, cause));
+  endfunction
+
+  task automatic wait_flush_over(input int channel);
+    int waited;
+    waited = 0;
+    while (flush_armed[channel] && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  function automatic bit lanes_empty();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_pending[lane].size() != 0 || lane_offer[lane] != null) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Let every read finish and judge each one against the model
+  task automatic drain(input string label);
+    int waited;
+    int quiet;
+    string problem;
+    request_item item;
+    stop_traffic();
+    ports_always_ready();
+    always_bad_percent = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      bad_percent[lane] = 0;
+      inject_pattern[lane].delete();
+    end
+    while (deferred_reissues.size() != 0) begin
+      item = deferred_reissues.pop_front();
+      lane_pending[item.lane].push_back(item);
+    end
+
+    // Wait for a quiet spell
+    waited = 0;
+    quiet = 0;
+    while (quiet < 150 && waited < 8000) begin
+      @(posedge core_clk);
+      waited++;
+      if (!lanes_empty() || cycle - last_activity < 2) begin
+        quiet = 0;
+      end else if (quiet > 0 || model.unresolved_count == 0) begin
+        quiet++;
+      end
+    end
+    if (quiet < 150) begin
+      fail($sformatf("%s: %0d reads still unfinished after %0d cycles", label, model.unresolved_count, waited));
+    end
+    problem = model.drain();
+    if (problem != "") begin
+      fail($sformatf("%s: %s", label, problem));
+    end
+    sector_of_attempt.delete();
+    note($sformatf("%s drained: %0d pops (%0d poisoned), %0d reissues, %0d retry limits, %0d taken from skids",
+                   label, model.pops, model.poisoned_pops, model.reissues, model.limit_responses,
+                   model.skid_flushes));
+  endtask
+
+  task automatic config_access(input int lane, input bit write, input int index, input int value, output int result);
+    request_item item;
+    int waited;
+    item = new();
+    item.is_config = 1'b1;
+    item.config_write = write;
+    item.config_index = index;
+    item.config_value = value;
+    item.config_done = 1'b0;
+    item.tag = config_tag;
+    item.accept_cycle = -1;
+    config_tag = (config_tag + 1) % TAG_COUNT;
+    lane_pending[lane].push_back(item);
+    waited = 0;
+    while (!item.config_done && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!item.config_done) begin
+      fail($sformatf("configuration %s of register %02h on lane %0d never completed", choose(write, "write", "read"),
+                     index, lane));
+    end
+    result = item.config_value;
+    if (write) begin
+      wait_cycles(2);
+    end
+  endtask
+
+  task automatic write_register(input int index, input int value, input int lane = 0);
+    int ignored;
+    config_access(lane, 1'b1, index, value, ignored);
+  endtask
+
+  task automatic read_register(input int index, output int value, input int lane = 0);
+    config_access(lane, 1'b0, index, 0, value);
+  endtask
+
+  task automatic expect_register(input int index, input int expected, input int mask = 'hFFFF, input int lane = 0);
+    int value;
+    read_register(index, value, lane);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("register %02h reads %04h, expected %04h (mask %04h)", index, value, expected, mask));
+    end
+  endtask
+
+  // Clock and reset setup
+
+  function automatic void set_clocks(input bit drift, input int drift_kind);
+    drifting = drift;
+    for (int domain = 0; domain < 3; domain++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        clock_phase[domain][channel] = ((domain == 2) ? 2.0 : 1.0) * phy_random.fraction();
+        clock_offset[domain][channel] = 0.0;
+        clock_walk[domain][channel] = 0.0;
+        if (drift && drift_kind == 0) begin
+          clock_offset[domain][channel] = 0.003 * (2.0 * phy_random.fraction() - 1.0);
+        end else if (drift) begin
+          clock_walk[domain][channel] = 0.001 + 0.003 * phy_random.fraction();
+        end
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        lane_skew[lane][channel] = drift ? 0.6 * phy_random.fraction() : 0.0;
+      end
+    end
+  endfunction
+
+  task automatic reset_all();
+    longint release_cycle;
+    int waited;
+    core_rst_n = 1'b0;
+    for (int channel = 0; channel < 4; channel++) begin
+      dqa_rst_n[channel] = 1'b0;
+      dqb_rst_n[channel] = 1'b0;
+      edc_rst_n[channel] = 1'b0;
+    end
+    repeat (12) @(negedge core_clk);
+    for (int channel = 0; channel < 4; channel++) begin
+      dqa_rst_n[channel] = 1'b1;
+      dqb_rst_n[channel] = 1'b1;
+      edc_rst_n[channel] = 1'b1;
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    waited = 0;
+    while (sched_req_ready !== 4'b1111 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (sched_req_ready !== 4'b1111) begin
+      fail($sformatf("sched_req_ready is %b 2000 cycles after reset", sched_req_ready));
+    end
+    note($sformatf("reset done, requests taken %0d cycles after reset ends", cycle - release_cycle));
+    if (cycle - release_cycle < 271) begin
+      fail($sformatf("flush after core reset ended after %0d cycles, before its 255 + 16 quiet cycles",
+                     cycle - release_cycle));
+    end
+  endtask
+
+  // Core reset in mid-traffic, with reads offered from the first cycle after it
+  task automatic core_reset_pulse(input int length);
+    longint release_cycle;
+    int waited;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    ignore_outputs_until = cycle + 7;
+    note($sformatf("core reset asserted for %0d cycles", length));
+
+    // Reset the scheduler and consumers
+    stop_traffic();
+    model.reset();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_pending[lane].delete();
+      lane_offer[lane] = null;
+      config_waiting[lane].delete();
+      bad_run[lane] = 0;
+      clean_needed[lane] = 1'b0;
+      flush_armed[lane] = 1'b0;
+    end
+    deferred_reissues.delete();
+    drive_requests();
+    repeat (length) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    for (int lane = 0; lane < 4; lane++) begin
+      void'(queue_read(lane, lane, INJECT_GOOD));
+    end
+    drive_requests();
+    while (!reset_window) begin
+      @(posedge core_clk);
+    end
+
+    // Offer reads again
+    @(negedge core_clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_offer[lane] == null && lane_pending[lane].size() == 0) begin
+        void'(queue_read(lane, lane, INJECT_GOOD));
+      end
+    end
+    drive_requests();
+    waited = 0;
+    while (sched_req_ready === 4'b0000 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    note($sformatf("requests taken again %0d cycles after core reset ends", cycle - release_cycle));
+    if (cycle - release_cycle < 271) begin
+      fail($sformatf("flush after core reset ended after %0d cycles", cycle - release_cycle));
+    end
+  endtask
+
+  task automatic wait_phy_edge(input int domain, input int channel);
+    wait (phy_clock[domain][channel] == 1'b1);
+    wait (phy_clock[domain][channel] == 1'b0);
+  endtask
+
+  task automatic phy_reset_pulse(input int channel, input int domain, input int length,
+                                 input bit whole_channel = 1'b1);
+    string name;
+    int status;
+    int flush_status;
+    int other;
+    name = choose(domain == 0, "dqa", choose(domain == 1, "dqb", "edc"));
+    other = (channel + 1) % 4;
+    traffic_left[channel] = 0;
+
+    // Assert at a falling edge
+    wait_phy_edge(domain, channel);
+    case (domain)
+      0: dqa_rst_n[channel] = 1'b0;
+      1: dqb_rst_n[channel] = 1'b0;
+      default: edc_rst_n[channel] = 1'b0;
+    endcase
+    disturb_channel(channel, $sformatf("%s reset asserted", name), whole_channel);
+
+    // Check status past the synchronizers
+    wait_cycles(8);
+    read_register(REGISTER_CHANNEL_STATUS + channel, status, other);
+    if (status[5 + domain] !== 1'b1) begin
+      fail($sformatf("CH_STATUS of channel %0d reads %02h during its %s reset", channel, status, name));
+    end
+    read_register(REGISTER_FLUSH, flush_status, other);
+    if (flush_status[channel] !== 1'b1) begin
+      fail($sformatf("FLUSH reads %h during the %s reset of channel %0d", flush_status, name, channel));
+    end
+    repeat (length) begin
+      wait_phy_edge(domain, channel);
+    end
+    case (domain)
+      0: dqa_rst_n[channel] = 1'b1;
+      1: dqb_rst_n[channel] = 1'b1;
+      default: edc_rst_n[channel] = 1'b1;
+    endcase
+
+    // Offer a read right after the reset
+    @(negedge core_clk);
+    void'(queue_read(channel, channel, INJECT_GOOD));
+    drive_requests();
+    note($sformatf("channel %0d %s reset released, read offered", channel, name));
+    wait_flush_over(channel);
+    expect_register(REGISTER_CHANNEL_STATUS + channel, 0, 'hE0, other);
+    expect_register(REGISTER_FLUSH, 0, 1 << channel, other);
+    write_register(REGISTER_CHANNEL_STATUS + channel, 0, other);
+  endtask
+
+  // Stop the run with its verdict
+  task automatic finish_run();
+    note($sformatf("%0d pops, %0d responses, %0d errors", pops_total, responses_total, error_count));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // Runs
+
+  task automatic measure_throughput(input int window, output real bytes_per_cycle);
+    int start_pops;
+    start_pops = pops_total;
+    wait_cycles(window);
+    bytes_per_cycle = real'((pops_total - start_pops) * BYTES_PER_SECTOR) / real'(window);
+  endtask
+
+  task automatic run_workload();
+    real bytes_per_cycle;
+    for (int lane = 0; lane < 4; lane++) begin
+      start_traffic(lane, 100, lane, -1);
+      crc_policy[lane] = CRC_POLICY_MIXED;
+    end
+    note("workload: channel c to queue c at full rate");
+    wait_cycles(read_latency + 300);
+    measure_throughput(1000, bytes_per_cycle);
+    $display("FIGURE bytes_per_cycle %0.1f", bytes_per_cycle);
+    if (bytes_per_cycle < real'(bench_minimum)) begin
+      fail($sformatf("workload moved %0.1f bytes per cycle, expected %0d", bytes_per_cycle, bench_minimum));
+    end
+    drain("workload");
+  endtask
+
+  function automatic void randomize_ports();
+    for (int queue = 0; queue < 4; queue++) begin
+      consumer_percent[queue] = traffic_random.range(60, 100);
+    end
+    stall_per_mille = traffic_random.range(0, 3);
+    response_percent = traffic_random.range(50, 100);
+    response_stall_per_mille = traffic_random.range(0, 2);
+  endfunction
+
+  task automatic run_random();
+    longint length;
+    int value;
+    length = (run_cycles > 0) ? run_cycles : 6000;
+    read_latency = traffic_random.range(16, 56);
+    for (int channel = 0; channel < 4; channel++) begin
+      channel_latency[channel] = read_latency;
+    end
+    single_high_percent = 30;
+    always_bad_percent = 2;
+    for (int lane = 0; lane < 4; lane++) begin
+      crc_policy[lane] = CRC_POLICY_MIXED;
+      bad_percent[lane] = traffic_random.range(2, 10);
+      start_traffic(lane, traffic_random.range(40, 95), -1, -1);
+    end
+    randomize_ports();
+    note($sformatf("random: %0d cycles, read latency %0d, clocks %s", length, read_latency,
+                   choose(seed % 2 == 0, "off frequency", "with walking phase")));
+
+    // Change the traffic mix
+    for (longint elapsed = 0; elapsed < length; elapsed += 500) begin
+      wait_cycles(500);
+      for (int lane = 0; lane < 4; lane++) begin
+        traffic_rate[lane] = traffic_random.range(30, 95);
+        traffic_queue[lane] = traffic_random.percent(30) ? traffic_random.below(4) : -1;
+      end
+      randomize_ports();
+      read_register(REGISTER_ERROR, value, traffic_random.below(4));
+      if (value[3:0] != 4'd0) begin
+        fail($sformatf("ERROR reads %02h in random traffic", value));
+      end
+      note($sformatf("random: %0d pops, %0d responses so far", pops_total, responses_total));
+    end
+    drain("random");
+    for (int channel = 0; channel < 4; channel++) begin
+      expect_register(REGISTER_CHANNEL_STATUS + channel, 0, 'hFF);
+    end
+    expect_register(REGISTER_ERROR, 0, 'hFF);
+  endtask
+
+  task automatic run_kill_burst();
+    real bytes_per_cycle;
+    int kills_before;
+    int low_before [4];
+
+    // Kill inside a full-rate burst
+    for (int lane = 0; lane < 4; lane++) begin
+      start_traffic(lane, 100, lane, -1);
+      bad_percent[lane] = 8;
+      crc_policy[lane] = CRC_POLICY_MIXED;
+    end
+    note("kill burst: full rate with 8% CRC errors");
+    wait_cycles(read_latency + 200);
+    kills_before = model.reissues;
+    for (int lane = 0; lane < 4; lane++) begin
+      low_before[lane] = ready_low_cycles[lane];
+    end
+    measure_throughput(1000, bytes_per_cycle);
+    note($sformatf("kill burst: %0.1f bytes per cycle with %0d kills, ready low for %0d %0d %0d %0d cycles",
+                   bytes_per_cycle, model.reissues - kills_before, ready_low_cycles[0] - low_before[0],
+                   ready_low_cycles[1] - low_before[1], ready_low_cycles[2] - low_before[2],
+                   ready_low_cycles[3] - low_before[3]));
+    if (bytes_per_cycle < real'(bench_minimum) - 1.0) begin
+      fail($sformatf("full-rate burst with kills moved %0.1f bytes per cycle", bytes_per_cycle));
+    end
+
+    // Retry to the limit
+    always_bad_percent = 10;
+    note("kill burst: reads that fail on every attempt");
+    wait_cycles(400);
+    always_bad_percent = 0;
+    drain("kill burst");
+    if (model.limit_responses == 0) begin
+      fail("no read reached the retry limit");
+    end
+
+    // Kill four in a row
+    start_traffic(1, 100, 1, -1);
+    wait_cycles(100);
+    allow_kill_run = 1'b1;
+    bad_percent[1] = 0;
+    for (int count = 0; count < 4; count++) begin
+      inject_pattern[1].push_back(INJECT_BAD);
+    end
+    while (inject_pattern[1].size() != 0) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(3);
+    allow_kill_run = 1'b0;
+    disturb_channel(1, "four kills in a row");
+    wait_flush_over(1);
+    wait_cycles(200);
+    drain("four kills");
+  endtask
+
+  task automatic run_crossing();
+    bit bad;
+
+    // Alternate channels 3 and 0
+    crc_policy[3] = CRC_POLICY_LATE;
+    crc_late_lag[3] = CRC_WINDOW_NS;
+    crc_policy[0] = CRC_POLICY_NORMAL;
+    start_traffic(3, 100, 2, 300);
+    start_traffic(0, 100, 2, 300);
+    traffic_period[3] = 2;
+    traffic_phase[3] = 0;
+    traffic_period[0] = 2;
+    traffic_phase[0] = 1;
+    bad_percent[3] = 8;
+    bad_percent[0] = 8;
+    note("crossing: channels 3 and 0 alternate into queue 2");
+    wait_cycles(700);
+    drain("alternating channels");
+
+    // Send late CRCs into one queue
+    for (int lane = 0; lane < 4; lane++) begin
+      crc_policy[lane] = CRC_POLICY_LATE;
+      crc_late_lag[lane] = CRC_WINDOW_NS;
+      start_traffic(lane, 100, 1, 100);
+      traffic_period[lane] = 4;
+      traffic_phase[lane] = lane;
+      bad_percent[lane] = 12;
+    end
+    note("crossing: late CRCs on every channel into queue 1");
+    wait_cycles(450);
+    for (int lane = 0; lane < 4; lane++) begin
+      crc_policy[lane] = CRC_POLICY_MIXED;
+      start_traffic(lane, 100, 1, 100);
+      traffic_period[lane] = 4;
+      traffic_phase[lane] = lane;
+    end
+    consumer_percent[1] = 60;
+    wait_cycles(450);
+    drain("late CRCs into one queue");
+
+    // Reverse verdicts on the next lap
+    defer_reissues = 1'b1;
+    crc_policy[1] = CRC_POLICY_NORMAL;
+    for (int lap = 0; lap < 4; lap++) begin
+      for (int offset = 0; offset < 64; offset++) begin
+        bad = (lap % 2 == 0) ? (offset == 5 || offset == 12 || offset == 20 || offset == 33 || offset == 47)
+                             : (offset == 9 || offset == 16 || offset == 28 || offset == 40 || offset == 55);
+        inject_pattern[1].push_back(bad ? INJECT_BAD : INJECT_GOOD);
+      end
+    end
+    note("crossing: verdicts at the pop cycle on four laps of queue 3");
+    start_traffic(1, 100, 3, 128);
+    while (traffic_left[1] != 0 || lane_offer[1] != null) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(100);
+    crc_policy[1] = CRC_POLICY_LATE;
+    crc_late_lag[1] = CRC_WINDOW_NS;
+    consumer_percent[3] = 50;
+    start_traffic(1, 100, 3, 128);
+    while (traffic_left[1] != 0 || lane_offer[1] != null) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(200);
+    defer_reissues = 1'b0;
+    drain("pop-cycle verdicts");
+    expect_register(REGISTER_ERROR, 0, 'h0F);
+  endtask
+
+  task automatic run_core_reset();
+    for (int lane = 0; lane < 4; lane++) begin
+      start_traffic(lane, 80, -1, -1);
+      bad_percent[lane] = 8;
+      crc_policy[lane] = CRC_POLICY_MIXED;
+      consumer_percent[lane] = 50;
+    end
+    response_percent = 50;
+    wait_cycles(400);
+    core_reset_pulse(10);
+    for (int lane = 0; lane < 4; lane++) begin
+      start_traffic(lane, 80, -1, -1);
+    end
+    wait_cycles(300);
+    drain("after first core reset");
+
+    // Check registers after reset
+    write_register(REGISTER_FLUSH_QUIET, 64);
+    write_register(REGISTER_CONTROL, 0);
+    write_register(REGISTER_RETRY_LIMIT, 1);
+    for (int lane = 0; lane < 4; lane++) begin
+      start_traffic(lane, 90, lane, -1);
+    end
+    consumer_percent[2] = 20;
+    wait_cycles(300);
+    core_reset_pulse(3);
+    expect_register(REGISTER_CONTROL, 1, 'h1);
+    expect_register(REGISTER_RETRY_LIMIT, 3, 'h7);
+    expect_register(REGISTER_FLUSH_QUIET, 128, 'hFF);
+    for (int lane = 0; lane < 4; lane++) begin
+      start_traffic(lane, 80, -1, -1);
+    end
+    wait_cycles(300);
+    drain("after second core reset");
+  endtask
+
+  task automatic run_phy_reset();
+    for (int lane = 0; lane < 4; lane++) begin
+      start_traffic(lane, 85, -1, -1);
+      bad_percent[lane] = 5;
+      crc_policy[lane] = CRC_POLICY_MIXED;
+    end
+    wait_cycles(300);
+    phy_reset_pulse(0, 0, 30);
+    start_traffic(0, 85, -1, -1);
+    wait_cycles(200);
+    phy_reset_pulse(1, 1, 30);
+    start_traffic(1, 85, -1, -1);
+    wait_cycles(200);
+    phy_reset_pulse(2, 2, 15);
+    start_traffic(2, 85, -1, -1);
+    wait_cycles(200);
+    phy_reset_pulse(3, 0, 4);
+    start_traffic(3, 85, -1, -1);
+    wait_cycles(200);
+    drain("PHY resets");
+  endtask
+
+  task automatic run_overflow();
+    int status;
+    int dropped;
+    int held;
+    int overflowed;
+    longint start_cycle;
+
+    // Channel 1 answers after 60 cycles and channel 0 after 20, so reads that the scheduler spaced 40 cycles
+    // apart return to queue 0 together at twice its rate, and grants and passing verdicts are in flight when a
+    // buffer overflows.
+    channel_latency[1] = 60;
+    channel_latency[0] = 20;
+    crc_policy[0] = CRC_POLICY_NORMAL;
+    crc_policy[1] = CRC_POLICY_NORMAL;
+    start_cycle = cycle;
+    start_traffic(1, 100, 0, 30);
+    while (cycle < start_cycle + 40) begin
+      @(posedge core_clk);
+    end
+    disturb_channel(0, "returns into queue 0 at twice its rate", 1'b1);
+    disturb_channel(1, "returns into queue 0 at twice its rate", 1'b1);
+    flush_armed[0] = 1'b0;
+    flush_armed[1] = 1'b0;
+    start_traffic(0, 100, 0, 30);
+    wait_cycles(600);
+    finish_flush(0);
+    finish_flush(1);
+    drain("overflow");
+    channel_latency[0] = read_latency;
+    channel_latency[1] = read_latency;
+    overflowed = -1;
+    for (int channel = 1; channel >= 0; channel--) begin
+      read_register(REGISTER_CHANNEL_STATUS + channel, status, 2);
+      read_register(REGISTER_DROPPED + channel, dropped, 2);
+      note($sformatf("channel %0d status %02h, %0d words dropped", channel, status, dropped));
+      if ((status & 'h3) != 0 && dropped != 0) begin
+        overflowed = channel;
+      end
+    end
+    if (overflowed < 0) begin
+      fail("neither channel 0 nor 1 shows a dqa or dqb overflow with dropped words");
+    end
+    expect_register(REGISTER_ERROR, 0, 'h0F);
+    for (int channel = 0; channel < 2; channel++) begin
+      write_register(REGISTER_CHANNEL_STATUS + channel, 0);
+      expect_register(REGISTER_CHANNEL_STATUS + channel, 0, 'h1F);
+      expect_register(REGISTER_CRC_ERRORS + channel, 0);
+      expect_register(REGISTER_DROPPED + channel, 0);
+    end
+
+    // Flush with a read in the skid
+    consumer_hold[2] = 1'b1;
+    start_traffic(2, 100, 2, -1);
+    held = 0;
+    while (held < 20) begin
+      @(posedge core_clk);
+      held = (sched_req_ready[2] === 1'b0) ? held + 1 : 0;
+    end
+    traffic_left[2] = 0;
+    wait_cycles(read_latency + 60);
+    model.expect_skid_flush(2, last_accepted[2].lane_serial - 1);
+    note("queue 2 full, two reads in the skid of lane 2");
+    phy_reset_pulse(2, 1, 5, 1'b0);
+    wait_cycles(50);
+    consumer_hold[2] = 1'b0;
+    drain("skid at flush");
+  endtask
+
+  task automatic run_alignment();
+    int value;
+    for (int lane = 0; lane < 4; lane++) begin
+      start_traffic(lane, 70, lane, -1);
+      crc_policy[lane] = CRC_POLICY_NORMAL;
+    end
+    wait_cycles(200);
+
+    // Leave out a CRC
+    timing_exempt[0] = 1'b1;
+    drop_crc[0] = 1;
+    disturb_channel(0, "one CRC left out");
+    wait_flush_over(0);
+    wait_cycles(150);
+
+    // Add a CRC
+    timing_exempt[1] = 1'b1;
+    extra_crc[1] = 1;
+    disturb_channel(1, "one extra CRC");
+    wait_flush_over(1);
+    wait_cycles(150);
+
+    // Leave out a dqa word
+    timing_exempt[2] = 1'b1;
+    drop_half[0][2] = 1;
+    disturb_channel(2, "one dqa word left out");
+    wait_flush_over(2);
+    wait_cycles(150);
+
+    // Add a dqa word
+    timing_exempt[3] = 1'b1;
+    extra_half[0][3] = 1;
+    disturb_channel(3, "one extra dqa word");
+    wait_flush_over(3);
+    wait_cycles(150);
+
+    // Leave out a dqb word
+    drop_half[1][1] = 1;
+    disturb_channel(1, "one dqb word left out");
+    wait_flush_over(1);
+    wait_cycles(150);
+
+    // Send dqa words twice
+    start_traffic(2, 100, 2, -1);
+    wait_cycles(100);
+    duplicate_span[2] = 7;
+    duplicate_left[2] = 7;
+    disturb_channel(2, "seven dqa words sent twice");
+    wait_flush_over(2);
+    wait_cycles(150);
+    drain("alignment faults");
+    for (int channel = 0; channel < 4; channel++) begin
+      write_register(REGISTER_CHANNEL_STATUS + channel, 0);
+    end
+
+    // Send a lone CRC
+    device_lone_crc(2);
+    disturb_channel(2, "a CRC with no sector");
+    wait_flush_over(2);
+
+    // Send an unsolicited sector
+    device_unsolicited(0);
+    disturb_channel(0, "a sector with no request");
+    wait_flush_over(0);
+    read_register(REGISTER_ERROR, value, 1);
+    if (value[4] !== 1'b1) begin
+      fail($sformatf("ERROR reads %02h after a sector with no request on channel 0", value));
+    end
+    write_register(REGISTER_ERROR, 'h10, 1);
+    expect_register(REGISTER_ERROR, 0, 'hFF, 1);
+    for (int channel = 0; channel < 4; channel++) begin
+      write_register(REGISTER_CHANNEL_STATUS + channel, 0, 1);
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      timing_exempt[channel] = 1'b0;
+      start_traffic(channel, 70, -1, 200);
+    end
+    wait_cycles(400);
+    drain("after alignment faults");
+  endtask
+
+  task automatic run_config();
+    int value;
+    int sent_before [4];
+    int tag;
+
+    // Read reset values
+    note("config: reset values");
+    expect_register(REGISTER_CONTROL, 1);
+    expect_register(REGISTER_RETRY_LIMIT, 3);
+    expect_register(REGISTER_FLUSH_QUIET, 128);
+    expect_register(REGISTER_ERROR, 0);
+    expect_register(REGISTER_FLUSH, 0);
+    for (int channel = 0; channel < 4; channel++) begin
+      expect_register(REGISTER_CHANNEL_STATUS + channel, 0);
+      expect_register(REGISTER_CRC_ERRORS + channel, 0);
+      expect_register(REGISTER_DROPPED + channel, 0);
+    end
+    expect_register('h05, 0);
+    expect_register('h14, 0);
+    expect_register('hFF, 0);
+
+    // Write and read back
+    write_register(REGISTER_RETRY_LIMIT, 5);
+    expect_register(REGISTER_RETRY_LIMIT, 5);
+    write_register(REGISTER_RETRY_LIMIT, 3, 2);
+    expect_register(REGISTER_RETRY_LIMIT, 3, 'hFFFF, 3);
+    write_register(REGISTER_FLUSH_QUIET, 200);
+    expect_register(REGISTER_FLUSH_QUIET, 200);
+    write_register(REGISTER_FLUSH_QUIET, 10);
+    expect_register(REGISTER_FLUSH_QUIET, 64);
+    write_register(REGISTER_FLUSH_QUIET, 63);
+    expect_register(REGISTER_FLUSH_QUIET, 64);
+    write_register(REGISTER_FLUSH_QUIET, 255);
+    expect_register(REGISTER_FLUSH_QUIET, 255);
+    write_register(REGISTER_FLUSH, 'hF);
+    expect_register(REGISTER_FLUSH, 0);
+    write_register('h05, 'h1234);
+    expect_register('h05, 0);
+    write_register(REGISTER_ERROR, 'hFF);
+    expect_register(REGISTER_ERROR, 0);
+
+    // Flush with FLUSH_QUIET at 64
+    for (int lane = 0; lane < 4; lane++) begin
+      start_traffic(lane, 80, -1, -1);
+      bad_percent[lane] = 4;
+      crc_policy[lane] = CRC_POLICY_MIXED;
+    end
+    wait_cycles(200);
+    write_register(REGISTER_FLUSH_QUIET, 0, 3);
+    expect_register(REGISTER_FLUSH_QUIET, 64, 'hFFFF, 3);
+    phy_reset_pulse(1, 0, 4);
+    note($sformatf("flush with FLUSH_QUIET 64 held ready low for %0d cycles", flush_low_length[1]));
+    start_traffic(1, 80, -1, -1);
+    wait_cycles(200);
+    drain("short quiet time");
+    write_register(REGISTER_FLUSH_QUIET, 128);
+
+    // Toggle CRC checking
+    for (int channel = 0; channel < 4; channel++) begin
+      write_register(REGISTER_CHANNEL_STATUS + channel, 1);
+      sent_before[channel] = bad_crcs_sent[channel];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      start_traffic(lane, 70, -1, -1);
+      bad_percent[lane] = 10;
+    end
+    wait_cycles(300);
+    write_register(REGISTER_CONTROL, 0, 3);
+    note("config: CRC check disabled");
+    wait_cycles(400);
+    write_register(REGISTER_CONTROL, 1, 2);
+    note("config: CRC check enabled");
+    wait_cycles(300);
+    drain("check toggled");
+    for (int channel = 0; channel < 4; channel++) begin
+      expect_register(REGISTER_CRC_ERRORS + channel, bad_crcs_sent[channel] - sent_before[channel]);
+    end
+
+    // Lower the retry limit
+    write_register(REGISTER_RETRY_LIMIT, 1);
+    for (int count = 0; count < 3; count++) begin
+      tag = model.allocate_tag();
+      always_bad_tag[tag] = 1'b1;
+      lane_pending[2].push_back(new_read(tag, 2, 0, INJECT_BAD));
+    end
+    wait_cycles(300);
+    drain("retry limit 1");
+    write_register(REGISTER_RETRY_LIMIT, 0);
+    tag = model.allocate_tag();
+    always_bad_tag[tag] = 1'b1;
+    lane_pending[0].push_back(new_read(tag, 1, 0, INJECT_BAD));
+    wait_cycles(200);
+    drain("retry limit 0");
+    write_register(REGISTER_RETRY_LIMIT, 3);
+
+    // Fill one queue from four lanes
+    note("config: four lanes into a nearly full queue 0");
+    consumer_hold[0] = 1'b1;
+    start_traffic(0, 100, 0, 62);
+    wait_cycles(read_latency + 150);
+    log_pop_lanes = 1'b1;
+    log_pop_queue = 0;
+    pop_lane_log.delete();
+    one_lane_per_queue = 1'b0;
+    @(negedge core_clk);
+    log_pop_from = cycle;
+    for (int count = 0; count < 4; count++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        void'(queue_read(lane, 0, INJECT_GOOD));
+      end
+    end
+    drive_requests();
+    wait_cycles(read_latency + 100);
+    consumer_hold[0] = 1'b0;
+    drain("four lanes into one queue");
+    one_lane_per_queue = 1'b1;
+    log_pop_lanes = 1'b0;
+    check_rotation();
+
+    // Hold the ports
+    note("config: response port held, consumers stalling");
+    for (int lane = 0; lane < 4; lane++) begin
+      start_traffic(lane, 70, -1, -1);
+      bad_percent[lane] = 3;
+    end
+    stall_per_mille = 5;
+    wait_cycles(200);
+    response_hold = 1'b1;
+    wait_cycles(150);
+    response_hold = 1'b0;
+    wait_cycles(150);
+    consumer_hold[1] = 1'b1;
+    wait_cycles(200);
+    consumer_hold[1] = 1'b0;
+    wait_cycles(200);
+    drain("held ports");
+  endtask
+
+  // Lanes reserving one queue in the same cycle take turns, starting after the last winner
+  function automatic void check_rotation();
+    int expected;
+    if (pop_lane_log.size() != 16) begin
+      fail($sformatf("queue 0 popped %0d of the 16 contended reads", pop_lane_log.size()));
+      return;
+    end
+    expected = 1;
+    for (int index = 0; index < 16; index++) begin
+      if (pop_lane_log[index] != expected) begin
+        fail($sformatf("queue 0 popped lane %0d at place %0d of the contended reads, expected lane %0d",
+                       pop_lane_log[index], index, expected));
+        return;
+      end
+      expected = (expected + 1) % 4;
+    end
+  endfunction
+
+  // Run selection
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 1.0;
+    end
+    if (!$value$plusargs("trace=%d", trace_channel)) begin
+      trace_channel = -1;
+    end
+    if (!$value$plusargs("cycles=%d", run_cycles)) begin
+      run_cycles = 0;
+    end
+    if (!$value$plusargs("min_bytes_per_cycle=%d", bench_minimum)) begin
+      bench_minimum = 128;
+    end
+    model = new();
+    traffic_random = new(seed * 4 + 0);
+    port_random = new(seed * 4 + 1);
+    phy_random = new(seed * 4 + 2);
+    idle_random = new(seed * 4 + 3);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_offer[lane] = null;
+      last_accepted[lane] = null;
+      duplicate_anchor[lane] = null;
+    end
+    cycle_limit = (run_cycles > 0) ? run_cycles + 20000 : 30000;
+    set_clocks(test_name == "random", seed % 2);
+    $display("forktail_tb: test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    for (int channel = 0; channel < 4; channel++) begin
+      $display("channel %0d phases: dqa %0.3f dqb %0.3f edc %0.3f ns", channel, clock_phase[0][channel],
+               clock_phase[1][channel], clock_phase[2][channel]);
+    end
+    clocks_ready = 1'b1;
+    reset_all();
+    ports_always_ready();
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "kill_burst": run_kill_burst();
+      "crossing": run_crossing();
+      "core_reset": run_core_reset();
+      "phy_reset": run_phy_reset();
+      "overflow": run_overflow();
+      "alignment": run_alignment();
+      "config": run_config();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
