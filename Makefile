@@ -1,0 +1,32 @@
+# Forktail-EDC build
+
+include tools/common.mk
+include tools/channel.mk
+include tools/top.mk
+
+.DEFAULT_GOAL := place
+
+.PHONY: ci model place synth early check signoff-bench
+
+# Checks that every landing runs
+ci:
+	bash scripts/ci.sh
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# Both levels through placement
+synth: channel-synth top-synth
+place: channel-place top-placed
+
+# Constraints and taps of each level before routing
+early: channel-early top-early
+
+# Floorplan and scan targets of the placed partition
+check: channel-check
+
+# Bench runs on the RTL at both levels
+signoff-bench:
+	$(SIGNOFF) run signoff/read_channel.toml --only lock,design,bench --out build/signoff_bench_channel
+	$(SIGNOFF) run signoff/forktail.toml --only lock,design,bench --out build/signoff_bench_top

@@ -1,0 +1,111 @@
+# Forktail top level
+
+include = "signoff/forktail.limits.toml"
+design = "designs/forktail.json"
+
+[vars]
+channel_views = "build/channel/views"
+top_views = "build/top/views"
+
+[files]
+synth = "build/top/synth/forktail.v"
+def = "build/top/forktail.final.def"
+gds = "build/top/forktail.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/forktail.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/forktail.shift.sdc"]
+
+# Register files. The build writes a copy of each Liberty view without its power groups
+# under build/, so that macro_mw alone sets their power (the kit's view adds 5.5 mW).
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$top_views/fakeregfile_64x64.lib"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$top_views/fakeregfile_128x64.lib"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# Channel partition, hardened and placed four times
+[[macro]]
+name = "read_channel"
+lef = "$channel_views/read_channel.lef"
+gds = "$channel_views/read_channel.gds"
+lib = { slow = "$channel_views/read_channel_slow.lib", typical = "$channel_views/read_channel_typical.lib", fast = "$channel_views/read_channel_fast.lib" }
+
+# Each rail is fed at points 40 um apart along its M9 straps (20 um pitch, flow/forktail/pdn.tcl),
+# standing for the vias from the GPU's grid. Straps over the notch start at y = 42 um.
+[power]
+sources.VDD = [
+    ["M9", 5.68, 21.4], ["M9", 5.68, 61.4], ["M9", 5.68, 101.4], ["M9", 25.68, 21.4],
+    ["M9", 25.68, 61.4], ["M9", 25.68, 101.4], ["M9", 45.68, 21.4], ["M9", 45.68, 61.4],
+    ["M9", 45.68, 101.4], ["M9", 65.68, 21.4], ["M9", 65.68, 61.4], ["M9", 65.68, 101.4],
+    ["M9", 85.68, 21.4], ["M9", 85.68, 61.4], ["M9", 85.68, 101.4], ["M9", 105.68, 21.4],
+    ["M9", 105.68, 61.4], ["M9", 105.68, 101.4], ["M9", 125.68, 21.4], ["M9", 125.68, 61.4],
+    ["M9", 125.68, 101.4], ["M9", 145.68, 21.4], ["M9", 145.68, 61.4], ["M9", 145.68, 101.4],
+    ["M9", 165.68, 21.4], ["M9", 165.68, 61.4], ["M9", 165.68, 101.4], ["M9", 185.68, 21.4],
+    ["M9", 185.68, 61.4], ["M9", 185.68, 101.4], ["M9", 205.68, 21.4], ["M9", 205.68, 61.4],
+    ["M9", 205.68, 101.4], ["M9", 225.68, 21.4], ["M9", 225.68, 61.4], ["M9", 225.68, 101.4],
+    ["M9", 245.68, 21.4], ["M9", 245.68, 61.4], ["M9", 245.68, 101.4], ["M9", 265.68, 21.4],
+    ["M9", 265.68, 61.4], ["M9", 265.68, 101.4], ["M9", 285.68, 21.4], ["M9", 285.68, 61.4],
+    ["M9", 285.68, 101.4], ["M9", 305.68, 21.4], ["M9", 305.68, 61.4], ["M9", 305.68, 101.4],
+    ["M9", 325.68, 21.4], ["M9", 325.68, 61.4], ["M9", 325.68, 101.4], ["M9", 345.68, 61.4],
+    ["M9", 345.68, 101.4], ["M9", 365.68, 61.4], ["M9", 365.68, 101.4], ["M9", 385.68, 61.4],
+    ["M9", 385.68, 101.4], ["M9", 405.68, 61.4], ["M9", 405.68, 101.4], ["M9", 425.68, 61.4],
+    ["M9", 425.68, 101.4], ["M9", 445.68, 61.4], ["M9", 445.68, 101.4],
+]
+sources.VSS = [
+    ["M9", 3.08, 21.4], ["M9", 3.08, 61.4], ["M9", 3.08, 101.4], ["M9", 23.08, 21.4],
+    ["M9", 23.08, 61.4], ["M9", 23.08, 101.4], ["M9", 43.08, 21.4], ["M9", 43.08, 61.4],
+    ["M9", 43.08, 101.4], ["M9", 63.08, 21.4], ["M9", 63.08, 61.4], ["M9", 63.08, 101.4],
+    ["M9", 83.08, 21.4], ["M9", 83.08, 61.4], ["M9", 83.08, 101.4], ["M9", 103.08, 21.4],
+    ["M9", 103.08, 61.4], ["M9", 103.08, 101.4], ["M9", 123.08, 21.4], ["M9", 123.08, 61.4],
+    ["M9", 123.08, 101.4], ["M9", 143.08, 21.4], ["M9", 143.08, 61.4], ["M9", 143.08, 101.4],
+    ["M9", 163.08, 21.4], ["M9", 163.08, 61.4], ["M9", 163.08, 101.4], ["M9", 183.08, 21.4],
+    ["M9", 183.08, 61.4], ["M9", 183.08, 101.4], ["M9", 203.08, 21.4], ["M9", 203.08, 61.4],
+    ["M9", 203.08, 101.4], ["M9", 223.08, 21.4], ["M9", 223.08, 61.4], ["M9", 223.08, 101.4],
+    ["M9", 243.08, 21.4], ["M9", 243.08, 61.4], ["M9", 243.08, 101.4], ["M9", 263.08, 21.4],
+    ["M9", 263.08, 61.4], ["M9", 263.08, 101.4], ["M9", 283.08, 21.4], ["M9", 283.08, 61.4],
+    ["M9", 283.08, 101.4], ["M9", 303.08, 21.4], ["M9", 303.08, 61.4], ["M9", 303.08, 101.4],
+    ["M9", 323.08, 21.4], ["M9", 323.08, 61.4], ["M9", 323.08, 101.4], ["M9", 343.08, 61.4],
+    ["M9", 343.08, 101.4], ["M9", 363.08, 61.4], ["M9", 363.08, 101.4], ["M9", 383.08, 61.4],
+    ["M9", 383.08, 101.4], ["M9", 403.08, 61.4], ["M9", 403.08, 101.4], ["M9", 423.08, 61.4],
+    ["M9", 423.08, 101.4], ["M9", 443.08, 61.4], ["M9", 443.08, 101.4],
+]
+
+# Crossings into the top
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "synchronized once by reset_sync, then distributed through equal register stages"
+
+[[crossing]]
+scheme = "other"
+from = ["ch*_dqa_rst_n", "ch*_dqb_rst_n", "ch*_edc_rst_n"]
+reason = "go straight to the channel partition, which synchronizes each in its own PHY domain and in core"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data, read only in shift mode; scan_en holds every scan flop on its functional input here"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "changes only while every reset is asserted"
+
+# Scan chains are stitched after the first placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout; the RTL ties scan_out low"
