@@ -28,8 +28,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Hold scan_en at 0, so that every scan flop takes its functional input
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold scan_clk low, as the tester does in this mode. The clock mux maps to a form with a
-# consensus term, through which the timer would still pass scan_clk.
+# Hold scan_clk low, as the tester does in this mode
 set_case_analysis 0 [get_ports scan_clk]
 
 # Derate every cell and net by 5%

@@ -20,8 +20,7 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # Functional mode holds the clock muxes on the PHY clocks
 set_case_analysis 0 [get_ports test_mode]
-# The tester holds scan_clk low in functional mode. The clock muxes map to a
-# form with a consensus term, through which the timer would still pass it.
+# The tester holds scan_clk low in functional mode
 set_case_analysis 0 [get_ports scan_clk]
 # Functional mode holds every scan flop and clock gate on its functional input
 set_case_analysis 0 [get_ports scan_en]

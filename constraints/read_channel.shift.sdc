@@ -12,8 +12,7 @@ set_clock_uncertainty -hold 10 [get_clocks {core_clk scan_clk}]
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode holds every scan flop on SI and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
-# The PHY clocks stand still during shift. The clock muxes map to a form with a
-# consensus term, through which the timer would still pass them.
+# The PHY clocks stand still during shift
 set_case_analysis 0 [get_ports {dqa_clk dqb_clk edc_clk}]
 
 # On-chip variation
@@ -38,8 +37,15 @@ set core_outputs [get_ports {sector_* verdict_* flush_active status_overflow[*] 
 set_output_delay -max 4000 {*}[at_mean_arrival core_clk] $core_outputs
 set_output_delay -min 0 {*}[at_mean_arrival core_clk] $core_outputs
 
+# PHY lanes
+# The lanes stand still during shift, because the recovered clocks that launch
+# them stand still, and every register that they reach takes SI. Timed against
+# scan_clk at 0 ns they would ask for hold padding that functional setup on
+# the same pins cannot give.
+set_case_analysis 0 [get_ports {dqa_valid dqa_data[*] dqb_valid dqb_data[*] edc_valid[*] edc_crc[*]}]
+
 # Ports of the PHY-side registers, now on scan_clk
-set phy_inputs [get_ports {dqa_valid dqa_data[*] dqb_valid dqb_data[*] edc_valid[*] edc_crc[*] scan_in[0] scan_in[1] scan_in[2]}]
+set phy_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_input_delay -max 4000 {*}[at_mean_arrival scan_clk] $phy_inputs
 set_input_delay -min 0 {*}[at_mean_arrival scan_clk] $phy_inputs
 set phy_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]

@@ -30,8 +30,23 @@ export IO_PLACER_V = M5
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/read_channel/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/read_channel/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/read_channel/pin_order.tcl
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = flow/read_channel/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = flow/read_channel/port_buffers_release.tcl
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+export PRE_CTS_TCL = flow/read_channel/clock_wires.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/read_channel/cts_repair.tcl
+export CHANNEL_CONSTRAINTS = $(SDC_FILE)
+
+# Repair margins at the slow and fast corners. Routing takes about 4 ps of
+# hold from the global-route estimate, and flat timing of the top reads hold
+# inside a partition another 4 to 6 ps worse than the partition alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15

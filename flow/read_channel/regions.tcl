@@ -8,7 +8,7 @@ set bottom [$core yMin]
 set right [$core xMax]
 set top [$core yMax]
 
-# Collect each PHY writer's registers and clock gates, and the core registers
+# Collect each PHY writer's registers and clock gates
 proc regions::registers_of {clock} {
     lmap inst [all_registers -clock $clock] {sta::sta_to_db_inst $inst}
 }
@@ -16,7 +16,6 @@ set writers [dict create \
     dqa_clk [regions::registers_of dqa_clk] \
     edc_clk [regions::registers_of edc_clk] \
     dqb_clk [regions::registers_of dqb_clk]]
-set core_registers [regions::registers_of core_clk]
 set gates {dqa_clk u_buffer_a.* edc_clk u_buffer_edc.* dqb_clk u_buffer_b.*}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -27,6 +26,47 @@ foreach inst [$block getInsts] {
             dict lappend writers $clock $inst
         }
     }
+}
+
+# Add each writer's own logic, the cones in front of its registers and clock
+# gates back to the next register or port, so that the write decode, the full
+# check and the clock multiplexer sit beside what they drive rather than
+# beyond the region's edge
+proc regions::write_logic {insts taken} {
+    set found {}
+    set pending $insts
+    while {[llength $pending]} {
+        set pending [lassign $pending inst]
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                continue
+            }
+            foreach driver [[$input getNet] getITerms] {
+                set cell [$driver getInst]
+                if {![$driver isOutputSignal] || [dict exists $taken $cell] || [[$cell getMaster] isSequential]} {
+                    continue
+                }
+                dict set taken $cell 1
+                lappend found $cell
+                lappend pending $cell
+            }
+        }
+    }
+    return $found
+}
+set taken [dict create]
+dict for {clock insts} $writers {
+    foreach inst $insts {
+        dict set taken $inst 1
+    }
+}
+dict for {clock insts} $writers {
+    set logic [regions::write_logic $insts $taken]
+    foreach inst $logic {
+        dict set taken $inst 1
+    }
+    dict lappend writers $clock {*}$logic
+    puts "regions: $clock write logic, [llength $logic] cells"
 }
 
 # Add each buffer's read multiplexer, the logic that its storage words feed up
@@ -64,9 +104,11 @@ dict for {clock insts} $writers {
     puts "regions: $clock read multiplexer, [llength $logic] cells"
 }
 
-# Each region holds its registers at this density and leaves the rest of
-# the core to the read multiplexers and other logic between them
-set density 0.7
+# Each region holds its writer at this density and leaves the rest of the
+# core to the logic between them. The scan hold buffers, the port buffers, the
+# scan enable buffers and the clock tree join the regions later, and bring
+# them to about 0.74 once routed.
+set density 0.6
 set row [[[lindex [$block getRows] 0] getSite] getHeight]
 proc regions::area_of {insts} {
     tcl::mathop::+ 0.0 {*}[lmap inst $insts {expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}}]
@@ -94,7 +136,8 @@ dict for {clock insts} $writers {
     set x [expr {$x + $width}]
 }
 
-# The read side, CRC checker, tracker, status and output registers run along the north edge
-set height [expr {$row * int(ceil([regions::area_of $core_registers] / $density / ($right - $left) / $row))}]
-regions::create $block north_core $core_registers [list $left [expr {$top - $height}] $right $top]
-puts [format "regions: core, %d registers, %.1f%% of the height" [llength $core_registers] [expr {100.0 * $height / ($top - $bottom)}]]
+# The read side, CRC checker, tracker, status and output registers get no
+# region. The writer regions leave them the north half, along the north pins.
+# Fenced on their own, the core registers pulled their logic against the
+# fence, and every register's wires crossed one row of routing cells there,
+# which overflowed.

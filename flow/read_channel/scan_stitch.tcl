@@ -199,30 +199,46 @@ foreach iterm $sinks {
     $iterm connect $root
 }
 
-# Build the scan enable tree by position, since case analysis keeps repair off this net
+# Build the scan enable tree by position, since case analysis keeps repair off
+# this net. Each buffer serves sinks of one placement region and joins that
+# region's group, or the legalizer puts it outside every region and its wires
+# cross the region twice.
+proc scan::group_of {inst} {
+    set group [$inst getGroup]
+    expr {$group eq "NULL" ? "" : $group}
+}
 set level 0
 set tree {}
-set items [lmap iterm $sinks {list $iterm {*}[scan::centre [$iterm getInst]]}]
+set items [lmap iterm $sinks {list $iterm {*}[scan::centre [$iterm getInst]] [scan::group_of [$iterm getInst]]}]
 while {[llength $items] > $scan::fanout} {
     set next {}
     set count 0
-    foreach group [scan::cluster $items $scan::fanout] {
-        set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_en_buffer_${level}_$count]
-        set net [odb::dbNet_create $block scan_en_${level}_$count]
-        [$buffer findITerm Y] connect $net
-        [$buffer findITerm A] connect $root
-        foreach item $group {
-            [lindex $item 0] connect $net
-        }
-        $buffer setLocation [expr {int($x * $scan::dbu)}] [expr {int($y * $scan::dbu)}]
-        $buffer setPlacementStatus PLACED
-        lappend tree $buffer $net
-        lappend next [list [$buffer findITerm A] $x $y]
-        incr count
+    set by_group {}
+    foreach item $items {
+        dict lappend by_group [lindex $item 3] [lrange $item 0 2]
     }
-    puts "scan_stitch: scan enable level $level, $count buffers"
+    dict for {region members} $by_group {
+        foreach cluster [scan::cluster $members $scan::fanout] {
+            set x [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / [llength $cluster]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] / [llength $cluster]}]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_en_buffer_${level}_$count]
+            set net [odb::dbNet_create $block scan_en_${level}_$count]
+            [$buffer findITerm Y] connect $net
+            [$buffer findITerm A] connect $root
+            foreach item $cluster {
+                [lindex $item 0] connect $net
+            }
+            if {$region ne ""} {
+                $region addInst $buffer
+            }
+            $buffer setLocation [expr {int($x * $scan::dbu)}] [expr {int($y * $scan::dbu)}]
+            $buffer setPlacementStatus PLACED
+            lappend tree $buffer $net
+            lappend next [list [$buffer findITerm A] $x $y $region]
+            incr count
+        }
+    }
+    puts "scan_stitch: scan enable level $level, $count buffers for [dict size $by_group] groups of sinks"
     set items $next
     incr level
 }

@@ -4,9 +4,13 @@ foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 read_db $::env(DATABASE)
-read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Time the routed partition through its built tree, on extracted parasitics
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 # One corner a session, so that each view keeps its own clock-to-output
 write_timing_model -library_name read_channel_$::env(CORNER) -cell_name read_channel $::env(OUT_DIR)/read_channel_$::env(CORNER).lib

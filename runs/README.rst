@@ -1,0 +1,28 @@
+Runs
+====
+
+This table lists the layout runs of the channel partition (``read_channel``).
+A run named in the first column has a record of the same name in this folder.
+
+Setup is the worst functional slack at the slow corner (SS) and hold the worst
+functional slack at the fast corner (FF). They come from sign-off where the
+run reached it, else from the last stage's own timing at each corner. For a
+run that stopped at the global route they are the clock tree stage's, after
+its repair. Overflow is given after the global route and after its repair.
+DRC counts the detailed router's violations, and area is the cell area
+without fillers.
+
+======== ========== ============== ========== ========== ========== ============ ===== ==========
+Run      Date       Stage reached  WNS (ps)   TNS (ps)   Hold (ps)  Overflow     DRC   Area (um2)
+======== ========== ============== ========== ========== ========== ============ ===== ==========
+ch-001   2026-12-20 clock tree     -19.5      -1,642     +8.6       (not run)          3,019
+ch-002   2026-12-20 global route   +4.8       0          +9.3       80 / 67            3,039
+ch-003   2026-12-20 global route   +26.5      0          +10.0      45 / 25            3,007
+ch-004   2026-12-20 global route   +28.7      0          +9.9       8 / 2              3,048
+ch-005   2026-12-20 global route   +11.0      0          +10.0      13 / 4             3,030
+ch-006   2026-12-20 sign-off       +13.1      0          +6.0       1 / 0        0     3,009
+ch-007   2026-12-20 global route   +5.6       0          +9.9       0 / 0              3,127
+ch-008   2026-12-20 sign-off       +20.9      0          +12.4      0 / 0        0     3,085
+ch-009   2026-12-20 routed         +34.4      0          +11.8      1 / 1        0     3,075
+ch-010   2026-12-20 sign-off       +30.6      0          +11.5      0 / 0        0     3,055
+======== ========== ============== ========== ========== ========== ============ ===== ==========
