@@ -21,7 +21,16 @@ CHANNEL_SYNTH_LIBS := $(call asap7_libs,R,SS)
 # The platform sets DONT_USE_CELLS itself, so only make's command line can replace it
 channel_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(CHANNEL_CONFIG) WORK_HOME=$(CHANNEL_ORFS) \
-	OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+	OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	CTS_ARGS='$(CHANNEL_CTS_ARGS)'
+
+# Clock tree options of the layout tool. Its tree builder spends skew on data
+# paths unless -max_skew bounds it. 50 ps leaves 30 ps of the PHY clocks'
+# 80 ps for routing and the corners. The tree is built of LVT buffers, because
+# the lane inputs lose 10% of the PHY clocks' insertion to derates.
+CHANNEL_CTS_BUFFERS := BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
+CHANNEL_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 50 \
+	-buf_list {$(foreach cell,$(CHANNEL_CTS_BUFFERS),$(cell)_ASAP7_75t_L)}
 
 # Settings that each stage reads from the flow settings; hook files among them
 # count by content. The settings file is not included here, so that its
@@ -30,16 +39,21 @@ channel_db_settings := DESIGN_NAME PLATFORM SDC_FILE ASAP7_USE_VT CORNER CORNERS
 channel_floorplan_settings := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PRE_FLOORPLAN_TCL \
 	POST_FLOORPLAN_TCL PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 channel_place_gp_settings := PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL PRE_IO_PLACEMENT_TCL \
-	IO_PLACER_H IO_PLACER_V PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
+	IO_PLACER_H IO_PLACER_V PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN DONT_BUFFER_PORTS \
+	PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL
 channel_place_settings := TNS_END_PERCENT PLACE_DENSITY
-channel_cts_settings :=
-channel_route_settings :=
+channel_cts_settings := PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CHANNEL_CONSTRAINTS \
+	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+channel_grt_settings := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR \
+	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+channel_route_settings := PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_END_ITERATION FILL_CELLS
+channel_final_settings := USE_FILL PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
 channel_values = $(shell grep -E '^export ($(subst $(space),|,$(strip $(1)))) ' $(CHANNEL_CONFIG) | tr -d '$$()')
 channel_hooks = $(filter %.tcl,$(call channel_values,$(1)))
 
-.PHONY: channel-synth channel-floorplan channel-place-gp channel-place channel-cts channel-route \
+.PHONY: channel-synth channel-floorplan channel-place-gp channel-place channel-cts channel-grt channel-route \
 	channel-final channel-timing channel-eqcheck channel-early channel-image channel-views \
-	channel-check clean-channel
+	channel-check channel-cts-report channel-final-report channel-final-image clean-channel
 
 channel-synth: $(CHANNEL_STAMPS)/synth.done
 channel-floorplan: $(CHANNEL_STAMPS)/floorplan.done
@@ -164,36 +178,82 @@ $(CHANNEL)/placed.png: $(CHANNEL)/placed.def flow/read_channel/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(OPENROAD) -exit -no_splash flow/read_channel/picture.tcl > $(CHANNEL)/picture.log 2>&1
 
-# Abstract and timing views of the placed partition, each corner in its own
-# session, from constraints without the driving cells
-channel-views: $(CHANNEL_STAMPS)/place.done flow/read_channel/views.tcl
+# Abstract and timing views of the routed partition for the top, each corner
+# in its own session, from constraints without the driving cells
+channel-views: $(CHANNEL_STAMPS)/final.done flow/read_channel/views.tcl
 	@mkdir -p $(CHANNEL)/views
 	grep -v '^set_driving_cell' $(CHANNEL_SDC) > $(CHANNEL)/views/read_channel.sdc
 	@$(foreach corner,slow:SS fast:FF typical:TT,\
 	CORNER=$(word 1,$(subst :, ,$(corner))) LIBS="$(call asap7_libs,R,$(word 2,$(subst :, ,$(corner)))) $(call asap7_libs,L,$(word 2,$(subst :, ,$(corner))))" \
-	DATABASE=$(CHANNEL_RESULTS)/3_place.odb SDC=$(CHANNEL)/views/read_channel.sdc PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(CHANNEL)/views \
+	DATABASE=$(CHANNEL_RESULTS)/6_final.odb SPEF=$(CHANNEL_RESULTS)/6_final.spef SDC=$(CHANNEL)/views/read_channel.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(CHANNEL)/views \
 	$(PNR) -exit flow/read_channel/views.tcl > $(CHANNEL)/views/$(word 1,$(subst :, ,$(corner))).log 2>&1 || exit 1; \
 	grep "^views:" $(CHANNEL)/views/$(word 1,$(subst :, ,$(corner))).log;)
 
-# Later stages, not yet set up beyond the stock steps
+# Clock tree, with setup and hold repair behind it at both corners
 $(CHANNEL_STAMPS)/cts.sum: $(CHANNEL_STAMPS)/place.done FORCE
-	$(call content_stamp,$(CHANNEL_STAMPS)/place.sum,$(call channel_values,$(channel_cts_settings)))
+	$(call content_stamp,$(CHANNEL_STAMPS)/place.sum $(call channel_hooks,$(channel_cts_settings)),$(call channel_values,$(channel_cts_settings)) '$(CHANNEL_CTS_ARGS)')
 
 $(CHANNEL_STAMPS)/cts.done: $(CHANNEL_STAMPS)/cts.sum $(CHANNEL_STAMPS)/place.done
 	$(channel_orfs) do-cts
 	@touch $@
 
-$(CHANNEL_STAMPS)/route.sum: $(CHANNEL_STAMPS)/cts.done FORCE
-	$(call content_stamp,$(CHANNEL_STAMPS)/cts.sum,$(call channel_values,$(channel_route_settings)))
+# Global route and the repair on its parasitics
+$(CHANNEL_STAMPS)/grt.sum: $(CHANNEL_STAMPS)/cts.done FORCE
+	$(call content_stamp,$(CHANNEL_STAMPS)/cts.sum $(call channel_hooks,$(channel_grt_settings)),$(call channel_values,$(channel_grt_settings)))
 
-$(CHANNEL_STAMPS)/route.done: $(CHANNEL_STAMPS)/route.sum $(CHANNEL_STAMPS)/cts.done
-	$(channel_orfs) do-route
+$(CHANNEL_STAMPS)/grt.done: $(CHANNEL_STAMPS)/grt.sum $(CHANNEL_STAMPS)/cts.done
+	$(channel_orfs) do-5_1_grt
+	@grep -E "GRT-0096|GRT-0101|overflow" $(CHANNEL_ORFS)/logs/$(PLATFORM)/read_channel/base/5_1_grt.log | tail -4 || true
+	@touch $@
+
+# Detailed route and filler cells
+$(CHANNEL_STAMPS)/route.sum: $(CHANNEL_STAMPS)/grt.done FORCE
+	$(call content_stamp,$(CHANNEL_STAMPS)/grt.sum $(call channel_hooks,$(channel_route_settings)),$(call channel_values,$(channel_route_settings)))
+
+$(CHANNEL_STAMPS)/route.done: $(CHANNEL_STAMPS)/route.sum $(CHANNEL_STAMPS)/grt.done
+	$(channel_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# Final database, extraction and GDS
+$(CHANNEL_STAMPS)/final.sum: $(CHANNEL_STAMPS)/route.done FORCE
+	$(call content_stamp,$(CHANNEL_STAMPS)/route.sum $(call channel_hooks,$(channel_final_settings)),$(call channel_values,$(channel_final_settings)))
+
+$(CHANNEL_STAMPS)/final.done: $(CHANNEL_STAMPS)/final.sum $(CHANNEL_STAMPS)/route.done
+	$(channel_orfs) do-finish
+	$(channel_orfs) do-gds
 	@touch $@
 
 channel-cts: $(CHANNEL_STAMPS)/cts.done
+channel-grt: $(CHANNEL_STAMPS)/grt.done
 channel-route: $(CHANNEL_STAMPS)/route.done
-channel-final: $(CHANNEL_STAMPS)/route.done
-	$(channel_orfs) do-finish
+channel-final: $(CHANNEL_STAMPS)/final.done
+
+# Timing at each corner in its own session, from the committed constraints
+channel_report = $(foreach corner,slow:SS fast:FF,\
+	CORNER=$(word 1,$(subst :, ,$(corner))) LIBS="$(call asap7_libs,R,$(word 2,$(subst :, ,$(corner)))) $(call asap7_libs,L,$(word 2,$(subst :, ,$(corner))))" \
+	DATABASE=$(1) SPEF=$(2) SDC=$(CHANNEL_SDC) STAGE=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+	REPORT=$(CHANNEL)/reports/$(3)_$(word 1,$(subst :, ,$(corner))).txt \
+	$(PNR) -exit flow/read_channel/report_stage.tcl > $(CHANNEL)/reports/$(3)_$(word 1,$(subst :, ,$(corner))).log 2>&1 || exit 1; \
+	grep -E "^report_stage: |^Design area" $(CHANNEL)/reports/$(3)_$(word 1,$(subst :, ,$(corner))).log;)
+
+channel-cts-report: $(CHANNEL_STAMPS)/cts.done flow/read_channel/report_stage.tcl
+	@mkdir -p $(CHANNEL)/reports
+	@$(call channel_report,$(CHANNEL_RESULTS)/4_cts.odb,,cts)
+
+channel-final-report: $(CHANNEL_STAMPS)/final.done flow/read_channel/report_stage.tcl
+	@mkdir -p $(CHANNEL)/reports
+	@$(call channel_report,$(CHANNEL_RESULTS)/6_final.odb,$(CHANNEL_RESULTS)/6_final.spef,final)
+
+# Layout picture of the routed partition, full size and small
+channel-final-image: $(CHANNEL)/final.png
+
+$(CHANNEL)/final.png: $(CHANNEL_STAMPS)/final.done flow/read_channel/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(CHANNEL_RESULTS)/6_final.def IMAGE=$@ RESOLUTION=0.05 PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(OPENROAD) -exit -no_splash flow/read_channel/picture.tcl > $(CHANNEL)/final_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(CHANNEL_RESULTS)/6_final.def IMAGE=$(CHANNEL)/final_small.png RESOLUTION=0.25 PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(OPENROAD) -exit -no_splash flow/read_channel/picture.tcl >> $(CHANNEL)/final_picture.log 2>&1
+	@grep "^picture:" $(CHANNEL)/final_picture.log
 
 clean-channel:
 	rm -rf $(CHANNEL)
