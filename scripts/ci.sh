@@ -32,10 +32,12 @@ step place_channel make channel-place
 step check_channel make channel-check
 step equivalence_channel make channel-eqcheck
 step early_channel signoff run signoff/read_channel.toml --early build/channel/placed.def --out build/ci/signoff_early_channel
+step views_channel make channel-place-views
 
-# The top's synthesized netlist against its constraints
-step synth_top make top-synth
-step early_top signoff run signoff/forktail.toml --early build/top/synth/forktail.v --out build/ci/signoff_early_top
+# The top's synthesized netlist against its constraints, the partition by its placed views
+placed_views=build/channel/place_views
+step synth_top make top-synth CHANNEL_SLOW_LIB="$PWD/$placed_views/read_channel_slow.lib"
+step early_top signoff run signoff/forktail.toml --early build/top/synth/forktail.v -D channel_views=$placed_views --out build/ci/signoff_early_top
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
