@@ -52,7 +52,7 @@ channel_values = $(shell grep -E '^export ($(subst $(space),|,$(strip $(1)))) ' 
 channel_hooks = $(filter %.tcl,$(call channel_values,$(1)))
 
 .PHONY: channel-synth channel-floorplan channel-place-gp channel-place channel-cts channel-grt channel-route \
-	channel-final channel-timing channel-eqcheck channel-early channel-image channel-views \
+	channel-final channel-timing channel-eqcheck channel-early channel-image channel-views channel-place-views \
 	channel-check channel-cts-report channel-final-report channel-final-image clean-channel
 
 channel-synth: $(CHANNEL_STAMPS)/synth.done
@@ -189,6 +189,16 @@ channel-views: $(CHANNEL_STAMPS)/final.done flow/read_channel/views.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(CHANNEL)/views \
 	$(PNR) -exit flow/read_channel/views.tcl > $(CHANNEL)/views/$(word 1,$(subst :, ,$(corner))).log 2>&1 || exit 1; \
 	grep "^views:" $(CHANNEL)/views/$(word 1,$(subst :, ,$(corner))).log;)
+
+# Views of the placed partition, with ideal clocks, for the top's early checks
+# before the partition is routed
+channel-place-views: $(CHANNEL_STAMPS)/place.done flow/read_channel/place_views.tcl
+	@mkdir -p $(CHANNEL)/place_views
+	grep -v '^set_driving_cell' $(CHANNEL_SDC) > $(CHANNEL)/place_views/read_channel.sdc
+	LIBS="$(SLOW_LIBS)" DATABASE=$(CHANNEL_RESULTS)/3_place.odb SDC=$(CHANNEL)/place_views/read_channel.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(CHANNEL)/place_views \
+	$(PNR) -exit flow/read_channel/place_views.tcl > $(CHANNEL)/place_views/views.log 2>&1
+	@grep "^place_views:" $(CHANNEL)/place_views/views.log
 
 # Clock tree, with setup and hold repair behind it at both corners
 $(CHANNEL_STAMPS)/cts.sum: $(CHANNEL_STAMPS)/place.done FORCE
