@@ -3,6 +3,7 @@
 include tools/common.mk
 include tools/channel.mk
 include tools/top.mk
+include tools/checks.mk
 
 .DEFAULT_GOAL := place
 
