@@ -1,0 +1,85 @@
+# Project checks beyond sign-off
+
+ifndef PLATFORM_DIR
+include tools/common.mk
+endif
+
+CHECKS := build/checks
+CHANNEL_RESULTS ?= $(CURDIR)/build/channel/orfs/results/$(PLATFORM)/read_channel/base
+CHANNEL_STAMPS ?= build/channel/stamps
+CHECKS_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CHECKS_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+CHECKS_SIMULATE := $(SIM) sim
+
+.PHONY: checks checks-gray checks-scan checks-four-state checks-targets
+
+checks: checks-gray checks-scan checks-four-state checks-targets
+
+# Gray pointer skew and delay, each corner in its own session. GRAY_LEVEL=top
+# times the four partitions flat inside the routed top.
+GRAY_LEVEL ?= channel
+ifeq ($(GRAY_LEVEL),top)
+GRAY_TOP_RESULTS ?= $(CURDIR)/build/top/orfs/results/$(PLATFORM)/forktail/base
+gray_inputs = LEFS="$(TECH_LEF) $(CELL_LEFS) $(CHECKS_MACRO_LEFS)" TOP=forktail \
+	NETLISTS="$(CHANNEL_RESULTS)/6_final.v $(GRAY_TOP_RESULTS)/6_final.v" \
+	SPEF=$(GRAY_TOP_RESULTS)/6_final.spef PARTITION_SPEF=$(CHANNEL_RESULTS)/6_final.spef \
+	PREFIXES="u_channel0/ u_channel1/ u_channel2/ u_channel3/" SDC=constraints/forktail.func.sdc
+gray_libs = $(CHECKS_MACRO_LIBS)
+gray_ready :=
+else
+GRAY_SPEF ?= $(CHANNEL_RESULTS)/6_final.spef
+gray_inputs = DATABASE=$(CHANNEL_RESULTS)/6_final.odb SPEF=$(GRAY_SPEF) SDC=constraints/read_channel.func.sdc
+gray_libs =
+gray_ready := $(CHANNEL_STAMPS)/final.done
+endif
+
+gray_corner = CORNER=$(1) LIBS="$(call asap7_libs,R,$(2)) $(call asap7_libs,L,$(2)) $(gray_libs)" \
+	TABLE=$(CHECKS)/gray/gray_skew.txt $(gray_inputs) \
+	$(PNR) -exit scripts/gray_skew.tcl > $(CHECKS)/gray/$(1).log 2>&1 || status=1; \
+	grep -E "^(gray_skew|PASS|FAIL)" $(CHECKS)/gray/$(1).log || tail -5 $(CHECKS)/gray/$(1).log;
+
+checks-gray: $(gray_ready)
+	@mkdir -p $(CHECKS)/gray
+	@rm -f $(CHECKS)/gray/gray_skew.txt
+	@status=0; \
+	$(call gray_corner,slow,SS) \
+	$(call gray_corner,fast,FF) \
+	echo "checks-gray: table in $(CHECKS)/gray/gray_skew.txt"; \
+	cat $(CHECKS)/gray/gray_skew.txt; \
+	$(if $(filter channel,$(GRAY_LEVEL)),echo "checks-gray: channels 0 to 3 are copies of this hardened layout and share its six buses";) \
+	exit $$status
+
+# Scan shift through every chain of the routed partition, from a netlist
+# written out of the routed database, on cell models made from Liberty
+SCAN_NETLIST ?= $(CHECKS)/scan/read_channel.v
+
+$(CHECKS)/scan/read_channel.v: $(CHANNEL_STAMPS)/final.done
+	@mkdir -p $(dir $@)
+	echo 'read_db $(CHANNEL_RESULTS)/6_final.odb; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $(CHECKS)/scan/write_netlist.tcl
+	$(PNR) -exit $(CHECKS)/scan/write_netlist.tcl > $(CHECKS)/scan/write_netlist.log 2>&1
+
+checks-scan: $(SCAN_NETLIST)
+	@NETLIST=$(SCAN_NETLIST) LIBS="$(TYPICAL_LIBS)" OUT_DIR=$(CHECKS)/scan SIMULATE="$(CHECKS_SIMULATE)" \
+		bash scripts/scan_shift.sh
+
+# Four-state simulation of the top's RTL from an unknown start
+FOUR_STATE_DESIGN ?= designs/forktail.json
+
+checks-four-state:
+	@DESIGN=$(FOUR_STATE_DESIGN) PYTHON=$(PYTHON) SIMULATE="$(CHECKS_SIMULATE)" OUT_DIR=$(CHECKS)/four_state \
+		bash scripts/four_state.sh
+
+# Layout targets of a routed or placed DEF, the routed partition by default.
+# The partition's utilization is read at the floorplan, from the scan netlist.
+TARGETS_DEF ?= $(CHANNEL_RESULTS)/6_final.def
+TARGETS_SCAN_NETLIST := $(CHECKS)/targets/scan_netlist.v
+
+$(TARGETS_SCAN_NETLIST): $(CHANNEL_STAMPS)/floorplan.done
+	@mkdir -p $(dir $@)
+	echo 'read_db $(CHANNEL_RESULTS)/2_1_floorplan.odb; write_verilog $@' > $(CHECKS)/targets/write_scan_netlist.tcl
+	$(PNR) -exit $(CHECKS)/targets/write_scan_netlist.tcl > $(CHECKS)/targets/write_scan_netlist.log 2>&1
+
+checks-targets: $(TARGETS_SCAN_NETLIST) $(if $(filter $(CHANNEL_RESULTS)/6_final.def,$(TARGETS_DEF)),$(CHANNEL_STAMPS)/final.done)
+	@DEF=$(TARGETS_DEF) SCAN_NETLIST=$(TARGETS_SCAN_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) \
+	MACRO_LEFS="$(CHECKS_MACRO_LEFS) $(CURDIR)/build/channel/views/read_channel.lef" \
+		$(OPENROAD) -exit -no_splash scripts/targets.tcl 2>&1 | grep -E "^(PASS|FAIL|targets|Error|\[ERROR)"; exit $${PIPESTATUS[0]}
