@@ -7,7 +7,7 @@ include tools/checks.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: ci model place synth early check signoff-bench
+.PHONY: ci model place synth early check signoff-bench drift
 
 # Checks that every landing runs
 ci:
@@ -31,3 +31,7 @@ check: channel-check
 signoff-bench:
 	$(SIGNOFF) run signoff/read_channel.toml --only lock,design,bench --out build/signoff_bench_channel
 	$(SIGNOFF) run signoff/forktail.toml --only lock,design,bench --out build/signoff_bench_top
+
+# 40,000 cycles with every recovered clock at its own drifting phase
+drift:
+	bash scripts/drift_run.sh
