@@ -2,6 +2,7 @@
 module config_registers (
     input  wire        clk,
     input  wire        reset,
+    input  wire        scan_en,
 
     input  wire [3:0]  packet_valid,
     input  wire [3:0]  packet_write,
@@ -90,11 +91,19 @@ module config_registers (
                 end
             end
 
-            always @(posedge clk) begin
-                if (packet_valid[reader] & ~packet_write[reader]) begin
-                    held_tag <= packet_tag[10*reader+9:10*reader];
-                    held_data <= value;
-                end
+            // Store the tag and data behind a clock gate
+            wire slot_clk;
+
+            clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (packet_valid[reader] & ~packet_write[reader]),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                held_tag <= packet_tag[10*reader+9:10*reader];
+                held_data <= value;
             end
 
             assign slot_valid[reader] = held;

@@ -2,6 +2,7 @@
 module consumer_queue (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
     input  wire         reserve_valid,
     input  wire [9:0]   reserve_tag,
     output wire [5:0]   reserve_position,
@@ -34,7 +35,7 @@ module consumer_queue (
     reg  [63:0] filled;
     reg  [63:0] checked;
     reg  [63:0] poisoned;
-    reg  [9:0]  position_tag [0:63];
+    wire [9:0]  position_tag [0:63];
 
     // Copy of the position bits at the pop pointer
     reg         head_filled;
@@ -87,9 +88,30 @@ module consumer_queue (
                                | (verdict_valid[1] & (slot_verdict_position[1] == slot_verdict_position[3]))
                                | (verdict_valid[2] & (slot_verdict_position[2] == slot_verdict_position[3]));
 
+    // Hold each reservation for one cycle before it clears the position bits and writes
+    // the tag, so that the lane arbitration stays off the 64-position decode. The read
+    // cannot be granted before its scoreboard entry has been prefetched, so no other event
+    // reaches the position in that cycle.
+    reg         reserve_held;
+    reg  [5:0]  reserve_held_position;
+    reg  [9:0]  reserve_held_tag;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            reserve_held <= 1'b0;
+        end else begin
+            reserve_held <= reserve_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        reserve_held_position <= reserve_pointer;
+        reserve_held_tag <= reserve_tag;
+    end
+
     // Decode events to positions
     // Verdicts are decoded without the window test. A verdict outside the window can only mark a position that is not reserved, and its bits are cleared when it is reserved.
-    wire [63:0] reserve_select = {63'd0, reserve_valid} << reserve_pointer;
+    wire [63:0] reserve_select = {63'd0, reserve_held} << reserve_held_position;
     wire [63:0] write_select = {63'd0, write_valid} << write_position;
     wire [63:0] release_select = {63'd0, release_head} << pop_pointer;
     wire [63:0] verdict_select0 = {63'd0, verdict_valid[0]} << slot_verdict_position[0];
@@ -128,12 +150,27 @@ module consumer_queue (
         end
     end
 
-    // Write tags at reservation
-    always @(posedge clk) begin
-        if (reserve_valid) begin
-            position_tag[reserve_pointer] <= reserve_tag;
+    // Write tags, through one clock gate per position
+    genvar position;
+    generate
+        for (position = 0; position < 64; position = position + 1) begin : tags
+            wire       tag_clk;
+            reg  [9:0] tag;
+
+            clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (reserve_held && reserve_held_position == position),
+                .test_enable (scan_en),
+                .gated_clk   (tag_clk)
+            );
+
+            always @(posedge tag_clk) begin
+                tag <= reserve_held_tag;
+            end
+
+            assign position_tag[position] = tag;
         end
-    end
+    endgenerate
 
     // Pop-time check
     wire head_verdict = |verdict_at_head;
@@ -148,8 +185,8 @@ module consumer_queue (
 
     // Follow the pop pointer with the head copy
     // The next copy is built from the events at the head and at its successor, compared against the pointers, so that the 64-way select reads only flops and the late inputs stay off it.
-    wire reserve_at_head = reserve_valid & (reserve_pointer == pop_pointer);
-    wire reserve_at_successor = reserve_valid & (reserve_pointer == pop_successor);
+    wire reserve_at_head = reserve_held & (reserve_held_position == pop_pointer);
+    wire reserve_at_successor = reserve_held & (reserve_held_position == pop_successor);
     wire write_at_head = write_valid & (write_position == pop_pointer);
     wire write_at_successor = write_valid & (write_position == pop_successor);
     wire placeholder_head = |placeholder_at_head;
@@ -278,6 +315,7 @@ module consumer_queue (
     queue_output_stage u_output_stage (
         .clk         (clk),
         .reset       (reset),
+        .scan_en     (scan_en),
         .read_issue  (release_head),
         .read_tag    (position_tag[pop_pointer]),
         .read_poison (release_poison),

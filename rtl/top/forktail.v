@@ -101,6 +101,7 @@ module forktail (
     wire [23:0]   verdict_position;
     wire [27:0]   verdict_entry;
     wire [3:0]    flush_active;
+    reg  [3:0]    flush_seen;
     wire [11:0]   status_overflow;
     wire [3:0]    status_missing_crc;
     wire [3:0]    status_lost_alignment;
@@ -388,6 +389,17 @@ module forktail (
         .scan_out              (channel_scan_out[23:18])
     );
 
+    // Register each channel's flush_active before any use, because it leaves the partition
+    // late in the cycle. The top then follows a flush one edge later, which the 16 cycles
+    // added to the quiet time cover.
+    always @(posedge clk) begin
+        if (reset) begin
+            flush_seen <= 4'd0;
+        end else begin
+            flush_seen <= flush_active;
+        end
+    end
+
     // Scan chains 24 to 27 belong to the top and are stitched after placement
     assign scan_out = {4'd0, channel_scan_out};
 
@@ -395,6 +407,7 @@ module forktail (
     request_intake u_intake (
         .clk               (clk),
         .reset             (reset),
+        .scan_en           (scan_en),
         .sched_req_valid   (sched_req_valid),
         .sched_req_ready   (sched_req_ready),
         .sched_req_kind    (sched_req_kind),
@@ -429,6 +442,7 @@ module forktail (
     config_registers u_config (
         .clk                   (clk),
         .reset                 (reset),
+        .scan_en               (scan_en),
         .packet_valid          (config_valid),
         .packet_write          (config_write),
         .packet_index          (config_index),
@@ -474,7 +488,7 @@ module forktail (
         .grant_fire          (grant_fire[0]),
         .verdict_valid       (verdict_retire[0]),
         .verdict_kill        (verdict_kill_held[0]),
-        .flush_active        (flush_active[0]),
+        .flush_active        (flush_seen[0]),
         .flush_request       (flush_request[0]),
         .flushing            (flushing[0]),
         .outstanding         (outstanding[7:0]),
@@ -517,7 +531,7 @@ module forktail (
         .grant_fire          (grant_fire[1]),
         .verdict_valid       (verdict_retire[1]),
         .verdict_kill        (verdict_kill_held[1]),
-        .flush_active        (flush_active[1]),
+        .flush_active        (flush_seen[1]),
         .flush_request       (flush_request[1]),
         .flushing            (flushing[1]),
         .outstanding         (outstanding[15:8]),
@@ -560,7 +574,7 @@ module forktail (
         .grant_fire          (grant_fire[2]),
         .verdict_valid       (verdict_retire[2]),
         .verdict_kill        (verdict_kill_held[2]),
-        .flush_active        (flush_active[2]),
+        .flush_active        (flush_seen[2]),
         .flush_request       (flush_request[2]),
         .flushing            (flushing[2]),
         .outstanding         (outstanding[23:16]),
@@ -603,7 +617,7 @@ module forktail (
         .grant_fire          (grant_fire[3]),
         .verdict_valid       (verdict_retire[3]),
         .verdict_kill        (verdict_kill_held[3]),
-        .flush_active        (flush_active[3]),
+        .flush_active        (flush_seen[3]),
         .flush_request       (flush_request[3]),
         .flushing            (flushing[3]),
         .outstanding         (outstanding[31:24]),
@@ -649,6 +663,7 @@ module forktail (
     response_arbiter u_response (
         .clk               (clk),
         .reset             (reset),
+        .scan_en           (scan_en),
         .reissue_valid     (reissue_valid),
         .reissue_limit     (reissue_limit),
         .reissue_tag       (reissue_tag),
@@ -732,6 +747,7 @@ module forktail (
     consumer_queue u_queue0 (
         .clk                 (clk),
         .reset               (reset),
+        .scan_en             (scan_en),
         .reserve_valid       (reserve_valid[0]),
         .reserve_tag         (reserve_tag[9:0]),
         .reserve_position    (reserve_position[5:0]),
@@ -756,6 +772,7 @@ module forktail (
     consumer_queue u_queue1 (
         .clk                 (clk),
         .reset               (reset),
+        .scan_en             (scan_en),
         .reserve_valid       (reserve_valid[1]),
         .reserve_tag         (reserve_tag[19:10]),
         .reserve_position    (reserve_position[11:6]),
@@ -780,6 +797,7 @@ module forktail (
     consumer_queue u_queue2 (
         .clk                 (clk),
         .reset               (reset),
+        .scan_en             (scan_en),
         .reserve_valid       (reserve_valid[2]),
         .reserve_tag         (reserve_tag[29:20]),
         .reserve_position    (reserve_position[17:12]),
@@ -804,6 +822,7 @@ module forktail (
     consumer_queue u_queue3 (
         .clk                 (clk),
         .reset               (reset),
+        .scan_en             (scan_en),
         .reserve_valid       (reserve_valid[3]),
         .reserve_tag         (reserve_tag[39:30]),
         .reserve_position    (reserve_position[23:18]),

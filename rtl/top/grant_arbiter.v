@@ -20,10 +20,12 @@ module grant_arbiter (
     output reg  [3:0]  flush_request
 );
 
-    reg  [4:0] credit_count [0:3];
-    wire [3:0] credit_ready;
-    wire [3:0] candidate;
-    wire [3:0] queue_wins [0:3];
+    reg  [4:0]  credit_count [0:3];
+    reg  [3:0]  last_winner [0:3];
+    wire [3:0]  credit_ready;
+    wire [3:0]  candidate;
+    wire [15:0] beaten_by;
+    wire [3:0]  backlogged;
 
     // Channels served before the target under the rotating pointer
     function [3:0] ahead_of;
@@ -48,20 +50,69 @@ module grant_arbiter (
         end
     endfunction
 
-    // Candidates from registered state only
+    // Candidates and the rivals that go before each, from registered state only. A channel
+    // that holds more than two complete sectors has used up its buffer's margin for lost
+    // slots, so it goes before channels that hold fewer, and round robin decides within
+    // each group. With round robin alone, head-of-line blocking overflowed buffers when
+    // several channels fed one queue.
     genvar channel;
+    genvar rival;
+    generate
+        for (channel = 0; channel < 4; channel = channel + 1) begin : candidates
+            wire [1:0] queue = next_queue[2*channel+1:2*channel];
+            wire [3:0] ahead = ahead_of(channel, encode4(last_winner[queue]) + 2'd1);
+
+            assign candidate[channel] = next_valid[channel] & ~flushing[channel];
+            assign backlogged[channel] = credit_count[channel] > 5'd2;
+
+            for (rival = 0; rival < 4; rival = rival + 1) begin : rivals
+                wire first = backlogged[rival] & ~backlogged[channel];
+                wire level = backlogged[rival] == backlogged[channel];
+
+                assign beaten_by[4*channel+rival] = candidate[rival] & (first | (level & ahead[rival]))
+                                                  & (next_queue[2*rival+1:2*rival] == queue);
+            end
+        end
+    endgenerate
+
+    // The late credit only qualifies the candidates, a few gates ahead of the grant
     generate
         for (channel = 0; channel < 4; channel = channel + 1) begin : channels
             wire [1:0] credit = sector_credit[2*channel+1:2*channel];
 
-            assign candidate[channel] = next_valid[channel] & ~flushing[channel];
-
-            // The late credit input only qualifies the candidate
             assign credit_ready[channel] = (|credit_count[channel]) | (|credit);
+            assign grant_fire[channel] = candidate[channel] & credit_ready[channel]
+                                       & ~(|(beaten_by[4*channel+3:4*channel] & credit_ready));
 
-            // Add the credit to both outcomes ahead of the grant decision
-            wire [4:0] count_kept = credit_count[channel] + {3'd0, credit};
-            wire [4:0] count_spent = credit_count[channel] - 5'd1 + {3'd0, credit};
+            // Form every sum ahead of the credit, which then picks one
+            wire [4:0] count = credit_count[channel];
+            wire [4:0] count_less = count - 5'd1;
+            wire [4:0] count_plus1 = count + 5'd1;
+            wire [4:0] count_plus2 = count + 5'd2;
+            wire [4:0] count_plus3 = count + 5'd3;
+            reg  [4:0] count_kept;
+            reg  [4:0] count_spent;
+
+            always @(*) begin
+                case (credit)
+                    2'd0: begin
+                        count_kept = count;
+                        count_spent = count_less;
+                    end
+                    2'd1: begin
+                        count_kept = count_plus1;
+                        count_spent = count;
+                    end
+                    2'd2: begin
+                        count_kept = count_plus2;
+                        count_spent = count_plus1;
+                    end
+                    default: begin
+                        count_kept = count_plus3;
+                        count_spent = count_plus2;
+                    end
+                endcase
+            end
 
             always @(posedge clk) begin
                 if (reset | flushing[channel]) begin
@@ -80,12 +131,12 @@ module grant_arbiter (
                 end
             end
 
+            // Load the destination every cycle, because the channel reads it only with
+            // grant_valid and an enable would put the grant on 15 more loads
             always @(posedge clk) begin
-                if (grant_fire[channel]) begin
-                    grant_queue[2*channel+1:2*channel] <= next_queue[2*channel+1:2*channel];
-                    grant_position[6*channel+5:6*channel] <= next_position[6*channel+5:6*channel];
-                    grant_entry[7*channel+6:7*channel] <= next_entry[7*channel+6:7*channel];
-                end
+                grant_queue[2*channel+1:2*channel] <= next_queue[2*channel+1:2*channel];
+                grant_position[6*channel+5:6*channel] <= next_position[6*channel+5:6*channel];
+                grant_entry[7*channel+6:7*channel] <= next_entry[7*channel+6:7*channel];
             end
 
             // More credit than outstanding reads means a sector nobody asked for
@@ -100,38 +151,26 @@ module grant_arbiter (
         end
     endgenerate
 
-    // Round robin per queue
+    // Round robin per queue, starting after the last winner. The winner is kept one-hot, so
+    // that the late grant reaches it through one gate.
     genvar queue;
     generate
         for (queue = 0; queue < 4; queue = queue + 1) begin : queues
-            reg  [1:0] priority_channel;
-            wire [3:0] base;
             wire [3:0] winner;
 
-            assign base[0] = candidate[0] & (next_queue[1:0] == queue);
-            assign base[1] = candidate[1] & (next_queue[3:2] == queue);
-            assign base[2] = candidate[2] & (next_queue[5:4] == queue);
-            assign base[3] = candidate[3] & (next_queue[7:6] == queue);
-
-            // Keep the credit term to one gate ahead of a flat priority check
-            wire [3:0] request = base & credit_ready;
-
-            assign winner[0] = request[0] & ~(|(request & ahead_of(2'd0, priority_channel)));
-            assign winner[1] = request[1] & ~(|(request & ahead_of(2'd1, priority_channel)));
-            assign winner[2] = request[2] & ~(|(request & ahead_of(2'd2, priority_channel)));
-            assign winner[3] = request[3] & ~(|(request & ahead_of(2'd3, priority_channel)));
-            assign queue_wins[queue] = winner;
+            assign winner[0] = grant_fire[0] & (next_queue[1:0] == queue);
+            assign winner[1] = grant_fire[1] & (next_queue[3:2] == queue);
+            assign winner[2] = grant_fire[2] & (next_queue[5:4] == queue);
+            assign winner[3] = grant_fire[3] & (next_queue[7:6] == queue);
 
             always @(posedge clk) begin
                 if (reset) begin
-                    priority_channel <= 2'd0;
+                    last_winner[queue] <= 4'b1000;
                 end else if (|winner) begin
-                    priority_channel <= encode4(winner) + 2'd1;
+                    last_winner[queue] <= winner;
                 end
             end
         end
     endgenerate
-
-    assign grant_fire = queue_wins[0] | queue_wins[1] | queue_wins[2] | queue_wins[3];
 
 endmodule

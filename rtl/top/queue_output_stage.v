@@ -2,6 +2,7 @@
 module queue_output_stage (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
     input  wire         read_issue,
     input  wire [9:0]   read_tag,
     input  wire         read_poison,
@@ -35,9 +36,10 @@ module queue_output_stage (
     wire [266:0] landing_entry = {landing_poison, landing_tag, read_data};
 
     // Head register and two-entry skid
+    wire         head_clk;
     reg          head_valid;
     reg  [266:0] head_entry;
-    reg  [266:0] skid_entry [0:1];
+    wire [266:0] skid_entry [0:1];
     reg  [1:0]   skid_count;
     reg          skid_read;
     reg          skid_write;
@@ -45,18 +47,39 @@ module queue_output_stage (
     wire head_free = ~head_valid | cons_ready;
     wire skid_empty = (skid_count == 2'd0);
 
-    // Write every landing sector into the free skid slot
+    // Write every landing sector into the free skid slot, one clock gate per slot
     // A sector that goes straight to the head is also written, which is harmless because the slot is free and the write pointer does not move.
-    always @(posedge clk) begin
-        if (landing_valid) begin
-            skid_entry[skid_write] <= landing_entry;
-        end
-    end
+    genvar slot;
+    generate
+        for (slot = 0; slot < 2; slot = slot + 1) begin : skid_slots
+            wire         slot_clk;
+            reg  [266:0] entry;
 
-    always @(posedge clk) begin
-        if (head_free) begin
-            head_entry <= skid_empty ? landing_entry : skid_entry[skid_read];
+            clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (landing_valid && skid_write == slot),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                entry <= landing_entry;
+            end
+
+            assign skid_entry[slot] = entry;
         end
+    endgenerate
+
+    // Load the head whenever it is free
+    clock_gate u_head_clock_gate (
+        .clk         (clk),
+        .enable      (head_free),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_entry <= skid_empty ? landing_entry : skid_entry[skid_read];
     end
 
     // Prepare the skid state for a held and for a free head

@@ -2,6 +2,7 @@
 module request_intake (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
 
     input  wire [3:0]   sched_req_valid,
     output wire [3:0]   sched_req_ready,
@@ -72,6 +73,7 @@ module request_intake (
             request_skid u_skid (
                 .clk        (clk),
                 .reset      (reset),
+                .scan_en    (scan_en),
                 .flushing   (flushing[lane]),
                 .in_valid   (sched_req_valid[lane]),
                 .in_ready   (sched_req_ready[lane]),

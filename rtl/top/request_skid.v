@@ -2,6 +2,7 @@
 module request_skid (
     input  wire        clk,
     input  wire        reset,
+    input  wire        scan_en,
     input  wire        flushing,
 
     input  wire        in_valid,
@@ -24,28 +25,39 @@ module request_skid (
 );
 
     reg  [1:0]  slot_valid;
-    reg  [47:0] slot0;
-    reg  [47:0] slot1;
+    wire [47:0] slot [0:1];
     reg         write_index;
     reg         read_index;
 
     wire        push = in_valid & in_ready;
     wire [47:0] in_packet = {in_kind, in_retry, in_queue, in_addr, in_tag};
-    wire [47:0] head_packet = read_index ? slot1 : slot0;
+    wire [47:0] head_packet = read_index ? slot[1] : slot[0];
 
     wire [1:0]  push_mask = {push & write_index, push & ~write_index};
     wire [1:0]  pop_mask = {pop & read_index, pop & ~read_index};
     wire [1:0]  slot_valid_next = (slot_valid & ~pop_mask) | push_mask;
 
     // Load every free slot, so that the late valid input steers only the occupancy bits
-    always @(posedge clk) begin
-        if (!slot_valid[0]) begin
-            slot0 <= in_packet;
+    genvar place;
+    generate
+        for (place = 0; place < 2; place = place + 1) begin : slots
+            wire        slot_clk;
+            reg  [47:0] packet;
+
+            clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (~slot_valid[place]),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                packet <= in_packet;
+            end
+
+            assign slot[place] = packet;
         end
-        if (!slot_valid[1]) begin
-            slot1 <= in_packet;
-        end
-    end
+    endgenerate
 
     // Ready is registered, so it looks at the occupancy after this edge
     always @(posedge clk) begin
@@ -69,7 +81,7 @@ module request_skid (
     assign head_addr = head_packet[41:10];
     assign head_tag = head_packet[9:0];
 
-    assign read_count = {1'b0, slot_valid[0] & ~slot0[47]} + {1'b0, slot_valid[1] & ~slot1[47]};
+    assign read_count = {1'b0, slot_valid[0] & ~slot[0][47]} + {1'b0, slot_valid[1] & ~slot[1][47]};
     assign empty = ~(|slot_valid);
 
 endmodule

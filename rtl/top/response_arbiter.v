@@ -2,6 +2,7 @@
 module response_arbiter (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
 
     input  wire [3:0]   reissue_valid,
     input  wire [3:0]   reissue_limit,
@@ -128,14 +129,30 @@ module response_arbiter (
     end
 
     // Load the output from the spare first, to keep the order
-    always @(posedge clk) begin
-        if (output_free) begin
-            {sched_rsp_kind, sched_rsp_channel, sched_rsp_tag, sched_rsp_addr, sched_rsp_queue, sched_rsp_retry}
-                <= spare_valid ? spare : picked;
-        end
-        if (take) begin
-            spare <= picked;
-        end
+    wire output_clk;
+    wire spare_clk;
+
+    clock_gate u_output_clock_gate (
+        .clk         (clk),
+        .enable      (output_free),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    clock_gate u_spare_clock_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clk)
+    );
+
+    always @(posedge output_clk) begin
+        {sched_rsp_kind, sched_rsp_channel, sched_rsp_tag, sched_rsp_addr, sched_rsp_queue, sched_rsp_retry}
+            <= spare_valid ? spare : picked;
+    end
+
+    always @(posedge spare_clk) begin
+        spare <= picked;
     end
 
     assign reissue_pop = taken[3:0];

@@ -134,19 +134,72 @@ module retry_scoreboard (
     wire        skid_turn = (walk_state == WALK_SKID) & list_empty;
     wire [46:0] head_item = flight[head_pointer[3:0]][46:0];
     wire [46:0] source = skid_turn ? {skid_queue, skid_retry, skid_addr, skid_tag} : head_item;
-    wire [2:0]  source_retry = source[44:42];
 
-    assign reissue_valid = head_killed | (skid_turn & skid_read_valid);
-    assign reissue_limit = ~(source_retry < retry_limit);
-    assign reissue_retry = reissue_limit ? source_retry : source_retry + 3'd1;
-    assign reissue_queue = source[46:45];
-    assign reissue_addr = source[41:10];
-    assign reissue_tag = source[9:0];
+    // Reissue list. Pointers run over 16 values, so 8 entries can be told from none.
+    reg  [3:0]  reissue_write_pointer;
+    reg  [3:0]  reissue_read_pointer;
+    reg         reissue_full;
+    reg         reissue_ready;
+    wire [46:0] reissue_list [0:7];
 
-    // Retire a passed head, or a killed one whose response is taken
-    wire retire = (|(passed & head_slot)) | (head_killed & reissue_pop);
+    wire reissue_push = ~reissue_full & (head_killed | (skid_turn & skid_read_valid));
 
-    assign skid_remove = skid_turn & reissue_pop;
+    genvar place;
+    generate
+        for (place = 0; place < 8; place = place + 1) begin : reissues
+            wire        place_clk;
+            reg  [46:0] item;
+
+            clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (reissue_push && reissue_write_pointer[2:0] == place),
+                .test_enable (scan_en),
+                .gated_clk   (place_clk)
+            );
+
+            always @(posedge place_clk) begin
+                item <= source;
+            end
+
+            assign reissue_list[place] = item;
+        end
+    endgenerate
+
+    wire [3:0] reissue_write_next = reissue_write_pointer + {3'd0, reissue_push};
+    wire [3:0] reissue_read_next = reissue_read_pointer + {3'd0, reissue_pop};
+    wire [3:0] reissue_used_next = reissue_write_next - reissue_read_next;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            reissue_write_pointer <= 4'd0;
+            reissue_read_pointer <= 4'd0;
+            reissue_full <= 1'b0;
+            reissue_ready <= 1'b0;
+        end else begin
+            reissue_write_pointer <= reissue_write_next;
+            reissue_read_pointer <= reissue_read_next;
+            reissue_full <= reissue_used_next == 4'd8;
+            reissue_ready <= reissue_write_next != reissue_read_next;
+        end
+    end
+
+    // The retry limit is applied as the list head is offered to the response port, so a
+    // RETRY_LIMIT write reaches kills that wait in the list.
+    wire [46:0] reissue_head = reissue_list[reissue_read_pointer[2:0]];
+    wire [2:0]  reissue_head_retry = reissue_head[44:42];
+
+    assign reissue_valid = reissue_ready;
+    assign reissue_limit = ~(reissue_head_retry < retry_limit);
+    assign reissue_retry = reissue_limit ? reissue_head_retry : reissue_head_retry + 3'd1;
+    assign reissue_queue = reissue_head[46:45];
+    assign reissue_addr = reissue_head[41:10];
+    assign reissue_tag = reissue_head[9:0];
+
+    // Retire a passed head, or a killed one into the reissue list. A killed head waits in
+    // place only while the reissue list is full.
+    wire retire = (|(passed & head_slot)) | (head_killed & ~reissue_full);
+
+    assign skid_remove = skid_turn & skid_read_valid & ~reissue_full;
 
     // Outcome flags of the list entries
     genvar slot;
@@ -175,10 +228,24 @@ module retry_scoreboard (
         end
     endgenerate
 
-    // Pointers. The count is formed both ways ahead of the retire decision, which waits
-    // for the response arbiter.
-    wire [7:0] occupancy_kept = occupancy + {7'd0, allocate_valid};
-    wire [7:0] occupancy_retired = occupancy - 8'd1 + {7'd0, allocate_valid};
+    // Pointers. The count is formed every way ahead of the allocation, which the lane
+    // arbitration decides late in the cycle.
+    wire [7:0] occupancy_up = occupancy + 8'd1;
+    wire [7:0] occupancy_down = occupancy - 8'd1;
+    reg  [7:0] occupancy_next;
+
+    always @(*) begin
+        case ({allocate_valid, retire})
+            2'b10:   occupancy_next = occupancy_up;
+            2'b01:   occupancy_next = occupancy_down;
+            default: occupancy_next = occupancy;
+        endcase
+    end
+
+    wire [7:0] tail_next = tail_pointer + 8'd1;
+    wire [7:0] fetch_next = fetch_pointer + 8'd1;
+    wire [7:0] grant_after = grant_pointer + 8'd1;
+
     wire flush_ends = (walk_state == WALK_DONE) & ~flush_active & ~await_flush;
 
     always @(posedge clk) begin
@@ -197,9 +264,9 @@ module retry_scoreboard (
             head_pointer <= head_pointer + {7'd0, retire};
             head_slot <= retire ? {head_slot[14:0], head_slot[15]} : head_slot;
             landed_pointer <= landed_next;
-            fetch_pointer <= fetch_pointer + {7'd0, fetch_issue};
-            tail_pointer <= tail_pointer + {7'd0, allocate_valid};
-            occupancy <= retire ? occupancy_retired : occupancy_kept;
+            fetch_pointer <= fetch_issue ? fetch_next : fetch_pointer;
+            tail_pointer <= allocate_valid ? tail_next : tail_pointer;
+            occupancy <= occupancy_next;
             fetch_pending <= fetch_issue;
             landing_killed <= walk_state == WALK_FILE;
 
@@ -208,7 +275,7 @@ module retry_scoreboard (
                 grant_pointer <= tail_pointer;
                 verdict_pointer <= tail_pointer;
             end else begin
-                grant_pointer <= grant_pointer + {7'd0, grant_fire};
+                grant_pointer <= grant_fire ? grant_after : grant_pointer;
                 verdict_pointer <= verdict_pointer + {7'd0, verdict_take};
             end
         end
@@ -284,31 +351,39 @@ module retry_scoreboard (
         end
     end
 
-    // Next entry for the grant arbiter, registered so that the arbiter starts from flops.
-    // It is the entry at the grant pointer after this edge, taken from the register file's
-    // output when that entry lands at this edge.
-    wire [7:0] grant_after = grant_pointer + 8'd1;
+    // Next entry for the grant arbiter: the entry at the grant pointer after this edge,
+    // taken from the register file's output when that entry lands at this edge. Both
+    // outcomes of this cycle's grant are registered and the registered grant picks one,
+    // so that the late grant reaches one flop rather than the list's read mux.
     wire [7:0] item_at_grant = (fetch_pending && landed_pointer == grant_pointer)
                              ? file_word[52:45] : flight[grant_pointer[3:0]][52:45];
     wire [7:0] item_after_grant = (fetch_pending && landed_pointer == grant_after)
                                 ? file_word[52:45] : flight[grant_after[3:0]][52:45];
     wire [7:0] unissued = tail_pointer - grant_pointer;
     reg        next_ready;
-    reg  [7:0] next_item;
+    reg        next_moved;
+    reg  [7:0] item_kept;
+    reg  [7:0] item_moved;
 
     always @(posedge clk) begin
         if (reset) begin
             next_ready <= 1'b0;
+            next_moved <= 1'b0;
         end else if (flush_ends) begin
             next_ready <= 1'b0;
+            next_moved <= 1'b0;
         end else begin
             next_ready <= grant_fire ? (grant_after != landed_next) : (grant_pointer != landed_next);
+            next_moved <= grant_fire;
         end
     end
 
     always @(posedge clk) begin
-        next_item <= grant_fire ? item_after_grant : item_at_grant;
+        item_kept <= item_at_grant;
+        item_moved <= item_after_grant;
     end
+
+    wire [7:0] next_item = next_moved ? item_moved : item_kept;
 
     // Outstanding reads, a cycle late. A late count errs towards more reads, because a
     // grant lowers the credit count at once, so the unsolicited-sector check stays safe.
