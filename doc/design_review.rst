@@ -6,17 +6,22 @@ The plan was reviewed by reading, before any design work, by reviewers who had
 only the requirements and the plan. They worked concrete cases through it
 from three directions (ordinary operation, limits and errors, and budgets) and
 reported findings DR-1 to DR-20. A second review of the plan worked six more
-cases by reading, which are entered here as DR-21 to DR-26. Each fix below is
-now part of *Forktail-EDC specification* and *Forktail-EDC interface*.
+cases by reading, which are entered here as DR-21 to DR-26. Two changes to the
+architecture were made later, after the testbench's runs showed their failing
+cases, and are entered as DR-27 and DR-28. Each fix below is now part of
+*Forktail-EDC specification* and *Forktail-EDC interface*.
 
 A finding is serious when it can lose or corrupt a sector, stop a queue, or
 miss one of the specification's targets. It is minor when it costs area,
 margin or a clear statement. Tests named ``test=...`` are runs of the
-top-level testbench. No test or run in the table has been run yet.
+top-level testbench, which sign-off runs for both levels. The drift run is the
+40,000-cycle run with drifting recovered clocks, and ch-010 is the routed
+partition's run. The top is not yet routed, so nothing that needs its layout
+has run, and neither have the Murphi models, coverage and mutants.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 18 8
+   :widths: 6 28 8 28 16 14
 
    * - ID
      - Failing case
@@ -34,18 +39,20 @@ top-level testbench. No test or run in the table has been run yet.
        the same cycle. The Gray pointers are constrained to 0.4 ns, the loop
        is recounted, and ``DEPTH`` is 12 rather than chosen from the cell
        count.
-     - ``test=full_rate_burst``, ``test=workload``, 40,000-cycle run
-     - not yet run
+     - ``test=workload``, ``test=random``, drift run, Gray report
+     - pass, 128.0 bytes a cycle. Gray bits at most 266.8 ps (ch-010).
    * - DR-2
      - Prefetch and reissue share the scoreboard register file's one read
        port. At full rate a kill either starves prefetch, so grants are missed
        and the buffer overflows, or waits behind the burst and holds the
        scoreboard.
      - serious
-     - A 16-entry in-flight list in flops holds each entry until its pass or
-       its reissue. The register file serves only prefetch and the flush walk.
-     - ``test=full_rate_burst`` (kills inside a burst, throughput checked)
-     - not yet run
+     - A 16-entry in-flight list in flops holds each entry until its verdict,
+       and a kill moves it to the reissue list (DR-28). The register file
+       serves only prefetch and the flush walk.
+     - ``test=kill_burst`` (kills inside a full-rate burst, throughput
+       checked), drift run
+     - drift run passes. ``test=kill_burst`` fails, see DR-28.
    * - DR-3
      - A wire stage on channel 3 alone lets a grant to channel 3 and a grant
        to channel 0 one cycle later meet at one queue's write port, so a
@@ -55,8 +62,9 @@ top-level testbench. No test or run in the table has been run yet.
      - Grant-to-crossbar latency is equal on all channels, and any wire stage
        goes on all four. Each verdict stage moves the CRC deadline one edge
        earlier.
-     - ``test=shared_queue`` (channels 3 and 0 alternating), ``test=late_crc``
-     - not yet run
+     - ``test=crossing`` (channels 3 and 0 alternating, CRCs at the end of
+       their window on channel 3)
+     - pass. The top's layout, which decides any wire stage, is not yet run.
    * - DR-4
      - A verdict that releases a position through the pop-time check also
        sets its bits at the next edge. The next lap of that position then pops
@@ -65,8 +73,9 @@ top-level testbench. No test or run in the table has been run yet.
      - Bits clear at reservation, ``filled`` is set only at the write edge, a
        verdict used by the check sets nothing, and a verdict for a position
        that is not reserved and unchecked is ignored and flagged.
-     - Queue-pipeline model, ``test=pop_cycle_verdict``
-     - not yet run
+     - ``test=crossing`` (verdicts in the pop cycle over four laps),
+       queue-pipeline model
+     - pass. Model not yet run.
    * - DR-5
      - The flush was undefined. After a PHY reset the reader stayed
        misaligned, ready stayed high and reads accepted during the flush lost
@@ -77,9 +86,9 @@ top-level testbench. No test or run in the table has been run yet.
        zeroes credits, and poisons and reissues ungranted reads. It ends after
        ``FLUSH_QUIET`` + 16 quiet cycles, with ``FLUSH_QUIET`` 128 after reset
        and at least 64.
-     - ``test=phy_reset``, ``test=core_reset``, ``test=config_traffic``
-       (``FLUSH_QUIET`` written with 0)
-     - not yet run
+     - ``test=phy_reset``, ``test=core_reset``, ``test=config``
+       (``FLUSH_QUIET`` written with 0, a flush at 64)
+     - pass
    * - DR-6
      - Nobody owned the grants already sent when the top learns of a flush.
        They got either no data, which stops the queue, or a pass and a kill,
@@ -88,8 +97,8 @@ top-level testbench. No test or run in the table has been run yet.
      - The grant is the cut. The channel answers each grant with a sector
        and a verdict, a kill during the flush, and the top walks only
        ungranted reads.
-     - ``test=overflow_flush`` (grants and a pass in flight), message model
-     - not yet run
+     - ``test=overflow`` (grants and passes in flight), message model
+     - pass. Model not yet run.
    * - DR-7
      - A lost or extra CRC or half in mid-traffic pairs every later sector
        with its neighbour's CRC. Each read then retries to the limit, and
@@ -98,8 +107,8 @@ top-level testbench. No test or run in the table has been run yet.
      - Four consecutive kills, a half or CRC without its partner for 8 cycles,
        a missing CRC at the deadline and a sector with no read each flush the
        channel. The PHY bounds a CRC's lag at the pins to 4 ns.
-     - ``test=lane_faults``, ``test=late_crc``
-     - not yet run
+     - ``test=alignment``, ``test=kill_burst`` (four kills in a row)
+     - ``test=alignment`` passes. ``test=kill_burst`` fails, see DR-28.
    * - DR-8
      - A two-entry output stage behind the register file's one-cycle read and
        a registered pop decision pops two sectors in three cycles, about 85
@@ -107,14 +116,14 @@ top-level testbench. No test or run in the table has been run yet.
      - serious
      - Three-entry output stage.
      - ``test=workload``
-     - not yet run
+     - pass, 128.0 bytes a cycle
    * - DR-9
      - A one-entry skid with a registered ready accepts every other cycle,
        which caps the peak at 64 bytes a cycle.
      - serious
      - Two-entry skid per lane.
      - ``test=workload``
-     - not yet run
+     - pass, 128.0 bytes a cycle
    * - DR-10
      - When the channels' CRCs are late by different amounts, up to four
        verdicts reach one queue in one cycle, but the pop-time check compared
@@ -122,9 +131,9 @@ top-level testbench. No test or run in the table has been run yet.
      - serious
      - The pop-time check compares four verdicts, and the tracker keeps the
        computed CRC while the received one is late.
-     - ``test=shared_queue`` (late CRCs on all channels into one queue),
+     - ``test=crossing`` (late CRCs on all channels into one queue),
        queue-pipeline model
-     - not yet run
+     - pass. Model not yet run.
    * - DR-11
      - A register-file clock offset of 60 ps built at SS shrinks to about
        29 ps at FF, which leaves about -19 ps of hold on some 1,570 inputs.
@@ -132,7 +141,7 @@ top-level testbench. No test or run in the table has been run yet.
      - The offset is sized at FF after derates (50 to 60 ps, about 100 to
        120 ps at SS), room for hold buffers is kept by the pin edges, and
        input setup at SS is checked with the offset.
-     - Hold at FF in sign-off, offset in the clock report
+     - Hold at FF in the top's sign-off, offset in the clock report
      - not yet run
    * - DR-12
      - The plan called ``cells`` a ceiling without the 1.5 times allowance of
@@ -143,8 +152,9 @@ top-level testbench. No test or run in the table has been run yet.
      - The ``cells`` setting is explained, and both planned sizes are
        corrected from the first synthesis instead of being reached through
        ``DEPTH``.
-     - First-synthesis cell counts in the run records
-     - not yet run
+     - First synthesis of both levels
+     - done. The partition has 11,155 cells and the top 43,508 of its own,
+       and the specification carries them as the planned sizes.
    * - DR-13
      - After ``core_rst_n`` fell the ports kept their values through the
        synchronizer and distribution stages, so a bench written from "0 while
@@ -154,8 +164,9 @@ top-level testbench. No test or run in the table has been run yet.
      - Port behaviour is stated from the edge at which the distributed reset
        arrives, ``CH_DROPPED`` counts dropped words, ``test_mode`` changes only
        under reset, and a reset pulse lasts at least three cycles.
-     - ``test=core_reset``, ``test=phy_reset``, four-state check
-     - not yet run
+     - ``test=core_reset``, ``test=phy_reset``, ``test=overflow`` (dropped
+       words), four-state check
+     - pass
    * - DR-14
      - The retry limit, the meaning of check disable, the order of same-cycle
        reservations, the scheduler and consumer contracts and the 64-cycle
@@ -164,10 +175,9 @@ top-level testbench. No test or run in the table has been run yet.
      - ``RETRY_LIMIT`` register with flush kills counted, check disable
        suppressing only CRC-mismatch kills, rotating lane priority, and the
        contracts in the interface document.
-     - ``test=random_errors`` (retries to the limit), ``test=config_traffic``
-       (check toggled), ``test=shared_queue`` (four lanes into a nearly full
-       queue)
-     - not yet run
+     - ``test=config`` (retry limits 1 and 0, check toggled), ``test=random``
+       (retries to the limit), ``test=crossing`` (four lanes into one queue)
+     - pass
    * - DR-15
      - Sign-off adds ``macro_mw`` to the register files' Liberty power, which
        already gives 5.5 mW each. The IR analysis would then see 9.5 and
@@ -185,7 +195,8 @@ top-level testbench. No test or run in the table has been run yet.
      - The four stand in a row near the west edge above channel 0 with their
        pins east, all register files stand upright, and the outline is
        derived again at RTL freeze.
-     - Floorplan check script (macro orientation and position), placed top
+     - Floorplan check script on the top (macro orientation and position),
+       placed top
      - not yet run
    * - DR-17
      - Four reservations a cycle into one queue cost about 5,600 cells per
@@ -194,8 +205,8 @@ top-level testbench. No test or run in the table has been run yet.
      - minor
      - One reservation per queue per cycle in rotating lane priority, with the
        other lanes waiting in their skids (about 3,600 cells per queue).
-     - First synthesis of the top, ``test=shared_queue``
-     - not yet run
+     - First synthesis of the top, ``test=crossing``, ``test=random``
+     - done, one reservation per queue per cycle. The bench runs pass.
    * - DR-18
      - The drop along a partition's M5 straps between the top's M6 feeds is
        in neither level's analysis, about 2% at a 50 um M6 pitch. Feeding the
@@ -204,22 +215,22 @@ top-level testbench. No test or run in the table has been run yet.
      - The top's M6 crosses the partitions at a pitch of 10 um or less (about
        0.08%), and the top is fed at points 40 um apart along its M9 straps.
      - IR item of the top's sign-off run, M6 pitch in the floorplan check
-     - not yet run
+     - not yet run. The partition alone has 0.41% (ch-010).
    * - DR-19
      - A bit-serial CRC loop was kept as a chain by synthesis and missed the
        1 ns period by 1.9 ns, where a flat XOR matrix met 800 ps in one stage.
      - minor
      - The CRC is written as an XOR matrix in two stages.
-     - Placed timing of the channel
-     - not yet run
+     - Sign-off timing of the routed partition
+     - pass, setup +30.6 ps at SS (ch-010)
    * - DR-20
      - The 0 ns minimum input delay on the core-clock ports asks for 30 to
        75 ps of hold padding on about 200 inputs at FF.
      - minor
      - None. The requirements give no minimum, so the limits take the safe
        reading and the padding is budgeted.
-     - Hold at FF in sign-off
-     - not yet run
+     - Hold at FF in sign-off of both levels
+     - partition passes, hold +11.5 ps at FF (ch-010). Top not yet run.
    * - DR-21
      - A read waiting in the skid behind a full queue is missed by the flush
        walk. Its sector arrives, finds no outstanding read and is dropped by
@@ -230,8 +241,9 @@ top-level testbench. No test or run in the table has been run yet.
      - Reads in the skid count as outstanding, so their sectors wait in the
        buffer. The flush walk removes each read from the skid and reissues it
        without a placeholder before the flush can end.
-     - ``test=overflow_flush`` (read in the skid at the flush), message model
-     - not yet run
+     - ``test=overflow`` (reads in the skid behind a full queue at a flush),
+       message model
+     - pass. Model not yet run.
    * - DR-22
      - The quiet count could end before the last read accepted at the flush
        start had returned. With ``FLUSH_QUIET`` at 128 its data may reach the
@@ -242,9 +254,9 @@ top-level testbench. No test or run in the table has been run yet.
      - The quiet count restarts at the flush start and at each word, and
        runs to ``FLUSH_QUIET`` + 16. The 16 cycles cover the last acceptance,
        the input capture, the synchronizers and any wire stages.
-     - ``test=overflow_flush`` (read accepted at the flush start returning at
-       the longest legal latency), message model
-     - not yet run
+     - ``test=config`` (a flush at ``FLUSH_QUIET`` 64 with a 40-cycle
+       device), ``test=phy_reset`` (a four-cycle reset), message model
+     - pass. Model not yet run.
    * - DR-23
      - A sector with no outstanding read must flush the channel, but only the
        top knows which reads are outstanding and no partition input carries
@@ -255,8 +267,8 @@ top-level testbench. No test or run in the table has been run yet.
      - The partition has a ``flush_request`` input. The top pulses it when a
        channel's credits exceed its outstanding reads, sets ``ERROR[4+c]``
        and makes no grant to the channel until the flush ends.
-     - ``test=lane_faults`` (stray sector on an idle channel), message model
-     - not yet run
+     - ``test=alignment`` (a sector with no request), message model
+     - pass. Model not yet run.
    * - DR-24
      - With ``check_enable`` at 0 forcing all verdicts to pass, a grant that
        the channel answers during an overflow flush is passed. Data read while
@@ -265,9 +277,10 @@ top-level testbench. No test or run in the table has been run yet.
      - serious
      - Check disable suppresses only CRC-mismatch kills. Deadline kills and
        flush kills stay kills.
-     - ``test=config_traffic`` (check disabled during an overflow flush),
-       message model
-     - not yet run
+     - ``test=config`` (check disabled in traffic with CRC errors), message
+       model
+     - ``test=config`` passes, but no run is arranged to flush a channel
+       while the check is disabled. Model not yet run.
    * - DR-25
      - The depth count assumed that both halves are written together, and no
        skew between them was bounded. With lane A 6 cycles ahead of lane B, 13
@@ -275,11 +288,13 @@ top-level testbench. No test or run in the table has been run yet.
        reads retry until they reach the limit.
      - serious
      - The PHY contract bounds the skew between halves at the pins to 2 ns.
-       The depth count includes it (7 + 2 + 1 = 10 against a ``DEPTH`` of 12),
-       and the partner watchdog stays at 8 cycles, above the legal spread.
-     - ``test=full_rate_burst`` (2 ns between halves), 40,000-cycle run with
-       the full skew
-     - not yet run
+       The depth count includes the pairing lag (7 + 3 + 1 = 11 against a
+       ``DEPTH`` of 12), and the partner watchdog stays at 8 cycles, above
+       the legal spread.
+     - Drift run (halves up to 1.711 ns apart), ``test=random``, trial runs
+       at ``DEPTH`` 10 to 12
+     - pass. In the trial runs ``DEPTH`` 10 overflowed under two-cycle grant
+       pauses and 12 passed four-cycle pauses.
    * - DR-26
      - A core reset restores ``FLUSH_QUIET`` to 128 while reads issued under a
        setting of 250 are still returning from the device. The flush after the
@@ -288,6 +303,34 @@ top-level testbench. No test or run in the table has been run yet.
      - serious
      - The flush after a core reset uses 255 + 16 cycles, whatever
        ``FLUSH_QUIET`` holds.
-     - ``test=core_reset`` (``FLUSH_QUIET`` at 255, a read returning after the
-       reset)
-     - not yet run
+     - ``test=core_reset`` (reads in flight at each reset, each flush checked
+       to last at least 255 + 16 cycles), four-state check
+     - pass, ready returns 286 cycles after the reset
+   * - DR-27
+     - Two channels that feed one queue lose grant slots to each other under
+       plain round robin. A channel whose next sector loses the shared queue
+       cannot send a later sector instead (head-of-line blocking), so its
+       buffer overflows and the channel flushes, poisoning reads that had no
+       error. This happened in about 30% of random seeds.
+     - serious
+     - Per queue, channels that hold more than two complete sectors are
+       granted first, and round robin decides within each group.
+     - ``test=random`` (seeds 1 to 3), drift run, ``test=phy_reset``,
+       ``test=config``, ``test=core_reset``
+     - pass
+   * - DR-28
+     - The response port carries one response a cycle for all four channels.
+       Kills above that rate, summed over the channels, fill the reissue
+       lists. Before the fix a killed read held the head of its in-flight
+       list until its response left, which stopped its channel's grants, so
+       a burst of kills overflowed the buffer.
+     - serious
+     - An 8-entry reissue list per channel. A killed head retires into it
+       like a passed one and waits only while it is full, and grants stop
+       only once the 16-entry in-flight window fills behind it. A sustained
+       rate above one kill a cycle can still overflow a buffer, which
+       flushes the channel without losing a read.
+     - ``test=kill_burst``
+     - fails. Its always-failing phase asks for about 1.4 kills a cycle for
+       400 cycles, more than the response port carries. This is a fault of
+       the bench's traffic, which is being corrected.

@@ -68,7 +68,9 @@ Clocks, resets and test
      - out
      - 28
      - ``scan_clk``
-     - chain outputs, 0 until the chains are stitched
+     - chain outputs, ``[6c+5:6c]`` from channel c and ``[27:24]`` from the
+       top. All are 0 in the RTL, because the chains are stitched after
+       placement.
 
 PHY, for each channel c
 -----------------------
@@ -369,11 +371,12 @@ format.
 The block carries the address only for the reissue, and does not require
 tags to be unique. A configuration packet travels through its lane's skid in
 order with the lane's reads. A write leaves the skid as soon as it reaches the
-head and takes effect at the edge after it leaves, so each later packet of the
-same lane sees it. A write gets no response. A configuration read leaves the
-skid when its
-lane's configuration response slot is free, takes its data at the edge at
-which it leaves, and gets one response of kind 2.
+head, and the register takes the new value at the edge at which it leaves, so
+each later packet of the same lane sees it. A write gets no response. A
+configuration read leaves the skid when its lane's configuration read slot is
+free, takes its data at the edge at which it leaves, and gets one response of
+kind 2. The slot is free again only after the response port has taken the
+data, so the configuration reads of one lane leave at most every other cycle.
 
 
 Response packets
@@ -394,13 +397,13 @@ Response packets
      - channel of the read
      - those of the read
      - read's + 1
-     - a kill with retry < ``RETRY_LIMIT``
+     - a kill with retry below ``RETRY_LIMIT``
    * - 1
      - retry limit reached
      - channel of the read
      - those of the read
      - read's
-     - a kill with retry >= ``RETRY_LIMIT``
+     - a kill with retry at or above ``RETRY_LIMIT``
    * - 2
      - configuration read data
      - lane of the packet
@@ -415,9 +418,14 @@ Response packets
      -
 
 Kills from a CRC mismatch, a missed CRC deadline, a grant answered during a
-flush and the flush walk all give a response by this rule. You send a reissue
-as a new read with the retry count given. It gets a new queue position, and
-the consumer pairs it with the poisoned copy by tag.
+flush and the flush walk all give a response by this rule. The retry count is
+compared with ``RETRY_LIMIT`` as it stands when the response port takes the
+kill from its channel's reissue list, not when the kill is made. You send a
+reissue as a new read with the retry count given. It gets a new queue
+position, and the consumer pairs it with the poisoned copy by tag.
+
+The response port sends one response per transfer and at most one a cycle,
+for the four channels and the four lanes' configuration reads together.
 
 
 Register map
@@ -452,21 +460,20 @@ and ignore writes, and indices not listed read 0 and ignore writes.
      - read and write
    * - 0x03
      - ``ERROR``
-     - [3:0] per queue, a verdict for a position that is not reserved and
-       unchecked. [7:4] per channel, a sector with no outstanding read.
+     - [3:0] per queue, a rejected verdict. [7:4] per channel, a sector
+       with no outstanding read.
      - 0
      - read, write 1 to clear
    * - 0x04
      - ``FLUSH``
-     - [3:0] per channel, the channel is flushing (its ``flush_active`` or
-       the top's walk)
+     - [3:0] per channel, the channel is flushing as the top sees it
      - live
      - read only
    * - 0x08 + c
      - ``CH_STATUS``
      - [2:0] overflow of the ``dqa``, ``dqb`` and ``edc`` buffers. [3]
        missing CRC. [4] lost alignment. [7:5] the ``dqa``, ``dqb`` and
-       ``edc`` domains in reset.
+       ``edc`` writers in reset.
      - 0
      - read, and any write clears bits [4:0] and both counters of channel c
    * - 0x0C + c
@@ -476,18 +483,42 @@ and ignore writes, and indices not listed read 0 and ignore writes.
      - read only
    * - 0x10 + c
      - ``CH_DROPPED``
-     - [15:0] words dropped, saturating
+     - [15:0] words skipped by flushes, saturating
      - 0
      - read only
 
 ``CONTROL.check_enable`` at 0 suppresses only kills for a CRC mismatch.
 Deadline kills and flush kills stay kills, and mismatches are still counted in
-``CH_CRC_ERRORS``. ``CH_STATUS`` bits [4:0] are sticky. Bit [3] is set by a
-kill at the CRC deadline, and bit [4] by the 8-cycle partner watchdog or by
-four consecutive kills. ``CH_DROPPED`` counts words that a writer drops when
-its buffer is full and words that a reader skips during a flush. Its exact
-value around a reset is not specified, and it is meant for diagnosis. In
-correct operation ``ERROR[3:0]`` stays 0.
+``CH_CRC_ERRORS``.
+
+``ERROR[q]`` is set when queue q rejects a verdict. It rejects a verdict for
+a position that is not reserved and unchecked, which includes a verdict for a
+head that is already checked and a verdict in the cycle of the position's
+reservation. It also rejects every verdict for a position but the lowest
+channel's when several arrive in one cycle. The flag is set two edges after
+the verdict reaches the queue, in the same way however many verdicts were
+rejected. ``ERROR[4+c]`` is set when channel c delivers a sector with no
+outstanding read. When an event sets a flag in the same cycle as a write
+clears it, the flag stays set. In correct operation ``ERROR[3:0]`` stays 0.
+
+``FLUSH[c]`` reads 1 from the second edge after channel c raises
+``flush_active`` until the top's part of the flush has ended.
+
+``CH_STATUS`` bits [4:0] are sticky. Bit [3] is set by a kill at the CRC
+deadline outside a flush. Bit [4] is set by the half watchdog, the CRC
+watchdog or four consecutive mismatch kills (see *Forktail-EDC
+specification*, Flush). Bits [7:5] follow each writer's reset, whether from its
+own pin or from the core reset as the writer sees it, through a synchronizer,
+so they change a few cycles after the pin. A write to ``CH_STATUS`` clears the
+sticky bits and both counters at the edge after the write leaves its skid, so
+a read that leaves its skid at that edge can still see the old values.
+
+``CH_DROPPED`` counts the words that reached a buffer and were then skipped by
+a flush, including the words already stored when the flush starts. Words
+dropped at the writer, because its buffer is full or it is in reset, never
+cross into the core clock and are not counted. Words skipped by the flush
+after a core reset are not counted either, so the counter reads 0 after the
+reset. It is meant for diagnosis.
 
 
 PHY contract
@@ -539,7 +570,8 @@ Scheduler contract
   requests that it sent before.
 
 While channel c flushes, lane c accepts nothing, so configuration packets are
-then sent on another lane.
+then sent on another lane. Configuration packets that are already in lane c's
+skid when the flush starts still leave in order.
 
 
 Consumer contract
@@ -576,7 +608,9 @@ Every accepted read ends in one of these outcomes.
 
 A read whose sector has a CRC mismatch while ``check_enable`` is 1, or misses
 its CRC deadline, ends in (b). After a core reset nothing further is owed for
-requests accepted before it.
+requests accepted before it. The data of a poisoned pop is not specified. The
+block returns the sector's data for a kill and, for a placeholder, whatever
+was last written at that position, but you must not rely on either.
 
 Within a queue, the reads of one lane are popped in acceptance order. Reads of
 different lanes are popped in the order in which they reserve positions, which
@@ -590,12 +624,14 @@ Reservations in one queue
 -------------------------
 
 A read leaves its skid at the first edge at which it is at the head of the
-skid, its queue has fewer than 64 positions reserved and not yet released, it
-wins its queue's priority, and its channel's scoreboard has a free entry. It
-reserves the queue's next position at that edge. A queue takes one reservation
-an edge. Each queue rotates its priority over the four lanes, starting at lane
-0 after a core reset. After a lane wins, priority starts at the next lane. The
-others wait in their skids and compete again at the next edge.
+skid, its channel is not flushing, its channel's scoreboard has a free entry,
+its queue has fewer than 64 positions reserved and not yet released, and it
+wins its queue's priority. It reserves the queue's next position at that edge.
+A release makes room for a reservation from the next cycle on. A queue takes
+one reservation an edge. Each queue rotates its priority over the four lanes,
+starting at lane 0 after a core reset. After a lane wins, priority starts at
+the next lane. The others wait in their skids and compete again at the next
+edge.
 
 For example, if lanes 0, 2 and 3 have a read for queue 1 at their heads and
 priority starts at lane 2, the three reserve at consecutive edges in the order
@@ -610,35 +646,50 @@ cycle, each for a different position. All of them are applied in that cycle,
 none is delayed or lost, and each affects only the poison of its position. The
 consumer sees them only as ``cons_poison`` on each sector, in position order.
 
+Two verdicts for one position in one cycle cannot come from correct operation,
+because a position holds one read. If they come, the lowest channel's verdict
+is applied, also at the pop-time check, and the others are rejected and set
+``ERROR[q]``.
+
 A verdict in the cycle of the pop
 ---------------------------------
 
 When the position at the pop pointer is filled and its verdict arrives in the
 same cycle, the sector is popped at once with ``cons_poison`` equal to that
 verdict's kill. The verdict sets no bits, so the next read that reserves the
-position starts clean and gets its own verdict.
+position starts clean and gets its own verdict. A verdict for a head that is
+already checked is rejected, and the head is popped with its own poison bit.
 
 Grants to one queue
 -------------------
 
-At most one channel is granted per queue per cycle, in round robin among the
-channels whose next sector goes to that queue, and a channel that loses keeps
-its credit for a later cycle. The order of grants is free. It decides only
-when each sector is written, and pops still follow position order.
-Channels that share a queue share its one sector a cycle.
+At most one channel is granted per queue per cycle among the channels whose
+next sector goes to that queue. Channels that hold more than two complete
+sectors not yet granted go first, and round robin decides within each group,
+starting after the queue's last winner (channel 0 first after a core reset). A
+channel that loses keeps its sector for a later cycle. The order of grants is
+free. It decides only when each sector is written, and pops still follow
+position order. Channels that share a queue share its one sector a cycle.
 
 A reissue and a configuration read at the response port
 -------------------------------------------------------
 
-The response port sends one response per transfer, in round robin over the
-four channels' reissue lists and the four lanes' configuration read slots. The
-order between these sources is free, and no response is dropped. Within a
-channel, kills from verdicts leave in grant order, and kills from the flush
-walk leave in request order with the reads removed from the skid last. During
-a flush the verdict kills and the walk's kills may interleave. If you hold
-``sched_rsp_ready`` at 0, the reissue lists fill and grants to those channels
-stop, which can make a channel overflow and flush. No read is lost, but a
-flush lasts longer while its walk waits for room in the reissue list.
+The response port takes its sources in round robin, the reissue lists of
+channels 0 to 3 and then the configuration read slots of lanes 0 to 3,
+starting after the last source taken (channel 0 first after a core reset).
+The order between these sources is free, and no response is dropped. Within a
+channel, responses leave in the order in which the reads were accepted,
+because every kill retires from the head of the channel's in-flight list, and
+the reads that a flush removes from the skid come last.
+
+The output register has one spare behind it, so two responses can wait while
+you hold ``sched_rsp_ready`` at 0. After that each channel's 8-entry reissue
+list fills, a killed read waits at the head of its in-flight list, and grants
+to that channel stop once its 16 in-flight entries are used. The channel's
+buffer can then overflow and flush. The same happens when kills, summed over
+the four channels, come faster than one a cycle for long enough. No read is
+lost, but a flush lasts longer while its walk waits for room in the reissue
+list.
 
 A flush against grants in flight
 --------------------------------
@@ -654,18 +705,20 @@ in position order with the other pops of their queue.
 Configuration writes during traffic
 -----------------------------------
 
-A write takes effect at the edge after it leaves its skid. Between lanes, a
-packet that leaves its skid at the same edge as the write, or earlier, sees the
-old value, and one that leaves later sees the new one. If several lanes write
-one register at the same edge, the order is free, and the register takes the
-value of one of the writes (for ``ERROR``, one write's bits are cleared).
+A write takes effect at the edge at which it leaves its skid. Between lanes,
+a packet that leaves its skid at the same edge as the write, or earlier, sees
+the old value, and one that leaves later sees the new one. If several lanes
+write one register at the same edge, the highest lane's write is kept. For
+``ERROR`` the bits of every such write are cleared.
 
 A new ``check_enable`` applies to each sector whose halves and CRC all reach
 the pins after the write takes effect. Sectors popped before it took effect
 used the old value, and any other sector may use either. A new
-``RETRY_LIMIT`` follows the same rule for the kills of those sectors, and
-applies to flush kills made after it takes effect. A new ``FLUSH_QUIET``
-applies from the edge after it takes effect, also to a flush in progress.
+``RETRY_LIMIT`` applies to every kill that the response port takes after the
+write takes effect, including kills made before the write that still wait in
+a reissue list. A new ``FLUSH_QUIET`` applies from the edge after it takes
+effect, also to a flush in progress, except the flush after a core reset,
+which keeps its 255 + 16 cycles.
 
 A read in the skid at a flush
 -----------------------------
@@ -700,20 +753,25 @@ No port accepts a transfer while the logic behind it is in reset.
      - What the ports show
      - Until
    * - ``core_rst_n``
-     - ``sched_req_ready``, ``sched_rsp_valid`` and ``cons_valid`` are 0 no
-       later than 6 core cycles after the pin falls. Transfers before that are
-       discarded, and nothing is owed for any request accepted before the
-       reset.
-     - The flush after the reset ends. ``sched_req_ready[c]`` stays 0 for at
-       least 271 core cycles after the pin rises, and rises within 300 if no
-       word arrives on channel c's lanes in that time.
+     - ``sched_req_ready``, ``sched_rsp_valid`` and ``cons_valid`` are 0 from
+       the fifth rising edge of ``core_clk`` after the pin falls, counted
+       from the first edge that samples it low. Transfers at the four edges
+       before are discarded, and nothing is owed for any request accepted
+       before the reset.
+     - The flush after the reset ends. ``sched_req_ready[c]`` rises 286 core
+       cycles after the pin rises (one cycle more or less with the
+       synchronizer's sampling), if channel c's PHY resets end no later than
+       the core reset and no word arrives on its lanes meanwhile. Each word
+       restarts the quiet count.
    * - ``ch{c}_dqa_rst_n``, ``ch{c}_dqb_rst_n``, ``ch{c}_edc_rst_n``
      - Words of that domain are dropped while it is in reset.
-       ``sched_req_ready[c]`` is 0 no later than 8 core cycles after the pin
-       falls. ``CH_STATUS`` of channel c shows the domain in reset. Other
+       ``sched_req_ready[c]`` is 0 no later than 10 core cycles after a
+       ``dqa`` or ``dqb`` reset pin falls, and 14 after an ``edc`` reset pin
+       falls. ``CH_STATUS`` of channel c shows the writer in reset. Other
        channels and lanes are not affected.
-     - All three domains of channel c are out of reset and the channel has
-       been quiet for ``FLUSH_QUIET`` + 16 core cycles.
+     - All three domains of channel c are out of reset, the channel has been
+       quiet for ``FLUSH_QUIET`` + 16 core cycles, and the top has finished
+       its walk.
 
 Reads of channel c accepted before its ready falls end in (a), (b) or (c) as
 for any flush. A packet offered in the first cycle after a reset ends waits
@@ -772,7 +830,7 @@ the partition.
      - 1
      - ``core_clk``
      - synchronous, active high, registered in the top and once more in the
-       channel
+       channel. The readers stay in reset 8 cycles longer.
    * - ``grant_valid``
      - in
      - 1
@@ -782,7 +840,8 @@ the partition.
      - in
      - 2, 6, 7
      - ``core_clk``
-     - destination and scoreboard entry of the granted sector
+     - destination and scoreboard entry of the granted sector, meaningful
+       only with ``grant_valid``
    * - ``flush_request``
      - in
      - 1
@@ -818,12 +877,13 @@ the partition.
      - out
      - 2, 6
      - ``core_clk``
-     - its destination
+     - its destination, meaningful only with ``sector_valid``
    * - ``sector_data``
      - out
      - 256
      - ``core_clk``
-     - the sector, lane group A in ``[127:0]``
+     - the sector, lane group A in ``[127:0]``, meaningful only with
+       ``sector_valid``
    * - ``verdict_valid``, ``verdict_kill``
      - out
      - 1, 1
@@ -833,12 +893,14 @@ the partition.
      - out
      - 2, 6, 7
      - ``core_clk``
-     - destination and scoreboard entry of the verdict's sector
+     - destination and scoreboard entry of the verdict's sector, meaningful
+       only with ``verdict_valid``. The top retires in grant order and does
+       not use ``verdict_entry``.
    * - ``flush_active``
      - out
      - 1
      - ``core_clk``
-     - registered, the channel is flushing
+     - registered, the channel is flushing, and 1 during core reset
    * - ``status_overflow``
      - out
      - 3
@@ -853,7 +915,8 @@ the partition.
      - out
      - 3
      - ``core_clk``
-     - the ``dqa``, ``dqb`` and ``edc`` domains in reset
+     - the ``dqa``, ``dqb`` and ``edc`` writers in reset, by their own pin or
+       by the core reset that they see, registered and synchronized
    * - ``status_crc_errors``, ``status_dropped_words``
      - out
      - 16, 16
@@ -873,11 +936,19 @@ the partition.
 At its ports the partition keeps to these rules.
 
 * Every grant is answered with one ``sector_valid`` two edges after the grant
-  register loads (edge R+1), and one verdict in grant order, at R+4 normally
-  and at R+7 at the latest.
-* The top grants only against credit and stops granting once it sees
-  ``flush_active``. A grant that reaches the channel with its read edge R on
-  or after the edge at which ``flush_active`` rises gets ``verdict_kill`` 1.
-* ``flush_active`` rises within a few cycles of any flush cause, and falls when
-  all three PHY domains are out of reset and the quiet counter has reached
-  ``cfg_flush_quiet`` + 16 (255 + 16 for the flush after a core reset).
+  register loads (edge R+1), and one verdict in grant order, at most one a
+  cycle, at R+4 normally and at R+7 at the latest. A grant answered during a
+  flush gets its kill on ``verdict_*`` at R+4 at the earliest.
+* The top grants only against credit. It registers ``flush_active`` before
+  any use, so it stops granting from the edge after ``flush_active`` rises. A
+  grant that reaches the channel with its read edge R on or after the edge at
+  which ``flush_active`` rises gets ``verdict_kill`` 1.
+* ``flush_active`` rises at the edge after a flush cause is seen, and falls at
+  an edge at which all three PHY domains are out of reset, the quiet counter
+  has reached ``cfg_flush_quiet`` + 16 (255 + 16 for the flush after a core
+  reset), and no cause is present and no word arrives.
+* ``sector_credit`` counts correctly while each synchronized write pointer
+  moves by at most three codes a cycle. Larger jumps happen only around a
+  core reset, while ``flush_active`` is 1 and the credit is 0.
+* A ``flush_request`` pulse starts a flush like any other cause. The top
+  counts the channel as flushing from the edge after it raises the pulse.

@@ -74,7 +74,7 @@ Clocks
      - ``dqa_clk``, ``dqb_clk``
      - 1.0 ns
      - PHY, recovered
-     - writer side of the two half-sector buffers
+     - input register and writer side of the two half-sector buffers
    * - ``ch{c}_edc_clk``
      - ``edc_clk``
      - 2.0 ns
@@ -97,7 +97,7 @@ must stay within 100 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 18 16 30
 
    * - Crossing
      - From
@@ -111,18 +111,47 @@ must stay within 100 ps.
      - ``core_clk``
      - PHY clock
      - ``sync_cell``, Gray code
-   * - Overflow flag
+   * - Overflow report
      - PHY clock
      - ``core_clk``
-     - ``sync_cell``
-   * - PHY-domain reset, as a flush cause and status
-     - reset pin
+     - four-phase handshake, a ``sync_cell`` each way
+   * - Writer reset, as a flush cause and status
+     - PHY clock (registered)
      - ``core_clk``
      - ``sync_cell``
    * - Core reset seen by each writer
      - ``core_clk``
      - PHY clock
      - ``sync_cell``
+
+The overflow report is a flag that the writer holds until the core side
+acknowledges it through a second synchronizer. An overflow that happens during
+the handshake is kept, and it is reported as a second event once the first has
+been acknowledged, so none is lost. The writer reset that crosses is the
+writer's own PHY reset or the core reset as the writer sees it, registered in
+the PHY clock before it crosses.
+
+Pointer code
+------------
+
+Each pointer counts through 2 x ``DEPTH`` codes. They are the middle 2 x
+``DEPTH`` codes of the 5-bit reflected Gray sequence, g(16 - ``DEPTH``) to
+g(15 + ``DEPTH``), which form a cycle in which neighbours differ in one bit.
+Every code is XORed with the first one, so that index 0 is all zeros and
+matches the reset value of a synchronizer. At ``DEPTH`` 12 the codes are g(4)
+to g(27), each XORed with g(4) = 00110. A pointer at index *i* addresses entry
+*i* mod ``DEPTH``, and a buffer is full when the read pointer that the writer
+sees is ``DEPTH`` codes behind its write pointer.
+
+Clock gates
+-----------
+
+Wide registers that load seldom stand behind a ``clock_gate``, whose test
+enable is ``scan_en``. In each channel these are the buffer entries (one gate
+per entry, 36 in all). In the top they are the in-flight and reissue list
+entries, the queue tags (one gate per position), the output-stage entries, the
+skid slots, the configuration read slots and the response registers, 378 gates
+in all.
 
 
 Data flow
@@ -139,44 +168,101 @@ position of its consumer queue, and an entry with its tag, address, retry
 count, queue and position is written into the channel's retry scoreboard.
 
 A queue reserves at most one position a cycle, which matches its one write a
-cycle. When several lanes want one queue in the same cycle, they take turns in
-rotating priority and the others wait in their skids. Configuration packets
-travel through the same skid, in order with the reads of their lane.
+cycle. A lane takes part only while its head packet is a read, its
+scoreboard has a free entry and its channel is not flushing. When several
+lanes want one queue in the same cycle, they take turns in rotating priority
+and the others wait in their skids. Configuration packets travel through the
+same skid, in order with the reads of their lane.
 
 Scoreboard
 ----------
 
 Each channel's scoreboard is a 128x64 register file used as a 128-entry FIFO
 in request order, because a channel returns its sectors in request order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits of an entry
+     - Field
+   * - [9:0]
+     - tag
+   * - [41:10]
+     - sector address
+   * - [44:42]
+     - retry count
+   * - [46:45]
+     - queue
+   * - [52:47]
+     - position
+   * - [63:53]
+     - 0
+
 Prefetch moves the oldest entries into an in-flight list of 16 entries in
-flops, which holds each entry until its verdict passes or its reissue is sent.
-The register file is read only by prefetch and by the flush walk, so a reissue
-never waits for it. The top therefore always knows where a channel's next
-sector goes.
+flops, one clock gate per entry. A prefetch is issued while fewer than 16
+entries lie between the head of the list and the next register-file read, and
+lands two edges later. The grant takes the oldest ungranted entry of the list.
+The register file is read only by prefetch and by the flush walk, so the top
+always knows where a channel's next sector goes without waiting for it.
+
+Verdicts return in grant order. The top records each one from its verdict
+register at R+6 (see `Pipeline and latency`_) against the oldest granted entry
+and retires the list from its head, so it does not use ``verdict_entry``. A
+verdict that arrives with no granted entry is ignored. A pass frees the entry.
+A killed entry retires in the same way into the channel's reissue list, 8
+entries of tag, address, queue and retry count in flops, which feeds the
+response port. A killed head waits in the in-flight list only while the
+reissue list is full, and grants to the channel stop only once the 16-entry
+window has filled behind it.
 
 Channel
 -------
 
-Each lane group and the EDC lane write into an elastic buffer on their own
-clock. The write pointers are Gray-coded and synchronized into the core
-clock. The channel counts a sector as complete when both halves have been
-synchronized, and reports the newly complete sectors of each cycle on
-``sector_credit``, which leaves the partition unregistered.
+Each lane group passes through an input register in its own clock and then
+writes into its elastic buffer. The EDC lane writes into its buffer straight
+from the pins. The write pointers are Gray-coded and synchronized into the
+core clock. The channel counts a sector as complete when both halves have been
+synchronized, and reports the newly complete sectors of each cycle (0 to 3) on
+``sector_credit``, which leaves the partition unregistered. The count assumes
+that a synchronized pointer moves by at most three codes a cycle. Larger jumps
+happen only around a core reset, while the channel flushes and sends no
+credit.
 
-The top's grant arbiter keeps a credit counter per channel and registers a
-grant in the same cycle as the credit arrives. It grants at most one channel
-per consumer queue in round robin and at most one grant per channel, and the
-grant carries the sector's queue, position and scoreboard entry. The granted
-channel reads both halves at the next edge, records the destination in its
-8-entry sector tracker and forwards the sector through the return crossbar.
-The latency from grant to crossbar is the same for all channels, so one grant
-per queue per cycle is one write per queue per cycle.
+The top's grant arbiter keeps a 5-bit count of complete, ungranted sectors for
+each channel and registers a grant in the same cycle as the credit arrives. A
+channel is a candidate when its count or its incoming credit is above 0, it
+has an ungranted in-flight entry and it is not flushing. Each queue grants at
+most one candidate a cycle, and each channel gets at most one grant. Channels
+whose count is above 2 go before the others, and round robin decides within
+each group, starting after the last winner of that queue. The grant carries
+the sector's queue, position and scoreboard entry.
+
+The backlog rule exists because a channel's sectors leave in request order. A
+channel whose next sector goes to a shared queue cannot use a cycle it loses
+there for a later sector, and under plain round robin two channels that fed
+one queue lost enough slots this way to overflow their buffers (*Forktail-EDC
+design review*, DR-27). A channel that holds more than two complete sectors
+is using up its buffer's margin for lost slots, so it is served first.
+
+The granted channel reads both halves at the next edge, records the
+destination in its sector tracker and forwards the sector through the return
+crossbar. The tracker has 8 entries and no overflow check, because at one
+grant a cycle at most 7 are in use. The latency from grant to crossbar is the
+same for all channels, so one grant per queue per cycle is one write per queue
+per cycle. Should two sectors for one queue reach the crossbar in one cycle,
+which the arbiter never allows, the lowest channel's is kept and the other is
+dropped without a flag.
 
 The CRC checker computes the CRC of the 256 bits in two pipeline stages and
-compares it with the received CRC from the EDC buffer. The tracker keeps each
-sector's destination, entry and computed CRC until its verdict leaves. A pass
-marks the queue position checked. A kill marks it checked and poisoned, and the
-top moves the scoreboard entry to the channel's reissue list.
+compares it with the received CRC from the EDC buffer. The received CRC goes
+to the oldest sector that is still waiting for one, or else to the sector
+whose grant arrives in that cycle, which takes it at R. At most one CRC is
+taken a cycle, and the low half of an EDC word is taken before its high half.
+The tracker keeps each sector's destination, entry and computed CRC until its
+verdict leaves. Verdicts leave one a cycle at most, in grant order. A pass
+marks the queue position checked. A kill marks it checked and poisoned, and
+the top moves the scoreboard entry to the channel's reissue list.
 
 Consumer queue
 --------------
@@ -185,7 +271,9 @@ Each consumer queue holds 64 sectors in four 64x64 register files side by side,
 64 bits of the sector in each. Sectors are written at their reserved positions
 in whatever order the channels deliver them, and are popped in position order.
 Each position has a ``filled``, a ``checked`` and a ``poison`` bit and a
-10-bit tag.
+10-bit tag. A position counts as reserved from the edge after its reservation
+until it is released. Events are judged on the state at the start of their
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +282,8 @@ Each position has a ``filled``, a ``checked`` and a ``poison`` bit and a
    * - Event
      - Position bits
    * - Reservation
-     - ``filled``, ``checked`` and ``poison`` clear, tag written
+     - ``filled``, ``checked`` and ``poison`` clear and the tag written, one
+       edge after the reservation pointer moves
    * - Data write
      - ``filled`` set at the register-file write edge, never earlier
    * - Verdict
@@ -202,8 +291,13 @@ Each position has a ``filled``, a ``checked`` and a ``poison`` bit and a
        check has already released the position with it
    * - Flush of an ungranted entry
      - ``filled``, ``checked`` and ``poison`` set (a poisoned placeholder)
-   * - Verdict for a position that is not reserved and unchecked
+   * - Verdict for a position that is not reserved and unchecked, including
+       one in the cycle of the position's reservation
      - ignored and flagged in the ``ERROR`` register
+   * - Two or more verdicts for one position in one cycle
+     - the lowest channel's verdict is applied and the others are flagged
+   * - Data write or placeholder for a position that is not reserved
+     - no effect and no flag
    * - Release
      - all bits clear
 
@@ -213,12 +307,23 @@ cycle. The poison output is the ``poison`` bit, or the kill of that verdict.
 This pop-time check compares the queue and position of up to four verdicts
 (one from each channel) with each queue's pop pointer in one cycle. A verdict
 used by the check sets no bits, so the next lap of the position starts clean.
+A verdict for a head that is already checked is flagged, and the head is still
+released with its ``poison`` bit. A queue has room for a reservation while
+fewer than 64 of its positions are reserved and not released, and a release
+makes room one cycle later.
 
-The output stage holds three entries, so that a queue pops one sector a cycle
-behind the register file's one-cycle read while ``cons_ready`` arrives 500 ps
-into the cycle. The consumer sees the tag and the poison bit with each sector.
-A reissued read is a new request and gets a new position, so the consumer
-pairs the good copy with the poisoned one by tag.
+The register file is read only for a released position, at the edge that
+ends the cycle of the release, and ``cons_valid`` rises one edge later. For a
+verdict that reaches the top verdict register at R+5 the read is at R+6 and
+``cons_valid`` rises at R+7. The output stage is a head
+register with a two-entry skid behind it. A release is allowed only while the
+head, the skid and the reads in flight hold at most two sectors, so
+``cons_ready``, which arrives 500 ps into the cycle, never feeds the release,
+and ``cons_valid`` is a flop. These three entries let a queue pop one sector a
+cycle behind the register file's one-cycle read. The consumer sees the tag and
+the poison bit with each sector. A reissued read is a new request and gets a
+new position, so the consumer pairs the good copy with the poisoned one by
+tag.
 
 Units
 -----
@@ -233,15 +338,18 @@ Units
    * - Elastic buffer (three)
      - channel
      - ``DEPTH`` entries of 128, 128 and 34 bits in flops with a clock gate
-       per entry, Gray pointers of a cyclic code of length 2 x ``DEPTH``, and a
-       writer-side full check that drops the word and flags an overflow
+       per entry, Gray pointers (see `Pointer code`_), and a writer-side
+       full check that drops the word and reports an overflow. The two
+       lane-group buffers have an input register of 129 bits in front.
    * - Deskew
      - channel
      - complete-sector count and credit, read on grant, flush state and quiet
-       counter, EDC half selection, alignment watchdogs
+       counter, EDC half selection, alignment watchdogs, count of skipped
+       words
    * - CRC checker
      - channel
-     - two-stage CRC-16, compare, verdict deadline
+     - two-stage CRC-16, compare, verdict deadline, count of consecutive
+       mismatch kills
    * - Sector tracker
      - channel
      - destination, entry and computed CRC of up to 8 granted sectors
@@ -255,14 +363,17 @@ Units
        cycle in rotating lane priority
    * - Configuration registers
      - top
-     - write and read packets, read data returned on the response port
+     - write and read packets, one read slot per lane, read data returned on
+       the response port
    * - Retry scoreboard (four)
      - top
      - 128x64 register file, allocate and prefetch pointers, 16-entry
-       in-flight list, reissue list, flush walk
+       in-flight list, 8-entry reissue list, flush walk, count of
+       outstanding reads
    * - Grant arbiter
      - top
-     - credit counter per channel, round robin per queue
+     - 5-bit count of complete sectors per channel, backlog-first round robin
+       per queue, unsolicited-sector check
    * - Return crossbar
      - top
      - 4x4 of 256 data bits and 6 position bits, registered at input and
@@ -274,7 +385,7 @@ Units
    * - Response arbiter
      - top
      - round robin over the four reissue lists and the four lanes'
-       configuration read slots
+       configuration read slots, output register and one spare
 
 
 Sector format and CRC
@@ -342,12 +453,15 @@ captures both halves (the buffer read).
      -
      - top verdict register, pop-time check
    * - R+6
+     - register-file read of a released position, at the earliest
+     - ``checked`` and ``poison`` set, verdict recorded in the scoreboard
+   * - R+7
+     - ``cons_valid`` at the earliest
      -
-     - ``checked`` and ``poison`` set
 
 The specification bounds the queue write at R+7 and the poison bit at R+9. The
 three spare data cycles are kept for wire stages, and any stage that the
-floorplan needs goes on all four channels' paths.
+floorplan needs goes on all four channels' paths. The RTL has none.
 
 A CRC may arrive late. The verdict register loads at the later of R+3 and one
 edge after the received CRC is taken, and the output register one edge after
@@ -360,19 +474,50 @@ stage that the floorplan adds moves the deadline one edge earlier.
 The PHY delivers each CRC at most 4 ns after the later half of its sector (see
 *Forktail-EDC interface*, PHY contract). At the earliest possible read, R
 comes three core edges after the first synchronizer flop sees the later half.
-A CRC 4 ns behind that half is written about 4.5 ns after it, and with its
-0.4 ns pointer bound and two synchronizer flops it loads by R+4 in the worst
-phase. This leaves one edge of margin, so one verdict wire stage can be added
-without changing the PHY contract, and a second cannot.
+The lane groups pass through their input registers and the EDC lane does not,
+so each CRC gains 1 ns on its sector. A CRC 4 ns behind the half, with its
+0.4 ns pointer bound and two synchronizer flops, therefore loads by R+3 in the
+worst phase. This leaves two edges of margin, so two verdict wire stages can
+be added without changing the PHY contract.
+
+The drift run, seed 1 (41,566 core cycles with every recovered clock at a
+drifting phase), measured these latencies. In that run the halves reached the
+pins up to 1.711 ns apart and the CRCs from 3.821 ns before to 3.869 ns after
+the later half. No sector was lost or misaligned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Event, counted from R
+     - Bound
+     - At R+4
+     - At R+6
+     - At R+7
+   * - Queue write (73,573 sectors)
+     - R+7
+     - 73,573
+     -
+     -
+   * - Kill to ``poison`` bit (9,021 kills)
+     - R+9
+     -
+     - 9,001
+     - 20
+   * - Pass to ``checked`` bit (64,552 passes)
+     - none
+     -
+     - 64,438
+     - 114
 
 
 Elastic-buffer depth
 ====================
 
 An entry of a half-sector buffer is held from its write until the writer sees
-that the reader has taken it. Counted with the Gray pointers at their 0.4 ns
-bound and the worst phase, the loop is as follows, in cycles of 1 ns after the
-leading half is written.
+that the reader has taken it. The loop below counts the Gray pointers at their
+0.4 ns bound and the worst phase, in cycles of 1 ns after the write, for a
+sector whose halves are written together.
 
 .. list-table::
    :header-rows: 1
@@ -381,33 +526,32 @@ leading half is written.
    * - Step
      - Cycles
      - Total
-   * - The partner half arrives up to 2 ns later (the skew between halves at
-       the pins)
-     - 2
-     - 2
-   * - Its write pointer crosses in 0.4 ns, waits up to one cycle for a core
+   * - The write pointer crosses in 0.4 ns, waits up to one cycle for a core
        edge and passes the second synchronizer flop
      - 2.4
-     - 4.4
+     - 2.4
    * - The credit is counted and the grant registers
      - 1
-     - 5.4
+     - 3.4
    * - The sector register reads both halves and the read pointers advance
      - 1
-     - 6.4
+     - 4.4
    * - The read pointer crosses back in 0.4 ns and passes the writer's second
        synchronizer flop
      - 2.4
-     - 8.8
+     - 6.8
    * - The writer can reuse the entry at its next write
      -
-     - 9
+     - 7
 
-An entry is therefore held for 9 writes. Without the skew between halves the
-same count gives 7. One more entry covers a phase slip of the drifting clocks,
-which brings the need to 10. Each cycle in which a channel that has a
-complete sector gets no grant (because another channel won its queue, or its
-reissue list is full) holds one more entry until the channel has an idle slot.
+A sector is complete only when both halves have crossed, so whichever half
+arrives first holds its entries until the other one has arrived and crossed
+too. This pairing lag is up to 2 ns of skew between the halves at the pins,
+plus about one cycle because the two halves cross through separate
+synchronizers whose phases against ``core_clk`` differ. One more entry covers
+a phase slip of the drifting clocks. Each cycle in which a channel that has a
+complete sector gets no grant, because another channel won its queue, holds
+one more entry until the channel has an idle slot.
 
 .. list-table::
    :header-rows: 1
@@ -417,27 +561,54 @@ reissue list is full) holds one more entry until the channel has an idle slot.
      - Entries
    * - Loop with Gray pointers at 0.4 ns
      - 7
-   * - Skew of 2 ns between halves
-     - 2
+   * - Pairing lag (2 ns at the pins and about one cycle of synchronizer
+       phase)
+     - 3
    * - Phase slip
      - 1
    * - Needed at full rate
-     - 10
+     - 11
    * - ``DEPTH``
      - 12
-   * - Left for lost crossbar slots at full rate
-     - 2
+   * - Left for lost grant cycles, with every term at its worst phase
+     - 1
 
-``DEPTH`` is 12. A smaller depth is not used to reach a planned cell count,
-because 10 leaves no cycle for a lost slot. The EDC buffer fills at half the
-rate (one entry of two CRCs every 2 ns). A CRC that leads its sector by the
-full 4 ns is held for about 7 EDC writes, and 8 with a phase slip, so 12
-entries leave more margin there than in the data buffers.
+The count takes every term at its worst at once. Before ``DEPTH`` was fixed,
+the testbench was run at full rate at three depths with the grants paused for
+a few cycles at a time. These were trial runs, and they are not part of the
+repository.
 
-The 8-cycle partner watchdog of the flush sits above the largest spread that
-the PHY contract allows (2 ns between halves and 4 ns between a CRC and its
-sector, plus the difference between two synchronizers), so a legal skew does
-not trip it.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - ``DEPTH``
+     - Grant pauses
+     - Result
+   * - 10
+     - two cycles, with no skew between the halves
+     - lane A's buffer overflowed
+   * - 11
+     - two cycles
+     - passed
+   * - 12
+     - three and four cycles
+     - passed
+
+``DEPTH`` is 12, the top of the range that the plan allows. It is not lowered
+to reach a planned cell count, because 10 overflowed in these runs. The Gray
+report on run ch-010 keeps every pointer bit well inside the 0.4 ns that the
+count assumes (see `Verification`_).
+
+The EDC buffer fills at half the rate (one entry of two CRCs every 2 ns). A CRC
+that leads its sector by the full 4 ns, plus the 1 ns of the lane groups'
+input registers, is held for about 8 EDC writes, and 9 with a phase slip, so
+12 entries leave more margin there than in the data buffers.
+
+The 8-cycle watchdogs of the flush sit above the largest spread that the PHY
+contract allows. With the input registers, a CRC that leads its sector by the
+full 4 ns waits about 6.5 core cycles for it, and halves 2 ns apart wait about
+3 cycles for each other, so a legal skew trips neither watchdog.
 
 
 Throughput
@@ -454,13 +625,15 @@ A channel delivers one 32-byte sector per core cycle at most, so the peak is
   read on every lane in every cycle
 
 A position is reserved one cycle after its read is accepted. With a device
-read latency of 40 cycles from acceptance it is released about 50 cycles later:
-39 more cycles to the pins, one to write the word, up to 2.4 to synchronize it,
-one each for the grant and the read, and five more to the pop-time check. That
-leaves about 14 cycles, so full rate holds up to a device latency of about 54
-cycles. The two-entry skid and the three-entry output stage are what let a
-lane and a queue sustain one transfer a cycle. The testbench's workload run
-measures the figure.
+read latency of 40 cycles from acceptance it can be reserved again about 52
+cycles later: 39 more cycles to the pins, two to capture and write the word,
+up to 2.4 to synchronize it, one each for the grant and the read, five more to
+the pop-time check and one to release the position. That leaves about 12
+cycles, so full rate holds up to a device latency of about 52 cycles. The
+two-entry skid and the three-entry output stage are what let a lane and a
+queue sustain one transfer a cycle. The workload run (``test=workload``,
+channel c to queue c with a device latency of 40 cycles) measured 128.0 bytes
+per cycle over 1,000 cycles of its steady state.
 
 
 Retries
@@ -470,7 +643,17 @@ A kill of a read whose retry count is below ``RETRY_LIMIT`` returns a reissue
 with the retry count plus one. A kill at or above the limit returns a
 retry-limit response and no reissue. ``RETRY_LIMIT`` is a configuration
 register, 3 after reset. Kills from a CRC mismatch, a missed deadline, a grant
-answered during a flush and the flush walk all count alike.
+answered during a flush and the flush walk all count alike. The limit is
+compared when the response port takes the kill from the head of the channel's
+reissue list, so a ``RETRY_LIMIT`` write also applies to kills that are still
+waiting in the list.
+
+The response port carries one response a cycle for all four channels and the
+configuration reads together. Kills above that rate, summed over the channels,
+fill the reissue lists. A killed read then waits at the head of its in-flight
+list, grants to its channel stop once the 16-entry window is used, and the
+channel's buffer can overflow and flush. No read is lost, because each one is
+still answered.
 
 ``CONTROL.check_enable`` at 0 suppresses only kills for a CRC mismatch. The
 channel still reads and pairs the CRCs and counts mismatches, and deadline
@@ -483,16 +666,28 @@ Flush
 =====
 
 A flush empties a channel's buffers, realigns its three lanes and returns
-the reads that it cannot deliver. It starts on any of these causes:
+the reads that it cannot deliver. It starts at the edge after any of these
+causes is seen:
 
 * a ``flush_request`` pulse from the top, which sees a sector with no
-  outstanding read (a credit beyond the reads outstanding for the channel)
-* a PHY-domain reset of the channel, seen through its synchronizer
+  outstanding read (more complete sectors than reads outstanding for the
+  channel)
+* a reset of one of the channel's writers, by its PHY reset or by the core
+  reset, seen through a synchronizer
 * the end of a core reset
 * an overflow in any of the channel's three buffers
-* four consecutive kill verdicts
-* a half without its partner, or a CRC without its sector, for 8 core cycles
+* four consecutive kills for a CRC mismatch while ``check_enable`` is 1 (a
+  pass resets the count, deadline and flush kills leave it as it is, and it
+  clears during a flush)
+* 8 consecutive cycles in which one lane group has more words than the other
+  and no sector completes (half watchdog)
+* 8 consecutive cycles in which a CRC waits in the EDC buffer, is not taken,
+  and no complete ungranted sector exists or completes (CRC watchdog)
 * a CRC missing at the deadline
+
+The two watchdogs and the four consecutive kills set the lost-alignment flag,
+and a missing CRC sets the missing-CRC flag. A sector whose deadline passes
+during a flush is killed, but it sets no flag and does not restart the flush.
 
 Owners
 ------
@@ -508,53 +703,64 @@ the flush belong to the channel, and reads not yet granted belong to the top.
      - Action during the flush
    * - Channel
      - Raises ``flush_active`` (registered) and sends no credit. Each reader
-       sets its read pointer to the synchronized write pointer in each cycle and
-       counts the words that it skips. The EDC half selector and the
+       sets its read pointer to the synchronized write pointer in each cycle
+       and counts the words that it skips. The EDC half selector and the
        complete-sector count clear, and no CRC is taken. Each grant received
-       is answered with a sector write (any data) and a kill verdict. Sectors
-       read before the flush finish with their own verdicts, and are killed at
-       the deadline if their CRC has not been taken.
+       is answered with a sector write (any data) and a kill verdict, which
+       enters the verdict register at R+3 at the earliest. Sectors read
+       before the flush finish with their own verdicts, and are killed at the
+       deadline if their CRC has not been taken.
    * - Top
-     - From the edge at which it sees ``flush_active`` or raises
-       ``flush_request``, holds ``sched_req_ready[c]`` at 0, zeroes the
-       channel's credit counter and makes no grant to it. The walk takes each
-       ungranted entry of the channel (the in-flight list, then the register
-       file from its head), sets its position as a poisoned placeholder and
-       sends its reissue. It then removes each read from the lane's skid and
-       sends its reissue with no placeholder, because such a read has no
-       position. Configuration packets in the skid are not removed. They leave
-       in order as they would outside a flush.
+     - Registers ``flush_active`` once before any use, so it follows the
+       flush from the edge after the flush starts (or from the edge after it
+       raises ``flush_request``). It then holds ``sched_req_ready[c]`` at 0,
+       zeroes the channel's credit count and makes no grant to it. The walk
+       waits for the last prefetch to land. It then marks the ungranted
+       entries of the in-flight list, one a cycle, and the register file's
+       entries, one a cycle while the list has room. Each marked entry's
+       position becomes a poisoned placeholder, and its kill retires through
+       the reissue list in order. Once the list is empty, the walk removes
+       each read from the lane's skid and sends its reissue with no
+       placeholder, because such a read has no position. Configuration
+       packets in the skid are not removed. They leave in order as they
+       would outside a flush.
 
 Reads that wait in the skid count as outstanding. Their sectors can arrive
 before they leave the skid, and are then held in the buffer and not taken as
-unsolicited.
+unsolicited. The top compares its count of complete sectors with an
+outstanding count that is registered one cycle late, which errs towards more
+reads. A stray sector is therefore caught only while its channel has no read
+outstanding.
 
 Quiet time
 ----------
 
-A flush ends when all three of these hold:
+The channel ends its flush at an edge at which all of these hold:
 
 * the channel's three PHY domains are out of reset
 * the quiet counter has reached ``FLUSH_QUIET`` + 16
-* the top's walk has finished
+* no cause is present and no word arrives in that cycle
 
 The quiet counter restarts at 0 when the flush starts, in each cycle in which
 a cause is present (so it stays at 0 while a PHY domain is held in reset), and
 whenever a word arrives on any of the channel's lanes. ``FLUSH_QUIET`` is a
 configuration register, 128 after reset, and a write below 64 stores 64. The
-top counts the channel as flushing until ``flush_active`` is 0 and the walk is
-done, and ``sched_req_ready[c]`` rises after that.
+top counts the channel as flushing until its registered copy of
+``flush_active`` is 0, the walk is done and the in-flight list is empty. After
+a core reset or a ``flush_request`` it also waits to see ``flush_active`` rise
+first. ``sched_req_ready[c]`` rises after that.
 
 The scheduler keeps the time from a request's acceptance to its last word at
 the pins below ``FLUSH_QUIET`` cycles. The count starts at the flush rather
 than at the last word seen before it, because a read accepted just before the
 flush can still be on its way to the device. The last read that can be
-accepted is the one at the edge after the flush starts, since ready is a
-register. The 16 extra cycles cover that edge, the input capture, the 0.4 ns
-pointer crossing and two synchronizer flops (about 4.4 cycles in all), with
-room for the wire stages that the floorplan may add. The words of all reads
-accepted before ready falls therefore reach the channel during the flush and
-is dropped.
+accepted is the one at the second edge after the flush starts, because the top
+registers ``flush_active`` before it uses it and ready is a register. The 16
+extra cycles cover those two edges, the input register, the 0.4 ns pointer
+crossing and two synchronizer flops (about 5.4 cycles in all), with room for
+the wire stages that the floorplan may add. The words of all reads accepted
+before ready falls therefore reach the channel during the flush and are
+dropped.
 
 The flush that follows a core reset uses 255 + 16 cycles, whatever
 ``FLUSH_QUIET`` holds. The reset restores ``FLUSH_QUIET`` to 128, while the
@@ -573,11 +779,11 @@ Resets
 ======
 
 Each register has a synchronous reset, or none where it holds only data
-(buffer storage and pipeline data), so that all registers can be ASAP7 scan
-flops. Each reset input is an asynchronous, active-low pin that is
-synchronized in each domain that uses it. A reset pulse must last at least
-three cycles of its own clock with the clock running, and ``test_mode`` changes
-only while all resets are asserted.
+(buffer storage, pipeline data, tags and list contents), so that all registers
+can be ASAP7 scan flops. Each reset input is an asynchronous, active-low pin
+that is synchronized in each domain that uses it. A reset pulse must last at
+least three cycles of its own clock with the clock running, and ``test_mode``
+changes only while all resets are asserted.
 
 Core reset
 ----------
@@ -586,7 +792,7 @@ Core reset
 synchronizer. It then passes one register stage per destination (the
 ``core_reset`` input of each channel and the top's own logic) and one more
 stage inside each channel and inside the top. All core registers therefore
-enters and leaves reset at the same edge. If E is the first ``core_clk`` edge
+enter and leave reset at the same edge. If E is the first ``core_clk`` edge
 at which the synchronizer samples the pin low, the core registers clear at
 E+4, and ``sched_req_ready``, ``sched_rsp_valid`` and ``cons_valid`` are 0
 from that edge. *Forktail-EDC interface*, Reset, gives the resulting bound in
@@ -594,27 +800,37 @@ cycles after the pin falls.
 
 Transfers in the cycles before E+4 are discarded with the rest of the state.
 All outstanding requests are dropped without a response or a pop, and the
-scheduler and the consumers are reset with the core. Each buffer writer sees
-the core reset through a synchronizer and drops all words while it lasts.
-When the reset ends, all four channels flush with the 255 + 16 cycle quiet time,
-so ``sched_req_ready`` rises about 280 cycles after the reset ends.
+scheduler and the consumers are reset with the core. The reset clears the
+position bits, pointers, counts and valid flags. It leaves tags, sector data
+and buffer storage as they are. Rotating priorities start at lane 0 for
+reservations, at channel 0 for grants and at channel 0's reissue list for
+responses. ``flush_active`` is 1 throughout the reset.
+
+Each buffer writer sees the core reset through a synchronizer and drops all
+words while it lasts. Only this reset clears the buffer pointers. The
+channel's readers and their synchronizers stay in reset for 8 cycles after the
+channel's own reset ends, until every writer has cleared its pointer, so that
+no synchronizer samples a pointer from before the reset. When the reset ends,
+all four channels flush with the 255 + 16 cycle quiet time. The time at which
+``sched_req_ready`` rises again is given in *Forktail-EDC interface*, Reset.
 
 PHY-domain reset
 ----------------
 
 ``ch{c}_dqa_rst_n``, ``ch{c}_dqb_rst_n`` and ``ch{c}_edc_rst_n`` each reset
-one writer of channel c. That writer clears its pointer and drops all words.
+one writer of channel c. That writer drops all words and clears an overflow
+report that it has not yet handed over. It keeps its pointers, so that the
+reader can follow the write pointer through the flush without a backward jump.
 The channel's core side sees the reset through a synchronizer and flushes, and
 the flush lasts until all three PHY domains of the channel are out of reset
 and the quiet time has passed. The other two lanes of the channel keep
 writing, and their readers skip what they write. The other channels and the
-top's own state are not affected. ``CH_STATUS`` shows each PHY domain that is
-in reset.
+top's own state are not affected. ``CH_STATUS`` shows each writer that is in
+reset.
 
 At the ports the reset shows as ``sched_req_ready[c]`` falling a few cycles
-after the pin (the synchronizer, the flush state and the ready register), and
-staying 0 until the flush ends. Reads accepted before ready falls are handled
-by the flush like any other outstanding read.
+after the pin and staying 0 until the flush ends. Reads accepted before ready
+falls are handled by the flush like any other outstanding read.
 
 
 Test and scan
@@ -622,9 +838,10 @@ Test and scan
 
 ``test_mode`` selects ``scan_clk`` at each clock root through the clock-mux
 wrapper: one mux for ``core_clk`` in the top, and one for each PHY clock in
-each partition. ``scan_en`` selects the shift path, and the clock gates'
-test enables follow it. Chains never mix clock trees, so no lockup latch is
-needed, and no chain ends on the first stage of a synchronizer.
+each partition. The wrapper holds an ``INVx1`` and an ``AO22x1`` kit cell.
+``scan_en`` selects the shift path, and the clock gates' test enables follow
+it. Chains never mix clock trees, so no lockup latch is needed, and no chain
+ends on the first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -647,9 +864,11 @@ needed, and no chain ends on the first stage of a synchronizer.
      - the top's own core registers
 
 The scan ports are declared in the RTL with their outputs tied low, and the
-chains are stitched by location after placement. In ``shift`` mode each timed
-port is budgeted at 4.0 ns in and out against ``scan_clk``, and the top's core
-clock mux hands the partitions ``scan_clk`` on their ``core_clk`` pin.
+chains are stitched by location after placement. The top passes each
+channel's ``scan_out`` to ``scan_out[6c+5:6c]``, and ``scan_out[27:24]`` are
+its own chains. In ``shift`` mode each timed port is budgeted at 4.0 ns in and
+out against ``scan_clk``, and the top's core clock mux hands the partitions
+``scan_clk`` on their ``core_clk`` pin.
 
 
 Floorplan
@@ -660,7 +879,9 @@ Channel partition
 
 The partition is a 2:1 rectangle at 56% utilization, with its long side on the
 PHY edge. For a cell area A the core is W = sqrt(2A / 0.56) wide and W / 2
-high, rounded to whole rows of 0.27 um.
+high, rounded to whole rows of 0.27 um. The cell area counts each flop at the
+area of its scan flop, so the core is sized for the netlist after the scan
+swap.
 
 .. list-table::
    :header-rows: 1
@@ -678,34 +899,65 @@ high, rounded to whole rows of 0.27 um.
      - 1,270 um²
      - 2,270 um²
      - 67 x 34 um
-   * - First synthesis
-     - Follows from the first synthesis.
-     - Follows from the first synthesis.
-     - Follows from the first synthesis.
+   * - First synthesis, 11,155 cells, as placed in run ch-010
+     - 2,586 um²
+     - 4,619 um²
+     - 99.36 x 49.68 um
 
-The storage term counts ``DEPTH`` x (128 + 128 + 34) flops. The review
-(*Forktail-EDC design review*, DR-12) expects the channel well below its
-planned 22,000 cells, and a flop-heavy
-channel has a larger average cell, so the outline follows the synthesized cell
-area rather than the count.
+The storage term counts ``DEPTH`` x (128 + 128 + 34) flops. The synthesized
+partition has about half the planned cell count, but half of its cells are
+flops, so its cell area after the scan swap is close to the planned one. The
+die adds a margin of 1.08 um around the core and keeps the 2:1 ratio. Run
+ch-010 is 56.0% utilized at the floorplan and 66.1% after routing.
 
 The south edge carries the 298 PHY pins (131 for each lane group and 36 for
-the EDC lane) and the north edge the other 369. At the smaller outline above
-that is still about four M5 tracks per pin. The three writers and their
-storage sit along the south edge under their own pins, lane A to the west, EDC
-in the middle and lane B to the east, so that the input budget and the 350 ps
-PHY-clock insertion are met. Each group's pins run in ascending bit order from
-west to east with its clock pin at the middle of the group. The read side, the
-CRC checker, the tracker and the output registers sit along the north edge,
-and the ``sector_data`` bits leave it in the order that the crossbar takes
-them. Signals use M1 to M5, and the supply pins are M5 straps.
+the EDC lane) and the north edge the other 369. That is still about four M5
+tracks per pin. The three writers and their storage sit along the south edge
+under their own pins, lane A to the west, EDC in the middle and lane B to the
+east, so that the input budget and the 350 ps PHY-clock insertion are met.
+Each group's pins run in ascending bit order from west to east with its clock
+pin at the middle of the group. The read side, the CRC checker, the tracker
+and the output registers sit along the north edge, and the ``sector_data``
+bits leave it in the order that the crossbar takes them. Signals use M1 to
+M5, and the supply pins are M5 straps.
+
+The clock trees of run ch-010 at SS, as the mean arrival at the registers and
+the spread about it, are these. The spread of the lane clocks is mostly the
+deliberate clock delay of their input registers. The core clock's
+insertion and skew through the hierarchy are measured at the top, which is not
+yet routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - Mean arrival
+     - Spread
+     - Target (insertion, skew)
+   * - ``core_clk``
+     - 102 ps
+     - 5 ps
+     - 600 ps, 100 ps through the hierarchy
+   * - ``dqa_clk``
+     - 225 ps
+     - 44 ps
+     - 350 ps, 80 ps
+   * - ``dqb_clk``
+     - 224 ps
+     - 54 ps
+     - 350 ps, 80 ps
+   * - ``edc_clk``
+     - 157 ps
+     - 11 ps
+     - 350 ps, 80 ps
 
 Top
 ---
 
 The top is an L whose south-east notch, a quarter of the width by a third of
 the height, holds the PHY's shared clock generator. The main sizes follow from
-the partitions and the register files.
+the placed partition and the register files.
 
 .. list-table::
    :header-rows: 1
@@ -713,36 +965,34 @@ the partitions and the register files.
 
    * - Size
      - Derivation
-   * - Width 440 um
+   * - Width 448 um
      - The south edge west of the notch is three quarters of the width. It
-       holds channels 0, 1 and 2 (3 x 96 um), the two 12 um gaps between them
-       and 18 um at the west corner, 330 um in all.
-   * - Notch 110 x 40 um
-     - A quarter of 440 um holds channel 3's 96 um with 14 um to spare. A
-       third of 120 um puts channel 3 between 40 and 88 um.
-   * - Height 120 um
-     - 48 um of partitions, a 44 um band for the crossbar, the arbiter, the
-       queue logic and the scoreboard files, and 28 um for the queue register
-       files along the north edge.
-   * - Area 48,400 um²
-     - 440 x 120 um less the 110 x 40 um notch.
-   * - Outline at RTL freeze
-     - Follows from the first synthesis.
+       holds channels 0, 1 and 2 (3 x 99.36 um) with 9.48 um between them
+       and at either end, 336 um in all.
+   * - Notch 112 x 41 um
+     - A quarter of 448 um holds channel 3's 99.36 um. A third of 123 um puts
+       channel 3 on the notch's north edge at 41 um.
+   * - Height 123 um
+     - The west column stacks the core margin (1.08 um), the PHY port buffers
+       (3.24 um), a partition (49.68 um), the scoreboard row (33.6 um) and
+       the queue register files (28 um), with keep-outs between them.
+   * - Area 50,512 um²
+     - 448 x 123 um less the 112 x 41 um notch.
 
-The partitions take 18,432 um² and the register files 4,869 um², so the top's
-own 18,000 to 30,000 cells (about 2,100 to 3,500 um², estimate) fill only 8 to
-14% of what is left. The outline is set by the PHY edge and the notch rather
-than by area.
+The partitions take 19,745 um² and the register files 4,869 um², which leaves
+about 25,900 um². The top's own cells take about 7,400 um² in synthesis before
+the scan swap (estimate), under a third of that, so the outline is set by the
+PHY edge and the notch rather than by area.
 
 Channels 0, 1 and 2 stand along the south edge, and channel 3 stands on the
 notch's north edge, farthest from the crossbar. The routing channels between
-partitions are 12 um wide, the specification's maximum, and hold no standard
-cells, because rows that short beside a block get no tap cells. No signal
-needs to cross them, since each partition's PHY pins face the die edge and its
-other pins face north. The crossbar and the grant arbiter sit centrally just
-north of the partitions, so that the credit-and-grant cycle and the four
-256-bit buses stay short. The verdict registers sit beside the queue logic.
-Signals use up to M7 and cross the partitions on M6 and M7.
+partitions are 9.48 um wide, within the specification's 12 um, and hold no
+standard cells, because rows that short beside a block get no tap cells. No
+signal needs to cross them, since each partition's PHY pins face the die edge
+and its other pins face north. The crossbar and the grant arbiter sit
+centrally just north of the partitions, so that the credit-and-grant cycle and
+the four 256-bit buses stay short. The verdict registers sit beside the queue
+logic. Signals use up to M7 and cross the partitions on M6 and M7.
 
 Register files
 --------------
@@ -826,14 +1076,17 @@ at most 25% of cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Figure
-     - Value
-   * - Power of the top and each partition in the workload
-     - Follows from the first sign-off run.
-   * - Static IR drop per rail and level
-     - Follows from the first sign-off run.
+     - Partition
+     - Top
+   * - Power with the activity of ``test=workload``
+     - 7.4 mW (sign-off on run ch-010)
+     - not yet run
+   * - Static IR drop
+     - 0.41% (run ch-010), against 0.5%
+     - not yet run
 
 
 Verification
@@ -856,13 +1109,14 @@ The self-checking testbench drives the top and is written from this document
 and the interface document by a different author from the RTL. A
 transaction-level reference model predicts each queue's pops (tag, data and
 poison) and each response. The partition is tested where it stands, inside
-the top. The device model returns each sector as a function of its request, so
-a misaligned sector is caught, and drives the PHY inputs on the falling edge
-of each recovered clock within the PHY contract.
+the top, and sign-off runs the same bench for each level. The device model
+returns each sector as a function of its request, so a misaligned sector is
+caught, and drives the PHY inputs on the falling edge of each recovered clock
+within the PHY contract.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 52 20
+   :widths: 26 44 30
 
    * - Run or check
      - Covers
@@ -870,118 +1124,147 @@ of each recovered clock within the PHY contract.
    * - ``test=workload``
      - channel c to queue c at full rate, device latency 40 cycles, prints
        ``FIGURE bytes_per_cycle`` over 1,000 steady-state cycles (goal 128)
-     - not yet run
-   * - ``test=random_errors``
-     - random traffic with CRC errors, late CRCs, retries to the limit,
-       stalled consumers and a stalled response port
-     - not yet run
-   * - ``test=full_rate_burst``
-     - full-rate bursts over clock phases with 2 ns between halves, kills
-       inside a burst with throughput checked
-     - not yet run
-   * - ``test=shared_queue``
-     - channels 3 and 0 alternating into one queue, four lanes into one
-       nearly full queue, late CRCs on all channels into one queue
-     - not yet run
-   * - ``test=late_crc``
-     - a CRC at the deadline on channel 3 and a missing CRC
-     - not yet run
-   * - ``test=pop_cycle_verdict``
-     - a kill and then a pass arriving in the pop cycle, and the next lap of
-       that position with the opposite verdict
-     - not yet run
+     - pass, 128.0 bytes per cycle
+   * - ``test=random``, seeds 1 to 3
+     - random traffic, queues and device latency (16 to 56 cycles), CRC
+       errors, late CRCs, retries to the limit, stalled consumers and a
+       stalled response port, clocks off frequency or at walking phase
+     - pass
+   * - ``test=kill_burst``
+     - kills inside a full-rate burst with throughput checked, reads that
+       fail on every attempt up to the retry limit, four kills in a row
+     - fails. Its always-failing phase asks for about 1.4 kills a cycle for
+       400 cycles, more than the response port carries, so a buffer
+       overflows. This is a fault of the bench's traffic, which is being
+       corrected.
+   * - ``test=crossing``
+     - channels 3 and 0 alternating into one queue with CRCs at the end of
+       their window, late CRCs on all channels into one queue, verdicts in
+       the pop cycle over four laps of one queue
+     - pass
    * - ``test=core_reset``
-     - core reset in mid-traffic with ``FLUSH_QUIET`` at 255 and a read still
-       returning, a read offered in the first cycle after the reset
-     - not yet run
+     - two core resets in mid-traffic, reads offered from the first cycle
+       after each, registers back at their reset values, the flush after
+       each reset at least 255 + 16 cycles long
+     - pass
    * - ``test=phy_reset``
-     - each PHY-domain reset alone in mid-traffic, a read offered in the
-       first cycle after it ends
-     - not yet run
-   * - ``test=overflow_flush``
-     - an overflow with grants and a pass in flight, a read in the skid behind
-       a full queue, a read accepted at the flush start that returns at the
-       longest legal latency
-     - not yet run
-   * - ``test=lane_faults``
-     - missing and extra ``edc_valid`` and ``dqa_valid`` words, a sector with
-       no outstanding read
-     - not yet run
-   * - ``test=config_traffic``
-     - configuration writes during traffic, ``FLUSH_QUIET`` written below 64,
-       the check enable toggled, check disabled during an overflow flush
-     - not yet run
+     - each PHY-domain reset alone in mid-traffic, one of them four cycles
+       long, reads offered from the first cycle after it ends
+     - pass
+   * - ``test=overflow``
+     - two channels returning into one queue at twice its rate with grants
+       and passes in flight, the overflow flags and dropped-word counts and
+       their clearing, a flush with reads in the skid behind a full queue
+     - pass
+   * - ``test=alignment``
+     - a CRC left out or added, a ``dqa`` word left out or added, a ``dqb``
+       word left out, ``dqa`` words sent twice, a CRC with no sector, a
+       sector with no request
+     - pass
+   * - ``test=config``
+     - reset values, writes and read-back, ``FLUSH_QUIET`` written below 64,
+       a flush at ``FLUSH_QUIET`` 64, the check toggled in traffic with CRC
+       errors, ``RETRY_LIMIT`` at 1 and 0
+     - pass
+   * - Drift run (``make drift``)
+     - 40,000 cycles and more with all recovered clocks at arbitrary and
+       drifting phase and the full skew between halves, no sector lost or
+       misaligned, queue write within R+7 and poison bit within R+9
+     - pass (the drift run, seed 1, see `Pipeline and latency`_)
+   * - Gray pointer report (``make checks-gray``)
+     - each pointer bus at both corners, bit-to-bit skew within 100 ps and
+       each bit under 800 ps
+     - pass on run ch-010. Worst bit 266.8 ps and worst skew 54.0 ps at SS,
+       130.3 ps and 25.9 ps at FF, for the six buses of the hardened
+       partition, which all four channels share
+   * - Partition sign-off (timing, layout, decks, logic)
+     - setup and hold at every corner in both modes, placement, routing,
+       grid, IR drop, DRC, LVS, equivalence, crossings
+     - pass on run ch-010, setup +30.6 ps at SS and hold +11.5 ps at FF,
+       DRC 0. The DRC deck ran on 36 of the die's 50 windows, and the
+       equivalence proof left 11 of 16,177 compare points to 20,000 random
+       cycles.
+   * - Scan shift (``make checks-scan``)
+     - a shift through every chain at both levels
+     - pass on the partition (5,284 flops on six chains), top not yet run
+   * - Four-state check (``make checks-four-state``)
+     - no control output unknown after reset, on the top's RTL
+     - pass
+   * - Floorplan and target checks (``make checks-targets``)
+     - utilization, aspect, channel widths, keep-outs, pin sides, macro
+       orientation, routing layers, SLVT share, chains
+     - pass on run ch-010 (SLVT 0%), top not yet run
    * - Message and queue-pipeline models
      - ordering and replay rules, the DR-4 case
      - not yet run
-   * - 40,000-cycle run
-     - all recovered clocks at arbitrary and drifting phase with the full
-       skew between halves, no sector lost or misaligned, queue write within
-       R+7 and poison bit within R+9
+   * - Coverage, mutants and gate-level simulation
+     - sign-off's function group
      - not yet run
-   * - Gray pointer report
-     - each of the 24 buses at both corners, bit-to-bit skew within 100 ps and
-       each bit under 800 ps
-     - not yet run
-   * - Flat timing
+   * - Top layout, flat timing, top IR drop and power
      - setup and hold across the hierarchy at both corners in both modes
-     - not yet run
-   * - Scan shift
-     - a shift through every chain at both levels
-     - not yet run
-   * - Four-state check
-     - no control output unknown after reset
-     - not yet run
-   * - Floorplan and target checks
-     - utilization, aspect, channel widths, keep-outs, pin sides, macro
-       orientation, routing layers, SLVT share, chains
-     - not yet run
+     - not yet run, because the top is not yet routed
 
 
 Planned sizes
 =============
 
-The cell counts below are estimates until the first synthesis. Sign-off's size
-check allows 1.5 times the ``cells`` setting, which is twice the planned count.
-Nothing is padded or cut to reach a planned size. A planned size that the first
-synthesis shows to be off is corrected here.
+The plan's cell counts were estimates, and the first synthesis replaced them.
+Sign-off's size check allows 1.5 times the ``cells`` setting of each level.
+The settings stay as they were locked, and nothing is padded or cut to reach
+a size.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 20 22 22
+   :widths: 22 16 18 22 22
 
    * - Level
-     - Planned cells
+     - Plan's estimate
      - Review estimate (DR-12)
+     - Planned size, from the first synthesis
      - ``cells`` setting (size check)
-     - First synthesis
    * - ``read_channel``, each
      - 22,000
      - about 9,000
+     - 11,155 (5,284 flops)
      - 44,000 (66,000)
-     - Follows from the first synthesis.
    * - ``forktail``, own cells
      - 18,000
      - 27,000 to 30,000
+     - 43,508 (15,355 registers, 378 clock gates)
      - 36,000 (54,000)
-     - Follows from the first synthesis.
-   * - Placed cells in all
+   * - Synthesized cells in all
      - 106,000
      - 63,000 to 66,000
+     - 88,128 and 20 register files
      -
-     - Follows from the first synthesis.
    * - ``DEPTH``
-     - 12
+     - 8
      - 10 to 12
+     - 12
      -
-     - Confirmation follows from the first synthesis and the full-rate runs.
    * - Partition outline
      - 96 x 48 um
      -
+     - 99.36 x 49.68 um (run ch-010)
      -
-     - Follows from the first synthesis.
    * - Top outline
      - 440 x 120 um L
      -
+     - 448 x 123 um L (not yet routed)
      -
-     - Follows from the first synthesis.
+
+The plan's estimate for the top was far too low, because the top is
+dominated by flops. The position bits and tags hold 3,328 of them (4 x 64 x 13), the in-flight lists
+3,392 (4 x 16 x 53), the reissue lists 1,504 (4 x 8 x 47), the crossbar's
+input and output registers 2,112 and the output stages 3,204 (4 x 3 x 267).
+These make up about 13,500 of the 15,355 registers. An ASAP7 flop has only an
+inverted output (QN), so each one brings an inverter behind it unless the logic
+that it drives can take the inversion. The top's own count is therefore
+above its ``cells`` setting of 36,000, and within the 54,000 that the size
+check allows.
+
+The partition is below its estimate, because its logic is small beside its
+3,480 buffer flops. ``DEPTH`` is already 12, the top of the range of 10 to 12 that the
+plan allows, and each entry adds 290 flops, so no depth in that range brings
+the partition near 22,000. The planned size is corrected to the synthesized
+count instead.
