@@ -37,6 +37,7 @@ step views_channel make channel-place-views
 # The top's synthesized netlist against its constraints, the partition by its placed views
 placed_views=build/channel/place_views
 step synth_top make top-synth CHANNEL_SLOW_LIB="$PWD/$placed_views/read_channel_slow.lib"
+step views_top make top-views
 step early_top signoff run signoff/forktail.toml --early build/top/synth/forktail.v -D channel_views=$placed_views --out build/ci/signoff_early_top
 
 echo "$passed passed, $failed failed"

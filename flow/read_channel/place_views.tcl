@@ -10,7 +10,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# Write the slow view and the abstract
-write_timing_model -library_name read_channel_slow -cell_name read_channel $::env(OUT_DIR)/read_channel_slow.lib
-write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/read_channel.lef
-puts "place_views: wrote $::env(OUT_DIR)"
+# One corner a session, so that each view keeps its own clock-to-output
+write_timing_model -library_name read_channel_$::env(CORNER) -cell_name read_channel $::env(OUT_DIR)/read_channel_$::env(CORNER).lib
+puts "place_views: wrote $::env(OUT_DIR)/read_channel_$::env(CORNER).lib"
+
+# The abstract does not depend on the corner
+if {$::env(CORNER) eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/read_channel.lef
+    puts "place_views: wrote $::env(OUT_DIR)/read_channel.lef"
+}
