@@ -195,10 +195,12 @@ channel-views: $(CHANNEL_STAMPS)/final.done flow/read_channel/views.tcl
 channel-place-views: $(CHANNEL_STAMPS)/place.done flow/read_channel/place_views.tcl
 	@mkdir -p $(CHANNEL)/place_views
 	grep -v '^set_driving_cell' $(CHANNEL_SDC) > $(CHANNEL)/place_views/read_channel.sdc
-	LIBS="$(SLOW_LIBS)" DATABASE=$(CHANNEL_RESULTS)/3_place.odb SDC=$(CHANNEL)/place_views/read_channel.sdc \
+	@$(foreach corner,slow:SS fast:FF typical:TT,\
+	CORNER=$(word 1,$(subst :, ,$(corner))) LIBS="$(call asap7_libs,R,$(word 2,$(subst :, ,$(corner)))) $(call asap7_libs,L,$(word 2,$(subst :, ,$(corner))))" \
+	DATABASE=$(CHANNEL_RESULTS)/3_place.odb SDC=$(CHANNEL)/place_views/read_channel.sdc \
 	PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(CHANNEL)/place_views \
-	$(PNR) -exit flow/read_channel/place_views.tcl > $(CHANNEL)/place_views/views.log 2>&1
-	@grep "^place_views:" $(CHANNEL)/place_views/views.log
+	$(PNR) -exit flow/read_channel/place_views.tcl > $(CHANNEL)/place_views/$(word 1,$(subst :, ,$(corner))).log 2>&1 || exit 1; \
+	grep "^place_views:" $(CHANNEL)/place_views/$(word 1,$(subst :, ,$(corner))).log;)
 
 # Clock tree, with setup and hold repair behind it at both corners
 $(CHANNEL_STAMPS)/cts.sum: $(CHANNEL_STAMPS)/place.done FORCE
