@@ -8,7 +8,9 @@ from three directions (ordinary operation, limits and errors, and budgets) and
 reported findings DR-1 to DR-20. A second review of the plan worked six more
 cases by reading, which are entered here as DR-21 to DR-26. Two changes to the
 architecture were made later, after the testbench's runs showed their failing
-cases, and are entered as DR-27 and DR-28. Each fix below is now part of
+cases, and are entered as DR-27 and DR-28. Those two changes and the fixes of
+DR-21 to DR-26 were then reviewed by reading in the same way, and the faults
+found are entered as DR-29 to DR-32. Each fix below is now part of
 *Forktail-EDC specification* and *Forktail-EDC interface*.
 
 A finding is serious when it can lose or corrupt a sector, stop a queue, or
@@ -334,3 +336,52 @@ has run, and neither have the Murphi models, coverage and mutants.
      - fails. Its always-failing phase asks for about 1.4 kills a cycle for
        400 cycles, more than the response port carries. This is a fault of
        the bench's traffic, which is being corrected.
+   * - DR-29
+     - The in-flight list retires one entry a cycle. Every cycle in which a
+       killed head waits for a full reissue list leaves one more settled entry
+       in the 16-entry window, and a channel at full rate never wins that room
+       back. With four channels at full rate and an 18-cycle burst of three
+       kills in four every 1,000 cycles, channel 3 misses its first grant in
+       the fourth burst and then overflows.
+     - serious
+     - The in-flight list retires up to two settled entries a cycle, at most
+       one of them into the reissue list.
+     - scratch run of the failing case before and after the change; bench
+       and drift run
+     - not yet run
+   * - DR-30
+     - Backlog-first grants cannot give a channel back a read slot that it
+       lost at a shared queue. Two channels at full rate whose sectors go to
+       different queues at the pins, but complete one core cycle apart, ask
+       for one queue in the same cycle with probability 1/4, and in a count of
+       300 traffic patterns more than half reached three lost slots, which at
+       the worst phase overflows a buffer.
+     - serious
+     - The scheduler contract now keeps sectors for one queue from different
+       channels 5 core cycles apart at the pins, so that they never meet at
+       the arbiter. A hold stage after the crossbar input register, which
+       would let a queue write wait without costing the channel a read slot,
+       is not built; it would remove the rule.
+     - a directed run of the failing case, not yet written
+     - open
+   * - DR-31
+     - A change of ``RETRY_LIMIT`` reaches kills already waiting in a reissue
+       list, and whether a kill near the write was taken by the response port
+       before or after it depends on list occupancy and arbitration that the
+       ports do not show, so a single outcome cannot be checked.
+     - minor
+     - The interface gives a window in which either kind of response is
+       correct.
+     - ``test=config`` (retry limits 1 and 0)
+     - pass
+   * - DR-32
+     - With ``cfg_check_enable`` at 0 the four-mismatch flush is off, so a
+       dropped half at full rate pairs every later half with its neighbour's
+       until traffic pauses for 8 cycles and the half watchdog fires.
+     - minor
+     - No change to the design: with checking off, misalignment is found only
+       by the watchdogs, which the interface now states. Counting mismatches
+       with checking off would flush a channel whose EDC lane is being
+       ignored on purpose.
+     - none
+     - not applicable

@@ -489,7 +489,10 @@ and ignore writes, and indices not listed read 0 and ignore writes.
 
 ``CONTROL.check_enable`` at 0 suppresses only kills for a CRC mismatch.
 Deadline kills and flush kills stay kills, and mismatches are still counted in
-``CH_CRC_ERRORS``.
+``CH_CRC_ERRORS``. With checking off, four mismatches in a row no longer flush
+the channel, so a lost or extra half is found only by the partner watchdog,
+once traffic on the channel pauses for 8 cycles. Until then every later sector
+may pair halves of two different reads.
 
 ``ERROR[q]`` is set when queue q rejects a verdict. It rejects a verdict for
 a position that is not reserved and unchecked, which includes a verdict for a
@@ -560,9 +563,14 @@ Scheduler contract
 * The last word of a read reaches the pins less than ``FLUSH_QUIET`` core
   cycles after the request's acceptance. You lower ``FLUSH_QUIET`` only when
   no read issued under the larger value can still return.
-* Sectors for one queue, from all channels together, arrive at no more than
-  one a cycle. Channels that share a queue above that rate lose crossbar slots
-  and can overflow, which flushes them without losing a read.
+* Sectors for one queue from one channel arrive at no more than one a cycle,
+  and sectors for one queue from different channels reach the pins at least
+  5 core cycles apart, counted between their later halves. The gap covers the
+  2 ns between halves, the synchronizers' phase and one cycle of rounding, so
+  that two channels never ask for one queue in the same cycle. A channel that
+  loses the queue to another misses a read slot, which it cannot win back
+  while it runs at full rate, so closer spacing can overflow its buffer. That
+  flushes the channel without losing a read.
 * The scheduler accepts responses whatever the state of ``sched_req_ready``.
 * It sends each reissue as a new read, and treats a retry-limit response as
   the read's failure.
@@ -716,7 +724,10 @@ the pins after the write takes effect. Sectors popped before it took effect
 used the old value, and any other sector may use either. A new
 ``RETRY_LIMIT`` applies to every kill that the response port takes after the
 write takes effect, including kills made before the write that still wait in
-a reissue list. A new ``FLUSH_QUIET`` applies from the edge after it takes
+a reissue list. Which kills those are depends on list occupancy that the
+ports do not show, so a response transferred before the write takes effect
+uses the old limit, a kill of a sector whose halves and CRC reach the pins
+after it uses the new one, and any other kill may use either. A new ``FLUSH_QUIET`` applies from the edge after it takes
 effect, also to a flush in progress, except the flush after a core reset,
 which keeps its 255 + 16 cycles.
 
