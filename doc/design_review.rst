@@ -19,7 +19,8 @@ margin or a clear statement. Tests named ``test=...`` are runs of the
 top-level testbench, which sign-off runs for both levels. The drift run is the
 40,000-cycle run with drifting recovered clocks, and ch-010 is the routed
 partition's run. The top is not yet routed, so nothing that needs its layout
-has run, and neither have the Murphi models, coverage and mutants.
+has run. The Murphi models pass, and each of DR-21 to DR-24 undone makes the
+message model give a sector to the wrong read.
 
 .. list-table::
    :header-rows: 1

@@ -1105,6 +1105,19 @@ failed sector is popped unpoisoned, that pops follow position order, that
 each accepted read ends in one of the outcomes of *Forktail-EDC interface*,
 Outcomes, and that nothing deadlocks.
 
+Both models pass. To keep the message model within five minutes, channel 1
+has one tag where channel 0 has two, at most two PHY faults come in a round,
+and each tag starts one read a round; the queue model has four positions and
+lets a verdict come at any time after the write, with no bound at R+8. The
+models fixed several rules that this document states: the top stays flushing
+until it has seen ``flush_active`` rise and fall, and ignores credit from its
+cut until then; a verdict is consumed only when its position is released in
+that cycle, so a verdict at the pop pointer during an output-stage stall sets
+its bits; both DR-4 rules are needed, because with neither a failing sector is
+released before its verdict with a stale poison bit of 0. With each of the
+second review's first four fixes undone, the message model ends in a sector
+given to the wrong read, which confirms DR-21 to DR-24.
+
 The self-checking testbench drives the top and is written from this document
 and the interface document by a different author from the RTL. A
 transaction-level reference model predicts each queue's pops (tag, data and
@@ -1196,7 +1209,7 @@ within the PHY contract.
      - pass on run ch-010 (SLVT 0%), top not yet run
    * - Message and queue-pipeline models
      - ordering and replay rules, the DR-4 case
-     - not yet run
+     - pass: 22,972,136 and 2,482,552 states
    * - Coverage, mutants and gate-level simulation
      - sign-off's function group
      - not yet run
