@@ -156,7 +156,7 @@ message model give a sector to the wrong read.
        corrected from the first synthesis instead of being reached through
        ``DEPTH``.
      - First synthesis of both levels
-     - done. The partition has 11,155 cells and the top 43,508 of its own,
+     - done. The partition has 11,155 cells and the top 43,665 of its own,
        and the specification carries them as the planned sizes.
    * - DR-13
      - After ``core_rst_n`` fell the ports kept their values through the
@@ -342,14 +342,17 @@ message model give a sector to the wrong read.
        killed head waits for a full reissue list leaves one more settled entry
        in the 16-entry window, and a channel at full rate never wins that room
        back. With four channels at full rate and an 18-cycle burst of three
-       kills in four every 1,000 cycles, channel 3 misses its first grant in
-       the fourth burst and then overflows.
+       kills in four every 1,000 cycles, a scratch run overflowed channels 2
+       and 3 in the second burst.
      - serious
      - The in-flight list retires up to two settled entries a cycle, at most
        one of them into the reissue list.
-     - scratch run of the failing case before and after the change; bench
-       and drift run
-     - not yet run
+     - scratch run of the failing case before and after the change (seeds 1
+       to 5, 6,000 cycles); bench and drift run
+     - pass: after the change the granted count drops back to 8 after each
+       burst and no later burst misses a grant; the first burst can still
+       cost up to 3 grant slots, within the 4 spare entries at ``DEPTH`` 12.
+       No bench run fails with the old rule, so only the scratch run shows it
    * - DR-30
      - Backlog-first grants cannot give a channel back a read slot that it
        lost at a shared queue. Two channels at full rate whose sectors go to

@@ -212,7 +212,11 @@ and retires the list from its head, so it does not use ``verdict_entry``. A
 verdict that arrives with no granted entry is ignored. A pass frees the entry.
 A killed entry retires in the same way into the channel's reissue list, 8
 entries of tag, address, queue and retry count in flops, which feeds the
-response port. A killed head waits in the in-flight list only while the
+response port. The head and the entry behind it retire in the same cycle when
+both have their verdicts, and at most one of the two can be a kill, because
+the reissue list takes one entry a cycle. Retiring two lets the list win back
+the room that a kill waiting for a full reissue list costs (DR-29). A killed
+head waits in the in-flight list only while the
 reissue list is full, and grants to the channel stop only once the 16-entry
 window has filled behind it.
 
@@ -1243,7 +1247,7 @@ a size.
    * - ``forktail``, own cells
      - 18,000
      - 27,000 to 30,000
-     - 43,508 (15,355 registers, 378 clock gates)
+     - 43,665 (15,355 registers, 378 clock gates)
      - 36,000 (54,000)
    * - Synthesized cells in all
      - 106,000

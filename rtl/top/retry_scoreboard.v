@@ -128,12 +128,33 @@ module retry_scoreboard (
     // Walk the ungranted part of the list
     wire list_take = (walk_state == WALK_LIST) & (walk_pointer != landed_pointer);
 
-    // Head of the list, or a read from the skid once the list is empty
-    wire        list_empty = head_pointer == landed_pointer;
+    // Outcomes of the head and of the entry behind it. A slot outside the list holds no
+    // flags, so a flag behind the head also shows that the entry is in the list.
+    wire [15:0] second_slot = {head_slot[14:0], head_slot[15]};
+    wire        head_passed = |(passed & head_slot);
     wire        head_killed = |(killed & head_slot);
+    wire        second_passed = |(passed & second_slot);
+    wire        second_killed = |(killed & second_slot);
+
+    // Kill to push, the head's or else the one behind a passed head. Each slot is picked
+    // from its own flags and those of the slot before it, to keep the reductions off the
+    // data path.
+    wire [15:0] passed_before = {passed[14:0], passed[15]};
+    wire [15:0] push_slot = killed & (head_slot | (second_slot & passed_before));
+    reg  [46:0] push_item;
+    integer     index;
+
+    always @(*) begin
+        push_item = 47'd0;
+        for (index = 0; index < 16; index = index + 1) begin
+            push_item = push_item | ({47{push_slot[index]}} & flight[index][46:0]);
+        end
+    end
+
+    // List kill, or a read from the skid once the list is empty
+    wire        list_empty = head_pointer == landed_pointer;
     wire        skid_turn = (walk_state == WALK_SKID) & list_empty;
-    wire [46:0] head_item = flight[head_pointer[3:0]][46:0];
-    wire [46:0] source = skid_turn ? {skid_queue, skid_retry, skid_addr, skid_tag} : head_item;
+    wire [46:0] source = skid_turn ? {skid_queue, skid_retry, skid_addr, skid_tag} : push_item;
 
     // Reissue list. Pointers run over 16 values, so 8 entries can be told from none.
     reg  [3:0]  reissue_write_pointer;
@@ -142,7 +163,8 @@ module retry_scoreboard (
     reg         reissue_ready;
     wire [46:0] reissue_list [0:7];
 
-    wire reissue_push = ~reissue_full & (head_killed | (skid_turn & skid_read_valid));
+    wire reissue_push = ~reissue_full
+                      & (head_killed | (head_passed & second_killed) | (skid_turn & skid_read_valid));
 
     genvar place;
     generate
@@ -167,8 +189,12 @@ module retry_scoreboard (
 
     wire [3:0] reissue_write_next = reissue_write_pointer + {3'd0, reissue_push};
     wire [3:0] reissue_read_next = reissue_read_pointer + {3'd0, reissue_pop};
-    wire [3:0] reissue_used_next = reissue_write_next - reissue_read_next;
+    wire [3:0] reissue_used = reissue_write_pointer - reissue_read_pointer;
+    wire       reissue_one = reissue_used == 4'd1;
+    wire       reissue_seven = reissue_used == 4'd7;
 
+    // Form the flags from the count before this cycle's push and pop, which both come
+    // late. A push needs room and a pop needs an entry.
     always @(posedge clk) begin
         if (reset) begin
             reissue_write_pointer <= 4'd0;
@@ -178,8 +204,8 @@ module retry_scoreboard (
         end else begin
             reissue_write_pointer <= reissue_write_next;
             reissue_read_pointer <= reissue_read_next;
-            reissue_full <= reissue_used_next == 4'd8;
-            reissue_ready <= reissue_write_next != reissue_read_next;
+            reissue_full <= ~reissue_pop & (reissue_push ? reissue_seven : reissue_full);
+            reissue_ready <= reissue_push | (reissue_pop ? ~reissue_one : reissue_ready);
         end
     end
 
@@ -195,9 +221,12 @@ module retry_scoreboard (
     assign reissue_addr = reissue_head[41:10];
     assign reissue_tag = reissue_head[9:0];
 
-    // Retire a passed head, or a killed one into the reissue list. A killed head waits in
-    // place only while the reissue list is full.
-    wire retire = (|(passed & head_slot)) | (head_killed & ~reissue_full);
+    // Retire the head, and the entry behind it too when both have their outcomes. At most
+    // one of them is a kill, because the reissue list takes one a cycle. Verdicts come one
+    // a cycle, so retiring only one could never win back the cycles in which a killed head
+    // waited for room in the reissue list.
+    wire retire_head = head_passed | (head_killed & ~reissue_full);
+    wire retire_second = retire_head & (second_passed | (head_passed & second_killed & ~reissue_full));
 
     assign skid_remove = skid_turn & skid_read_valid & ~reissue_full;
 
@@ -206,7 +235,7 @@ module retry_scoreboard (
     generate
         for (slot = 0; slot < 16; slot = slot + 1) begin : slots
             wire landing = fetch_pending & (landed_pointer[3:0] == slot);
-            wire leaving = retire & head_slot[slot];
+            wire leaving = (retire_head & head_slot[slot]) | (retire_second & second_slot[slot]);
             wire verdict_here = verdict_take & (verdict_pointer[3:0] == slot);
             wire walk_here = list_take & (walk_pointer[3:0] == slot);
 
@@ -232,15 +261,22 @@ module retry_scoreboard (
     // arbitration decides late in the cycle.
     wire [7:0] occupancy_up = occupancy + 8'd1;
     wire [7:0] occupancy_down = occupancy - 8'd1;
+    wire [7:0] occupancy_down_two = occupancy - 8'd2;
     reg  [7:0] occupancy_next;
 
     always @(*) begin
-        case ({allocate_valid, retire})
-            2'b10:   occupancy_next = occupancy_up;
-            2'b01:   occupancy_next = occupancy_down;
+        case ({allocate_valid, retire_head, retire_second})
+            3'b100:  occupancy_next = occupancy_up;
+            3'b010:  occupancy_next = occupancy_down;
+            3'b111:  occupancy_next = occupancy_down;
+            3'b011:  occupancy_next = occupancy_down_two;
             default: occupancy_next = occupancy;
         endcase
     end
+
+    wire [7:0]  head_after = head_pointer + 8'd1;
+    wire [7:0]  head_after_two = head_pointer + 8'd2;
+    wire [15:0] third_slot = {head_slot[13:0], head_slot[15:14]};
 
     wire [7:0] tail_next = tail_pointer + 8'd1;
     wire [7:0] fetch_next = fetch_pointer + 8'd1;
@@ -261,8 +297,13 @@ module retry_scoreboard (
             fetch_pending <= 1'b0;
             landing_killed <= 1'b0;
         end else begin
-            head_pointer <= head_pointer + {7'd0, retire};
-            head_slot <= retire ? {head_slot[14:0], head_slot[15]} : head_slot;
+            if (retire_second) begin
+                head_pointer <= head_after_two;
+                head_slot <= third_slot;
+            end else if (retire_head) begin
+                head_pointer <= head_after;
+                head_slot <= second_slot;
+            end
             landed_pointer <= landed_next;
             fetch_pointer <= fetch_issue ? fetch_next : fetch_pointer;
             tail_pointer <= allocate_valid ? tail_next : tail_pointer;

@@ -37,7 +37,7 @@ is listed below and in `signoff/pending`.
 | Partition static IR drop | 0.5% of the 2% | 0.41% | ch-010, e73d30b |
 | SLVT share | at most 25% of cells | 0% in the partition | `make checks-targets`, e73d30b |
 | Partition cells | 22,000 planned | 11,155 after synthesis | ch-010, e73d30b |
-| Top cells of its own | 18,000 planned | 43,508 after synthesis | 5220f2c |
+| Top cells of its own | 18,000 planned | 43,665 after synthesis | see the commit that retires two entries |
 | Top timing, core clock skew and insertion, top IR drop | see the specification | not yet routed | |
 
 ## Using the repository
