@@ -1,16 +1,19 @@
 Runs
 ====
 
-This table lists the layout runs of the channel partition (``read_channel``).
-A run named in the first column has a record of the same name in this folder.
+This table lists the layout runs of the channel partition (``read_channel``,
+runs ``ch-*``) and of the top (``forktail``, runs ``top-*``). A run named in
+the first column has a record of the same name in this folder.
 
 Setup is the worst functional slack at the slow corner (SS) and hold the worst
 functional slack at the fast corner (FF). They come from sign-off where the
 run reached it, else from the last stage's own timing at each corner. For a
-run that stopped at the global route they are the clock tree stage's, after
-its repair. Overflow is given after the global route and after its repair.
+run that stopped before the final stage they are the clock tree stage's,
+after its repair. Overflow is given after the global route and after its repair,
+and ``(skip)`` marks a top run whose repair on the global routes was skipped.
 DRC counts the detailed router's violations, and area is the cell area
-without fillers.
+without fillers. The top's area is that of its own movable cells, without the
+partitions and register files.
 
 ======== ========== ============== ========== ========== ========== ============ ===== ==========
 Run      Date       Stage reached  WNS (ps)   TNS (ps)   Hold (ps)  Overflow     DRC   Area (um2)
@@ -25,4 +28,9 @@ ch-007   2026-12-20 global route   +5.6       0          +9.9       0 / 0       
 ch-008   2026-12-20 sign-off       +20.9      0          +12.4      0 / 0        0     3,085
 ch-009   2026-12-20 routed         +34.4      0          +11.8      1 / 1        0     3,075
 ch-010   2026-12-20 sign-off       +30.6      0          +11.5      0 / 0        0     3,055
+top-001  2026-12-20 global route   -55.8      -427       +10.0      22,686 /           11,400
+top-002  2026-12-20 global route   -152.9     -3,786     +3.3       7,522 /            11,768
+top-003  2026-12-20 detailed route -196.6     -2,650     +1.2       2,763 / (skip) 1,946 11,473
+top-004  2026-12-20 sign-off       -107.6     -1,832     -4.1       1,966 / (skip) 0     11,371
+top-005  2026-12-20 detailed route -206.1     -2,418     +10.0      2,482 / (skip) 256   11,502
 ======== ========== ============== ========== ========== ========== ============ ===== ==========

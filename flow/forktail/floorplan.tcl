@@ -76,7 +76,9 @@ foreach inst $channels {
         set x [expr {$west_margin + $index * ($partition_width + $channel_gap)}]
         set y [expr {$core_margin + $phy_strip}]
     } else {
-        set x [expr {$notch_x + ($die_width - $notch_x - $partition_width) / 2.0}]
+        # Channel 3 overlaps channel 2 in height beside the notch corner, so it stands one
+        # channel gap east of channel 2 and never west of the notch, which carries its PHY pins.
+        set x [expr {max($notch_x, $west_margin + 3 * $partition_width + 3 * $channel_gap)}]
         set y [expr {$core_margin + ceil($notch_y / $row_height) * $row_height + $phy_strip}]
     }
     set x [snap $x $track]
@@ -119,8 +121,12 @@ for {set queue 0} {$queue < 4} {incr queue} {
     }
     set centre [expr {$notch_x * (2 * $queue + 1) / 8.0}]
     set group_x [snap [expr {$centre - $group_width / 2.0}] $track]
+
+    # Files stand on the track grid, so a back-to-back pair moves apart by up to one track
+    set cursor 0.0
     foreach inst $members slot {0 1 2 3} {
-        set x [expr {$group_x + [lindex $slot_offset $slot]}]
+        set x [expr {ceil(max($group_x + [lindex $slot_offset $slot], $cursor) / $track - 1e-6) * $track}]
+        set cursor [expr {$x + $queue_width}]
         place_macro -macro_name [$inst getName] -location [list $x $queue_y] \
             -orientation [lindex $slot_orient $slot] -exact
         $inst setPlacementStatus FIRM
@@ -144,7 +150,7 @@ if {$scoreboard_y < $channel_top + 4 * $row_height} {
 }
 set scoreboard_index 0
 foreach inst $scoreboard_files {
-    set x [expr {$scoreboard_x + $scoreboard_index * ($scoreboard_width + $pin_channel)}]
+    set x [snap [expr {$scoreboard_x + $scoreboard_index * ($scoreboard_width + $pin_channel)}] $track]
     place_macro -macro_name [$inst getName] -location [list $x $scoreboard_y] -orientation MY -exact
     $inst setPlacementStatus FIRM
     incr scoreboard_index
@@ -200,7 +206,9 @@ dict for {index box} $channel_box {
 set band_bottom [expr {$channel_top + 2 * $row_height}]
 set band_top [expr {$queue_y - 2 * $row_height}]
 set grant_top [expr {$band_bottom + 10.0}]
-set crossbar_half_width [expr {$partition_width * 0.3}]
+# The crossbar region spans about two partitions, because its 2,048 input and output wires
+# overflowed the global route in a region of 60 um.
+set crossbar_half_width $partition_width
 guide_region grant_arbiter {u_grant.*} [list [expr {$middle - 15.0}] $band_bottom [expr {$middle + 15.0}] $grant_top]
 guide_region crossbar {u_crossbar.*} [list [expr {$middle - $crossbar_half_width}] $grant_top \
                                             [expr {$middle + $crossbar_half_width}] $band_top]

@@ -14,5 +14,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"

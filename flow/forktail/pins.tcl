@@ -64,7 +64,9 @@ foreach inst [$block getInsts] {
         continue
     }
     regexp {(\d)$} [$inst getName] -> channel
-    set edge_y [expr {$channel == 3 ? $notch_y : 0.0}]
+    # Channel 3's pins stand 0.2 um above the notch edge, because the router takes the notch for
+    # an obstruction and the pin ends would break its end-of-line spacing there.
+    set edge_y [expr {$channel == 3 ? $notch_y + 0.2 : 0.0}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
@@ -81,8 +83,14 @@ foreach inst [$block getInsts] {
 }
 puts "pins: $phy_count PHY pins below their partition pins"
 
-# Place the consumer ports of each queue over its register-file group, on the width beside the notch
-set queue_span [expr {$die_width * 3.0 / 4.0}]
+# Place the consumer ports of each queue over the two pin channels of its register-file group.
+# The files block M2 and M4, so ports spread over the files themselves overflowed M6 there.
+set queue_files {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64" && [regexp {queue_?(\d)} [$inst getName] -> queue]} {
+        dict lappend queue_files $queue $inst
+    }
+}
 for {set queue 0} {$queue < 4} {incr queue} {
     set names [list "cons_valid\[$queue\]" "cons_ready\[$queue\]" "cons_poison\[$queue\]"]
     for {set bit 0} {$bit < 10} {incr bit} {
@@ -91,11 +99,20 @@ for {set queue 0} {$queue < 4} {incr queue} {
     for {set bit 0} {$bit < 256} {incr bit} {
         lappend names "cons_data\[[expr {256 * $queue + $bit}]\]"
     }
-    set from [expr {$queue_span * $queue / 4.0 + 1.0}]
-    set to [expr {$queue_span * ($queue + 1) / 4.0 - 1.0}]
-    spread $names north $from $to $die_height
+
+    # Each channel lies between a file with its pins east and the next with its pins west
+    set boxes [lsort -real -index 0 [lmap inst [dict get $queue_files $queue] {
+        set box [$inst getBBox]
+        list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
+    }]]
+    set channels [list [list [lindex $boxes 0 1] [lindex $boxes 1 0]] [list [lindex $boxes 2 1] [lindex $boxes 3 0]]]
+    set half [expr {([llength $names] + 1) / 2}]
+    lassign [lindex $channels 0] from to
+    spread [lrange $names 0 [expr {$half - 1}]] north [expr {$from + 0.5}] [expr {$to - 0.5}] $die_height
+    lassign [lindex $channels 1] from to
+    spread [lrange $names $half end] north [expr {$from + 0.5}] [expr {$to - 0.5}] $die_height
 }
-puts "pins: consumer ports on the north edge up to x $queue_span"
+puts "pins: consumer ports on the north edge over the register files' pin channels"
 
 # Place the scheduler lanes in order, then the responses, on the west edge's upper half
 set scheduler {}
