@@ -195,6 +195,9 @@ for {set index 0} {$index < $corners} {incr index 2} {
         lappend edges [list $side v $xa [expr {min($ya, $yb)}] [expr {max($ya, $yb)}]]
     }
 }
+# A pin counts as on an edge within half a micron of it: channel 3's pins stand
+# 0.2 um back from the notch edge, which the router takes for an obstruction.
+set ::edge_reach 0.5
 proc edge_of {box edges dbu} {
     set x0 [expr {[$box xMin] / $dbu}]
     set y0 [expr {[$box yMin] / $dbu}]
@@ -202,10 +205,10 @@ proc edge_of {box edges dbu} {
     set y1 [expr {[$box yMax] / $dbu}]
     foreach edge $edges {
         lassign $edge side direction at low high
-        if {$direction eq "h" && ($y0 == $at || $y1 == $at) && $x0 >= $low && $x1 <= $high} {
+        if {$direction eq "h" && (abs($y0 - $at) <= $::edge_reach || abs($y1 - $at) <= $::edge_reach) && $x0 >= $low && $x1 <= $high} {
             return $side
         }
-        if {$direction eq "v" && ($x0 == $at || $x1 == $at) && $y0 >= $low && $y1 <= $high} {
+        if {$direction eq "v" && (abs($x0 - $at) <= $::edge_reach || abs($x1 - $at) <= $::edge_reach) && $y0 >= $low && $y1 <= $high} {
             return $side
         }
     }
