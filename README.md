@@ -10,35 +10,49 @@ returns its read to the scheduler for reissue. It is built as four hardened
 copies of the channel partition `read_channel` and a top level `forktail` with
 20 register files.
 
-![Routed channel partition](doc/images/read_channel_routed.png)
+![Routed top](doc/images/forktail_routed.png)
 
-*The routed channel partition, 99.4 x 49.7 um (run ch-010): lane group A's
-writer and storage at the south-west, the EDC buffer in the middle, lane group
-B at the south-east, and the read side, CRC checker and tracker along the
-north edge.*
+*The routed top, 448 x 123 um with its south-east notch (run top-004): the
+three partitions along the south edge and channel 3 on the notch, the queue
+register files along the north edge under the consumer pins, the scoreboard
+files above channel 0, and the crossbar in the middle. The routed partition
+alone (run ch-010) is in `doc/images/read_channel_routed.png`.*
 
 The design is **not signed off**. The partition passes sign-off's timing,
-layout, decks and logic groups; the top level is not yet routed. What is open
-is listed below and in `signoff/pending`.
+layout, decks and logic groups (run ch-010). The top is routed with no router
+violation and has had one whole sign-off run (run top-004), which fails
+slack, electrical, gate-level simulation, LVS wells, IR drop and the RTL
+match, each listed with its figure and cause in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, `test=workload` | 128 bytes per cycle | 128.0 | bench, 5220f2c |
-| Data latency, read to queue write | at most 7 cycles | 4 cycles in every case over 40,000 cycles | drift run seed 1, 5220f2c |
-| Kill latency, read to poison bit | at most 9 cycles | 7 cycles at worst | drift run seed 1, 5220f2c |
+| Throughput, `test=workload` | 128 bytes per cycle | 128.0 | bench, 89f8e6b |
+| Data latency, read to queue write | at most 7 cycles | 4 cycles in every case over 40,000 cycles | drift run seed 1, 89f8e6b |
+| Kill latency, read to poison bit | at most 9 cycles | 7 cycles at worst | drift run seed 1, 89f8e6b |
 | Partition setup, SS, functional | 0 ps or better | +30.6 ps | ch-010, e73d30b |
 | Partition hold, FF | 0 ps or better | +11.5 ps | ch-010, e73d30b |
 | Partition utilization at floorplan | 56% | 56.0% | ch-010, e73d30b |
 | Partition aspect | 2:1, long side on the PHY | 99.36 x 49.68 um | ch-010, e73d30b |
 | PHY clock insertion and skew in the partition | 350 ps, 80 ps | 225 ps and 54 ps at worst (SS) | ch-010, e73d30b |
-| Gray pointer buses, each bit and bit-to-bit skew | under 800 ps, within 100 ps | 266.8 ps and 54.0 ps at worst (SS) | `make checks-gray`, e73d30b |
 | Partition static IR drop | 0.5% of the 2% | 0.41% | ch-010, e73d30b |
-| SLVT share | at most 25% of cells | 0% in the partition | `make checks-targets`, e73d30b |
-| Partition cells | 22,000 planned | 11,155 after synthesis | ch-010, e73d30b |
-| Top cells of its own | 18,000 planned | 43,665 after synthesis | see the commit that retires two entries |
-| Top timing, core clock skew and insertion, top IR drop | see the specification | not yet routed | |
+| Gray pointer buses (24), each bit and bit-to-bit skew | under 800 ps, within 100 ps | 266.8 ps and 54.0 ps at worst (SS), flat top | top-004, `make checks-gray` |
+| Top setup, SS | 0 ps or better | **-91.4 ps** on 69 endpoints | top-004, RTL before 89f8e6b |
+| Top hold, SS and FF | 0 ps or better | **-28.5 ps** (SS), **-4.1 ps** (FF) | top-004 |
+| Core clock insertion and skew through the hierarchy | 600 ps, 100 ps | 483 ps and 59 ps (SS) | top-004 |
+| Register-file clock lead | 100 to 120 ps (SS), 50 to 60 ps (FF) | **142 ps**, **83 ps** | top-004 |
+| Top static IR drop | 1.5% of the 2% | **3.37%** (VDD) | top-004 |
+| Top routing layers, channels between partitions | M7, at most 12 um | M7, 9.50 um | top-004, `make checks-targets` |
+| SLVT share | at most 25% of cells | 0% at both levels | ch-010, top-004 |
+| Partition cells | 22,000 planned | 11,155 after synthesis | `runs/synthesis.rst` |
+| Top cells of its own | 18,000 planned | 43,665 after synthesis | `runs/synthesis.rst`, 89f8e6b |
+
+Figures in bold miss their target. The top's layout (top-004) was built from
+the RTL before commit 89f8e6b, which changed how the retry scoreboard retires
+entries, so sign-off's RTL match fails on it until the top is laid out again.
+The register files have a typical-only Liberty view, so their timing is an
+estimate at every corner.
 
 ## Using the repository
 
