@@ -185,7 +185,8 @@
       "+test=phy_reset",
       "+test=overflow",
       "+test=alignment",
-      "+test=config"
+      "+test=config",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

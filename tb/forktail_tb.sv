@@ -16,11 +16,13 @@ module forktail_tb;
   localparam int CRC_EARLY = 0;
   localparam int CRC_NORMAL = 1;
   localparam int CRC_LATE = 2;
+  localparam int CRC_FIXED = 3;
 
   localparam int CRC_POLICY_NORMAL = 0;
   localparam int CRC_POLICY_MIXED = 1;
   localparam int CRC_POLICY_LATE = 2;
   localparam int CRC_POLICY_EARLY = 3;
+  localparam int CRC_POLICY_LEAD = 4;
 
   // Keep CRCs 0.1 ns inside the 4 ns limit, so that edge rounding never breaks it
   localparam real CRC_WINDOW_NS = 3.9;
@@ -50,6 +52,7 @@ module forktail_tb;
     real launch_crc;
     int crc_mode;
     real crc_lag;
+    real crc_at;
     bit faulty;
   endclass
 
@@ -188,6 +191,7 @@ module forktail_tb;
   real core_period = 1.0;
   int read_latency = 40;
   int channel_latency [4] = '{default: 40};
+  int next_latency [4] = '{default: 0};
   longint run_cycles = 0;
   longint cycle_limit = 0;
   bit clocks_ready = 1'b0;
@@ -209,6 +213,7 @@ module forktail_tb;
   int clock_walk_edges = 2000;
   real lane_skew [2][4];
   bit drifting = 1'b0;
+  bit scan_clocking = 1'b0;
 
   // Device state
   phy_word lane_words [2][4][$];
@@ -224,6 +229,7 @@ module forktail_tb;
   int duplicate_span [4] = '{default: 0};
   phy_word duplicate_anchor [4];
   int bad_crcs_sent [4] = '{default: 0};
+  int words_sent [4] = '{default: 0};
   phy_sector sector_of_attempt [int];
   int single_high_percent = 0;
 
@@ -233,6 +239,8 @@ module forktail_tb;
   request_item config_waiting [4][$];
   request_item deferred_reissues [$];
   bit defer_reissues = 1'b0;
+  read_attempt held_reads [4][$];
+  bit hold_device = 1'b0;
   int traffic_rate [4] = '{default: 0};
   int traffic_queue [4] = '{default: -1};
   int traffic_left [4] = '{default: 0};
@@ -349,7 +357,7 @@ module forktail_tb;
         edges = 0;
         wait (clocks_ready);
         edge_time = clock_phase[domain][channel];
-        forever begin
+        while (!scan_clocking) begin
           if (edge_time > $realtime) #(edge_time - $realtime);
           phy_clock[domain][channel] = 1'b1;
           edge_time += half_period(domain, channel, edges);
@@ -399,6 +407,10 @@ module forktail_tb;
       CRC_POLICY_EARLY: begin
         sector.crc_mode = CRC_EARLY;
         sector.crc_lag = -0.5 - 2.5 * phy_random.fraction();
+      end
+      CRC_POLICY_LEAD: begin
+        sector.crc_mode = CRC_EARLY;
+        sector.crc_lag = -3.5;
       end
       CRC_POLICY_LATE: begin
         sector.crc_mode = CRC_LATE;
@@ -523,8 +535,13 @@ module forktail_tb;
 
   function automatic void device_read(input int channel, input read_attempt attempt);
     phy_sector sector;
-    sector = device_sector(channel, attempt.data, attempt.bad_crc,
-                           $realtime + real'(channel_latency[channel]) * core_period);
+    int latency;
+    latency = channel_latency[channel];
+    if (next_latency[channel] > 0) begin
+      latency = next_latency[channel];
+      next_latency[channel] = 0;
+    end
+    sector = device_sector(channel, attempt.data, attempt.bad_crc, $realtime + real'(latency) * core_period);
     sector_of_attempt[attempt.serial] = sector;
   endfunction
 
@@ -546,12 +563,14 @@ module forktail_tb;
   endfunction
 
   // Send a sector that no request asked for
-  function automatic void device_unsolicited(input int channel);
+  function automatic void device_unsolicited(input int channel, input int count = 1);
     phy_sector sector;
     logic [255:0] data;
-    data = {idle_pattern(), idle_pattern()};
-    sector = device_sector(channel, data, 1'b0, $realtime + 1.0);
-    sector.faulty = 1'b1;
+    for (int index = 0; index < count; index++) begin
+      data = {idle_pattern(), idle_pattern()};
+      sector = device_sector(channel, data, 1'b0, $realtime + 1.0 + real'(index));
+      sector.faulty = 1'b1;
+    end
   endfunction
 
   // Send a CRC with no sector
@@ -562,6 +581,16 @@ module forktail_tb;
     entry.value = 16'(phy_random.below(65536));
     entry.due = $realtime;
     crc_words[channel].push_back(entry);
+  endfunction
+
+  // Send a half with no partner
+  function automatic void device_lone_half(input int lane, input int channel);
+    phy_word word;
+    word = new();
+    word.sector = null;
+    word.due = $realtime;
+    word.data = idle_pattern();
+    lane_words[lane][channel].push_back(word);
   endfunction
 
   function automatic phy_word next_word(input int lane, input int channel);
@@ -615,6 +644,9 @@ module forktail_tb;
     if (sector == null) begin
       return now >= entry.due;
     end
+    if (sector.crc_mode == CRC_FIXED) begin
+      return now >= sector.crc_at;
+    end
     if (sector.faulty) begin
       return now >= sector.due + 1.0;
     end
@@ -663,40 +695,68 @@ module forktail_tb;
     end
   endfunction
 
+  function automatic void drive_dqa(input int channel);
+    phy_word word;
+    word = next_word(0, channel);
+    if (word != null) begin
+      words_sent[channel]++;
+      dqa_valid[channel] = 1'b1;
+      dqa_data[channel] = word.data;
+    end else begin
+      dqa_valid[channel] = 1'b0;
+      dqa_data[channel] = idle_pattern();
+    end
+  endfunction
+
+  function automatic void drive_dqb(input int channel);
+    phy_word word;
+    word = next_word(1, channel);
+    if (word != null) begin
+      words_sent[channel]++;
+      dqb_valid[channel] = 1'b1;
+      dqb_data[channel] = word.data;
+    end else begin
+      dqb_valid[channel] = 1'b0;
+      dqb_data[channel] = idle_pattern();
+    end
+  endfunction
+
+  function automatic void drive_edc(input int channel);
+    logic [1:0] valid;
+    logic [31:0] value;
+    next_crc_word(channel, valid, value);
+    if (trace_channel == channel && valid != 2'b00) begin
+      $display("%0.3f ch%0d edc %b %h", $realtime, channel, valid, value);
+    end
+    if (valid != 2'b00) begin
+      words_sent[channel]++;
+    end
+    edc_valid[channel] = valid;
+    edc_crc[channel] = value;
+  endfunction
+
   for (genvar channel = 0; channel < 4; channel++) begin : g_phy_lanes
     always @(negedge phy_clock[0][channel]) begin
-      phy_word word;
-      word = next_word(0, channel);
-      if (word != null) begin
-        dqa_valid[channel] = 1'b1;
-        dqa_data[channel] = word.data;
-      end else begin
-        dqa_valid[channel] = 1'b0;
-        dqa_data[channel] = idle_pattern();
-      end
+      drive_dqa(channel);
     end
 
     always @(negedge phy_clock[1][channel]) begin
-      phy_word word;
-      word = next_word(1, channel);
-      if (word != null) begin
-        dqb_valid[channel] = 1'b1;
-        dqb_data[channel] = word.data;
-      end else begin
-        dqb_valid[channel] = 1'b0;
-        dqb_data[channel] = idle_pattern();
-      end
+      drive_dqb(channel);
     end
 
     always @(negedge phy_clock[2][channel]) begin
-      logic [1:0] valid;
-      logic [31:0] value;
-      next_crc_word(channel, valid, value);
-      if (trace_channel == channel && valid != 2'b00) begin
-        $display("%0.3f ch%0d edc %b %h", $realtime, channel, valid, value);
+      drive_edc(channel);
+    end
+  end
+
+  // In test mode every clock root takes scan_clk, so the PHY model launches on its falling edge
+  always @(negedge scan_clk) begin
+    if (scan_clocking) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        drive_dqa(channel);
+        drive_dqb(channel);
+        drive_edc(channel);
       end
-      edc_valid[channel] = valid;
-      edc_crc[channel] = value;
     end
   end
 
@@ -855,7 +915,11 @@ module forktail_tb;
       $display("[%0d] lane %0d accepted read %0d tag %0d queue %0d retry %0d%s", cycle, lane, attempt.lane_serial,
                attempt.tag, attempt.queue, attempt.retry, choose(attempt.bad_crc, " bad CRC", ""));
     end
-    device_read(lane, attempt);
+    if (hold_device) begin
+      held_reads[lane].push_back(attempt);
+    end else begin
+      device_read(lane, attempt);
+    end
   endfunction
 
   // Consumer and response port models
@@ -1198,6 +1262,16 @@ module forktail_tb;
     return 1'b1;
   endfunction
 
+  // Wait until every read has ended and the ports have been idle for a while
+  task automatic wait_settled(input int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit && (!lanes_empty() || model.unresolved_count != 0 || cycle - last_activity < 20)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
   // Let every read finish and judge each one against the model
   task automatic drain(input string label);
     int waited;
@@ -1241,9 +1315,9 @@ module forktail_tb;
                    model.skid_flushes));
   endtask
 
-  task automatic config_access(input int lane, input bit write, input int index, input int value, output int result);
+  // Queue a configuration packet on a lane without waiting for it
+  function automatic request_item send_config(input int lane, input bit write, input int index, input int value);
     request_item item;
-    int waited;
     item = new();
     item.is_config = 1'b1;
     item.config_write = write;
@@ -1254,15 +1328,26 @@ module forktail_tb;
     item.accept_cycle = -1;
     config_tag = (config_tag + 1) % TAG_COUNT;
     lane_pending[lane].push_back(item);
+    return item;
+  endfunction
+
+  task automatic wait_config(input int lane, input request_item item);
+    int waited;
     waited = 0;
     while (!item.config_done && waited < 3000) begin
       @(posedge core_clk);
       waited++;
     end
     if (!item.config_done) begin
-      fail($sformatf("configuration %s of register %02h on lane %0d never completed", choose(write, "write", "read"),
-                     index, lane));
+      fail($sformatf("configuration %s of register %02h on lane %0d never completed",
+                     choose(item.config_write, "write", "read"), item.config_index, lane));
     end
+  endtask
+
+  task automatic config_access(input int lane, input bit write, input int index, input int value, output int result);
+    request_item item;
+    item = send_config(lane, write, index, value);
+    wait_config(lane, item);
     result = item.config_value;
     if (write) begin
       wait_cycles(2);
@@ -1338,6 +1423,13 @@ module forktail_tb;
     note($sformatf("reset done, requests taken %0d cycles after reset ends", cycle - release_cycle));
     if (cycle - release_cycle < 271) begin
       fail($sformatf("flush after core reset ended after %0d cycles, before its 255 + 16 quiet cycles",
+                     cycle - release_cycle));
+    end
+
+    // Expect ready 286 cycles after the reset, one more or less with the synchronizers' phase. In test mode
+    // every clock is scan_clk, so the synchronizers sample in phase and the count is not the same.
+    if (!scan_clocking && (cycle - release_cycle < 285 || cycle - release_cycle > 287)) begin
+      fail($sformatf("requests taken %0d cycles after reset ends, expected 286 with one cycle either way",
                      cycle - release_cycle));
     end
   endtask
@@ -1535,6 +1627,7 @@ module forktail_tb;
 
   task automatic run_kill_burst();
     real bytes_per_cycle;
+    real kill_rate;
     int kills_before;
     int low_before [4];
 
@@ -1560,10 +1653,41 @@ module forktail_tb;
     end
 
     // Retry to the limit
-    always_bad_percent = 10;
+    // The response port takes one response a cycle for all channels, so the reads that fail on every
+    // attempt are kept few enough that kills stay well below one a cycle. Their bursts fit the reissue lists.
+    for (int lane = 0; lane < 4; lane++) begin
+      bad_percent[lane] = 2;
+    end
+    always_bad_percent = 3;
     note("kill burst: reads that fail on every attempt");
-    wait_cycles(400);
+    wait_cycles(50);
+    kills_before = model.reissues + model.limit_responses;
+    measure_throughput(400, bytes_per_cycle);
+    kill_rate = real'(model.reissues + model.limit_responses - kills_before) / 400.0;
+    note($sformatf("kill burst: %0.1f bytes per cycle with %0.2f kills a cycle", bytes_per_cycle, kill_rate));
+    if (kill_rate >= 1.0) begin
+      fail($sformatf("bench traffic asked for %0.2f kills a cycle, more than the response port takes", kill_rate));
+    end
+    if (bytes_per_cycle < real'(bench_minimum) - 1.0) begin
+      fail($sformatf("full-rate burst with reads failing to the limit moved %0.1f bytes per cycle",
+                     bytes_per_cycle));
+    end
     always_bad_percent = 0;
+
+    // Fail three reads in four for 18 cycles
+    // Kills then come at three a cycle, so the reissue lists fill and killed reads wait at the head of their
+    // in-flight lists, with passed reads settling behind them.
+    for (int burst = 0; burst < 3; burst++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        bad_percent[lane] = 75;
+      end
+      wait_cycles(18);
+      for (int lane = 0; lane < 4; lane++) begin
+        bad_percent[lane] = 2;
+      end
+      wait_cycles(250);
+      note($sformatf("kill burst: dense kills %0d done, %0d responses so far", burst, responses_total));
+    end
     drain("kill burst");
     if (model.limit_responses == 0) begin
       fail("no read reached the retry limit");
@@ -1588,8 +1712,193 @@ module forktail_tb;
     drain("four kills");
   endtask
 
+  // Sectors timed to the core edge
+
+  function automatic longint edge_now();
+    return longint'($realtime / core_period + 0.5);
+  endfunction
+
+  function automatic real core_edge_time(input longint edge_number);
+    return (real'(edge_number) - 0.5) * core_period;
+  endfunction
+
+  // Core edge at which a synchronizer first samples a write, or -1 for a write too close to an edge to tell
+  function automatic longint sampling_edge(input real write_time);
+    real position;
+    position = write_time / core_period + 0.5;
+    if (position - $floor(position) < 0.02 || $ceil(position) - position < 0.02) begin
+      return -1;
+    end
+    return longint'($floor(position)) + 1;
+  endfunction
+
+  // Falling edge of a recovered clock at or after a time, for clocks that do not drift
+  function automatic real falling_edge_from(input int domain, input int channel, input real start);
+    real period;
+    real first;
+    period = (domain == 2) ? 2.0 : 1.0;
+    first = clock_phase[domain][channel] + period / 2.0;
+    return first + period * $ceil((start - first) / period);
+  endfunction
+
+  // Due time of a sector whose later half is first sampled at the given core edge, or -1. Each half passes
+  // an input register, so it is written 1.5 ns after its launch.
+  function automatic real halves_due(input int channel, input longint edge_number);
+    real due;
+    longint seen;
+    longint latest;
+    for (int step = 0; step < 40; step++) begin
+      due = core_edge_time(edge_number) - 3.0 + 0.05 * real'(step);
+      latest = 0;
+      for (int lane = 0; lane < 2; lane++) begin
+        seen = sampling_edge(falling_edge_from(lane, channel, due) + 1.5);
+        latest = (seen < 0 || latest < 0) ? -1 : (seen > latest) ? seen : latest;
+      end
+      if (latest == edge_number) begin
+        return due;
+      end
+    end
+    return -1.0;
+  endfunction
+
+  // Launch time of a CRC that is first sampled at the given core edge, or -1. The EDC lane writes on the
+  // rising edge after the launch, and only every other core edge can see it, because its clock runs at half
+  // the rate.
+  function automatic real crc_launch(input int channel, input longint edge_number);
+    real launch;
+    launch = falling_edge_from(2, channel, core_edge_time(edge_number) - 4.0);
+    for (int step = 0; step < 3; step++) begin
+      if (sampling_edge(launch + 1.0) == edge_number) begin
+        return launch;
+      end
+      launch += 2.0;
+    end
+    return -1.0;
+  endfunction
+
+  // Put three EDC clocks in the same half of a core cycle pair, so that three channels can have CRCs
+  // sampled at one core edge. A shift by one core period keeps each clock at a random phase.
+  function automatic void share_edc_parity();
+    int parity [4];
+    int count;
+    for (int channel = 0; channel < 4; channel++) begin
+      parity[channel] = int'($floor(clock_phase[2][channel] / core_period + 0.5)) % 2;
+    end
+    count = parity[0] + parity[1] + parity[2] + parity[3];
+    if (count == 2) begin
+      clock_phase[2][3] = clock_phase[2][3] + ((clock_phase[2][3] < 1.0) ? 1.0 : -1.0);
+    end
+  endfunction
+
+  int rank_orders [24][4];
+
+  function automatic void list_rank_orders();
+    int count;
+    count = 0;
+    for (int first = 0; first < 4; first++) begin
+      for (int second = 0; second < 4; second++) begin
+        for (int third = 0; third < 4; third++) begin
+          if (first == second || first == third || second == third) begin
+            continue;
+          end
+          rank_orders[count] = '{first, second, third, 6 - first - second - third};
+          count++;
+        end
+      end
+    end
+  endfunction
+
+  // CRC sampling edge for a rank, relative to the first grant's read edge R0. The ranks that must coincide
+  // take their CRCs at one edge, which is the deadline for rank 0 when four coincide, and the others may
+  // take theirs one edge earlier.
+  function automatic longint crc_edge_for(input int channel, input int rank, input int width, input longint first_read);
+    longint verdict_edge;
+    verdict_edge = first_read + width + 2;
+    if (crc_launch(channel, verdict_edge - 3) >= 0.0) begin
+      return verdict_edge - 3;
+    end
+    if (rank >= width - 1 && crc_launch(channel, verdict_edge - 4) >= 0.0) begin
+      return verdict_edge - 4;
+    end
+    return -1;
+  endfunction
+
+  // One read from each lane into a queue, with sectors timed so that the channels are read at R0 to R0+3 and
+  // the late CRCs make the verdicts of the first three (width 3) or all four (width 4) reach the queue in one
+  // cycle, the cycle in which the oldest position is popped. done stays 0 when the clock phases allow no order.
+  task automatic timed_verdict_group(input int queue, input int width, input int group, input int bad_mask,
+                                     output bit done);
+    int order [4];
+    int offer [4];
+    int count;
+    longint first_read;
+    longint crc_edge [4];
+    real due [4];
+    bit found;
+    int head;
+    int lane;
+    read_attempt attempt;
+    phy_sector sector;
+    found = 1'b0;
+    done = 1'b0;
+
+    // Find an order of channels that the phases allow
+    for (int step = 0; step < 48 && !found; step++) begin
+      first_read = edge_now() + 60 + longint'(step / 24);
+      order = rank_orders[(group * 7 + step) % 24];
+      found = 1'b1;
+      for (int rank = 0; rank < 4; rank++) begin
+        due[rank] = halves_due(order[rank], first_read + rank - 3);
+        crc_edge[rank] = crc_edge_for(order[rank], rank, width, first_read);
+        if (due[rank] < 0.0 || crc_edge[rank] < 0) begin
+          found = 1'b0;
+        end
+      end
+    end
+    if (!found) begin
+      return;
+    end
+
+    // Offer the reads one a cycle, first the one to be popped first, from a coinciding channel
+    head = order[group % width];
+    offer = '{head, 0, 0, 0};
+    count = 1;
+    for (int rank = 0; rank < 4; rank++) begin
+      if (order[rank] != head) begin
+        offer[count] = order[rank];
+        count++;
+      end
+    end
+    hold_device = 1'b1;
+    for (int index = 0; index < 4; index++) begin
+      lane = offer[index];
+      void'(queue_read(lane, queue, bad_mask[lane] ? INJECT_BAD : INJECT_GOOD));
+      while (lane_pending[lane].size() != 0 || lane_offer[lane] != null) begin
+        @(posedge core_clk);
+      end
+    end
+    hold_device = 1'b0;
+
+    // Send the sectors
+    for (int rank = 0; rank < 4; rank++) begin
+      lane = order[rank];
+      attempt = held_reads[lane].pop_front();
+      sector = device_sector(lane, attempt.data, attempt.bad_crc, due[rank]);
+      sector.crc_mode = CRC_FIXED;
+      sector.crc_at = crc_launch(lane, crc_edge[rank]) - 0.001;
+      sector_of_attempt[attempt.serial] = sector;
+    end
+    note($sformatf("late verdicts: channels %0d %0d %0d %0d read from edge %0d, %0d verdicts together, head on %0d",
+                   order[0], order[1], order[2], order[3], first_read, width, head));
+    wait_cycles(int'(first_read - edge_now()) + 40);
+    done = 1'b1;
+  endtask
+
   task automatic run_crossing();
     bit bad;
+    bit done;
+    int bad_masks [12];
+    bad_masks = '{'b0001, 'b0110, 'b1000, 'b0000, 'b1011, 'b0100, 'b0010, 'b1101, 'b1001, 'b0011, 'b1110, 'b0101};
 
     // Alternate channels 3 and 0
     crc_policy[3] = CRC_POLICY_LATE;
@@ -1627,6 +1936,25 @@ module forktail_tb;
     consumer_percent[1] = 60;
     wait_cycles(450);
     drain("late CRCs into one queue");
+
+    // Send CRCs past the PHY contract, within the deadline, so that verdicts meet at the pop
+    list_rank_orders();
+    for (int channel = 0; channel < 4; channel++) begin
+      crc_policy[channel] = CRC_POLICY_NORMAL;
+      timing_exempt[channel] = 1'b1;
+    end
+    note("crossing: three or four verdicts reach queue 0 in the cycle of its pop");
+    for (int group = 0; group < 12; group++) begin
+      timed_verdict_group(0, (group % 2 == 0) ? 4 : 3, group, bad_masks[group], done);
+      if (!done) begin
+        fail($sformatf("the clock phases leave no timing for %0d verdicts in one cycle", (group % 2 == 0) ? 4 : 3));
+      end
+      wait_settled(600);
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      timing_exempt[channel] = 1'b0;
+    end
+    drain("verdicts at one pop");
 
     // Reverse verdicts on the next lap
     defer_reissues = 1'b1;
@@ -1691,6 +2019,27 @@ module forktail_tb;
     end
     wait_cycles(300);
     drain("after second core reset");
+
+    // Return reads issued under FLUSH_QUIET 250 after a short core reset
+    write_register(REGISTER_FLUSH_QUIET, 250);
+    note("core reset: reads with 240 cycles of latency, then a short core reset");
+    for (int lane = 0; lane < 4; lane++) begin
+      crc_policy[lane] = CRC_POLICY_EARLY;
+      next_latency[lane] = 240;
+      void'(queue_read(lane, lane, INJECT_GOOD));
+    end
+    while (!lanes_empty()) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(10);
+    core_reset_pulse(3);
+    expect_register(REGISTER_FLUSH_QUIET, 128, 'hFF);
+    for (int lane = 0; lane < 4; lane++) begin
+      crc_policy[lane] = CRC_POLICY_MIXED;
+      start_traffic(lane, 80, -1, -1);
+    end
+    wait_cycles(200);
+    drain("after old reads and a core reset");
   endtask
 
   task automatic run_phy_reset();
@@ -1715,36 +2064,139 @@ module forktail_tb;
     drain("PHY resets");
   endtask
 
+  // The slow channel answers after 60 cycles and the fast one after 20, so reads that the scheduler spaced
+  // 40 cycles apart return to the queue together at twice its rate, and grants and passing verdicts are in
+  // flight when a buffer overflows.
+  task automatic double_rate_into_queue(input int slow, input int fast, input int queue);
+    longint start_cycle;
+    channel_latency[slow] = 60;
+    channel_latency[fast] = 20;
+    crc_policy[slow] = CRC_POLICY_NORMAL;
+    crc_policy[fast] = CRC_POLICY_NORMAL;
+    start_cycle = cycle;
+    start_traffic(slow, 100, queue, 30);
+    while (cycle < start_cycle + 40) begin
+      @(posedge core_clk);
+    end
+    disturb_channel(fast, $sformatf("returns into queue %0d at twice its rate", queue), 1'b1);
+    disturb_channel(slow, $sformatf("returns into queue %0d at twice its rate", queue), 1'b1);
+    flush_armed[fast] = 1'b0;
+    flush_armed[slow] = 1'b0;
+    start_traffic(fast, 100, queue, 30);
+    wait_cycles(600);
+    finish_flush(fast);
+    finish_flush(slow);
+    drain("overflow");
+    channel_latency[fast] = read_latency;
+    channel_latency[slow] = read_latency;
+  endtask
+
+  // A read accepted as a flush starts comes back 127 cycles later, the longest that FLUSH_QUIET at 128
+  // allows. Its sector must reach the channel inside the flush, and the first read after the flush must get
+  // its own sector. The first try times the flush of a lone CRC, and the others place the read on the last
+  // edges at which the lane still accepts.
+  task automatic read_at_flush_start(input int channel, input int queue);
+    longint trigger;
+    longint fall;
+    longint offered;
+    crc_policy[channel] = CRC_POLICY_EARLY;
+    fall = 0;
+    for (int trial = 0; trial < 5; trial++) begin
+      // Start on an even edge, so that the EDC clock stands at the same phase each time
+      @(posedge core_clk);
+      if (edge_now() % 2 != 0) begin
+        @(posedge core_clk);
+      end
+      trigger = edge_now();
+      device_lone_crc(channel);
+      disturb_channel(channel, "a CRC with no sector");
+      offered = trigger + fall - longint'(trial) - 1;
+      if (trial > 0) begin
+        while (edge_now() < offered) begin
+          @(posedge core_clk);
+        end
+        next_latency[channel] = 127;
+        void'(queue_read(channel, (queue + trial) % 4, INJECT_GOOD));
+      end
+      while (sched_req_ready[channel] === 1'b1) begin
+        @(posedge core_clk);
+      end
+      if (trial == 0) begin
+        fall = edge_now() - trigger;
+        note($sformatf("lane %0d stops accepting %0d cycles after a lone CRC is queued", channel, fall));
+      end else begin
+        note($sformatf("read with 127 cycles of latency offered for edge %0d, lane %0d stopped accepting at %0d",
+                       offered + 1, channel, edge_now()));
+        void'(queue_read(channel, (queue + trial) % 4, INJECT_GOOD));
+      end
+      wait_flush_over(channel);
+      wait_settled(400);
+    end
+    crc_policy[channel] = CRC_POLICY_MIXED;
+    write_register(REGISTER_CHANNEL_STATUS + channel, 0, (channel + 1) % 4);
+  endtask
+
+  // Skew of the other half that makes the given lane launch 1 to 2 ns ahead. Reads are accepted at core
+  // edges, so each lane launches at a fixed offset from the due time.
+  function automatic real lagging_skew(input int channel, input int leading);
+    real due;
+    real leading_offset;
+    real lagging_offset;
+    due = core_edge_time(edge_now());
+    leading_offset = falling_edge_from(leading, channel, due) - due;
+    lagging_offset = falling_edge_from(1 - leading, channel, due) - due;
+    return lagging_offset + ((lagging_offset >= leading_offset) ? 0.5 : 1.5);
+  endfunction
+
+  // Overflow one buffer of a channel before the others. Its lane leads the other by 1 to 2 ns, or for the
+  // EDC lane each word carries one CRC, 3.5 ns ahead of its halves. The response port is held while half
+  // the reads fail, so the reissue list fills, grants stop and the buffers fill.
+  task automatic overflow_first(input int channel, input int buffer);
+    int status;
+    int waited;
+    string name;
+    name = choose(buffer == 0, "dqa", choose(buffer == 1, "dqb", "edc"));
+    if (buffer < 2) begin
+      lane_skew[1 - buffer][channel] = lagging_skew(channel, buffer);
+    end else begin
+      crc_policy[channel] = CRC_POLICY_LEAD;
+    end
+    disturb_channel(channel, $sformatf("%s buffer made to overflow first", name), 1'b1);
+    clean_needed[channel] = 1'b0;
+    response_hold = 1'b1;
+    bad_percent[channel] = 50;
+    start_traffic(channel, 100, channel, 80);
+    if (buffer == 2) begin
+      traffic_period[channel] = 2;
+    end
+    waited = 0;
+    while (sched_req_ready[channel] === 1'b1 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    traffic_left[channel] = 0;
+    wait_cycles(20);
+    response_hold = 1'b0;
+    wait_flush_over(channel);
+    drain($sformatf("%s overflow on channel %0d", name, channel));
+    read_register(REGISTER_CHANNEL_STATUS + channel, status, (channel + 1) % 4);
+    note($sformatf("channel %0d status %02h", channel, status));
+    if (status[buffer] !== 1'b1) begin
+      fail($sformatf("CH_STATUS of channel %0d reads %02h after its %s buffer overflowed", channel, status, name));
+    end
+    write_register(REGISTER_CHANNEL_STATUS + channel, 0, (channel + 1) % 4);
+    lane_skew[0][channel] = 0.0;
+    lane_skew[1][channel] = 0.0;
+    crc_policy[channel] = CRC_POLICY_MIXED;
+  endtask
+
   task automatic run_overflow();
     int status;
     int dropped;
     int held;
     int overflowed;
-    longint start_cycle;
 
-    // Channel 1 answers after 60 cycles and channel 0 after 20, so reads that the scheduler spaced 40 cycles
-    // apart return to queue 0 together at twice its rate, and grants and passing verdicts are in flight when a
-    // buffer overflows.
-    channel_latency[1] = 60;
-    channel_latency[0] = 20;
-    crc_policy[0] = CRC_POLICY_NORMAL;
-    crc_policy[1] = CRC_POLICY_NORMAL;
-    start_cycle = cycle;
-    start_traffic(1, 100, 0, 30);
-    while (cycle < start_cycle + 40) begin
-      @(posedge core_clk);
-    end
-    disturb_channel(0, "returns into queue 0 at twice its rate", 1'b1);
-    disturb_channel(1, "returns into queue 0 at twice its rate", 1'b1);
-    flush_armed[0] = 1'b0;
-    flush_armed[1] = 1'b0;
-    start_traffic(0, 100, 0, 30);
-    wait_cycles(600);
-    finish_flush(0);
-    finish_flush(1);
-    drain("overflow");
-    channel_latency[0] = read_latency;
-    channel_latency[1] = read_latency;
+    double_rate_into_queue(1, 0, 0);
     overflowed = -1;
     for (int channel = 1; channel >= 0; channel--) begin
       read_register(REGISTER_CHANNEL_STATUS + channel, status, 2);
@@ -1781,10 +2233,45 @@ module forktail_tb;
     wait_cycles(50);
     consumer_hold[2] = 1'b0;
     drain("skid at flush");
+
+    // Read accepted at the flush start
+    read_at_flush_start(1, 3);
+    drain("read at the flush start");
+
+    // Flush grants in flight with the CRC check off
+    write_register(REGISTER_CONTROL, 0);
+    note("overflow: CRC check off, flushes with grants in flight");
+    for (int lane = 0; lane < 4; lane++) begin
+      start_traffic(lane, 100, lane, -1);
+      bad_percent[lane] = 10;
+      crc_policy[lane] = CRC_POLICY_MIXED;
+    end
+    wait_cycles(100);
+    phy_reset_pulse(3, 0, 4);
+    start_traffic(3, 100, 3, -1);
+    wait_cycles(100);
+    phy_reset_pulse(2, 2, 3);
+    start_traffic(2, 100, 2, -1);
+    wait_cycles(100);
+    drain("PHY resets with the check off");
+    double_rate_into_queue(3, 2, 1);
+    write_register(REGISTER_CONTROL, 1);
+    for (int channel = 2; channel < 4; channel++) begin
+      write_register(REGISTER_CHANNEL_STATUS + channel, 0);
+    end
+
+    // Overflow each buffer first
+    note("overflow: each buffer of each channel made to overflow first");
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int buffer = 0; buffer < 3; buffer++) begin
+        overflow_first(channel, buffer);
+      end
+    end
   endtask
 
   task automatic run_alignment();
     int value;
+    int sent;
     for (int lane = 0; lane < 4; lane++) begin
       start_traffic(lane, 70, lane, -1);
       crc_policy[lane] = CRC_POLICY_NORMAL;
@@ -1839,20 +2326,42 @@ module forktail_tb;
     end
 
     // Send a lone CRC
+    // On an idle channel every word that arrives is skipped by the flush, so CH_DROPPED counts each one.
+    sent = words_sent[2];
     device_lone_crc(2);
     disturb_channel(2, "a CRC with no sector");
     wait_flush_over(2);
+    expect_register(REGISTER_DROPPED + 2, words_sent[2] - sent, 'hFFFF, 1);
 
-    // Send an unsolicited sector
-    device_unsolicited(0);
-    disturb_channel(0, "a sector with no request");
+    // Send unsolicited sectors
+    sent = words_sent[0];
+    device_unsolicited(0, 16);
+    disturb_channel(0, "sixteen sectors with no request");
     wait_flush_over(0);
     read_register(REGISTER_ERROR, value, 1);
     if (value[4] !== 1'b1) begin
       fail($sformatf("ERROR reads %02h after a sector with no request on channel 0", value));
     end
+    expect_register(REGISTER_DROPPED + 0, words_sent[0] - sent, 'hFFFF, 1);
     write_register(REGISTER_ERROR, 'h10, 1);
     expect_register(REGISTER_ERROR, 0, 'hFF, 1);
+
+    // Send a lone dqb word to an idle channel
+    write_register(REGISTER_CHANNEL_STATUS + 3, 0, 1);
+    sent = words_sent[3];
+    device_lone_half(1, 3);
+    disturb_channel(3, "a dqb word with no partner");
+    wait_flush_over(3);
+    expect_register(REGISTER_CHANNEL_STATUS + 3, 'h10, 'h1F, 1);
+    expect_register(REGISTER_DROPPED + 3, words_sent[3] - sent, 'hFFFF, 1);
+
+    // Leave out the CRC of a lone read
+    write_register(REGISTER_CHANNEL_STATUS + 1, 0, 2);
+    drop_crc[1] = 1;
+    disturb_channel(1, "the CRC of a lone read left out");
+    void'(queue_read(1, 1, INJECT_GOOD));
+    wait_flush_over(1);
+    expect_register(REGISTER_CHANNEL_STATUS + 1, 'h08, 'h1F, 2);
     for (int channel = 0; channel < 4; channel++) begin
       write_register(REGISTER_CHANNEL_STATUS + channel, 0, 1);
     end
@@ -1864,10 +2373,40 @@ module forktail_tb;
     drain("after alignment faults");
   endtask
 
+  // A configuration read that waits in its lane's slot, while two other responses fill the response port,
+  // keeps its own tag and data when a write of the same lane leaves the skid behind it
+  task automatic read_held_behind_write(input int lane);
+    request_item first;
+    request_item second;
+    request_item held;
+    request_item write;
+    int original;
+    read_register(REGISTER_FLUSH_QUIET, original, lane);
+    response_hold = 1'b1;
+    first = send_config((lane + 1) % 4, 1'b0, REGISTER_RETRY_LIMIT, 0);
+    second = send_config((lane + 2) % 4, 1'b0, REGISTER_CONTROL, 0);
+    wait_cycles(6);
+    held = send_config(lane, 1'b0, REGISTER_FLUSH_QUIET, 0);
+    write = send_config(lane, 1'b1, REGISTER_FLUSH_QUIET, (original == 200) ? 100 : 200);
+    wait_config(lane, write);
+    wait_cycles(4);
+    response_hold = 1'b0;
+    wait_config(lane, held);
+    wait_config((lane + 1) % 4, first);
+    wait_config((lane + 2) % 4, second);
+    if (held.config_value != original) begin
+      fail($sformatf("FLUSH_QUIET read on lane %0d behind a write of its lane returned %0d, expected %0d", lane,
+                     held.config_value, original));
+    end
+    write_register(REGISTER_FLUSH_QUIET, original, lane);
+  endtask
+
   task automatic run_config();
     int value;
     int sent_before [4];
     int tag;
+    int counts [4];
+    int clear_order [4] = '{0, 1, 3, 2};
 
     // Read reset values
     note("config: reset values");
@@ -1900,6 +2439,9 @@ module forktail_tb;
     expect_register(REGISTER_FLUSH_QUIET, 255);
     write_register(REGISTER_FLUSH, 'hF);
     expect_register(REGISTER_FLUSH, 0);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_held_behind_write(lane);
+    end
     write_register('h05, 'h1234);
     expect_register('h05, 0);
     write_register(REGISTER_ERROR, 'hFF);
@@ -1938,8 +2480,33 @@ module forktail_tb;
     note("config: CRC check enabled");
     wait_cycles(300);
     drain("check toggled");
+
+    // Toggle CRC checking inside a full-rate burst
+    for (int lane = 0; lane < 4; lane++) begin
+      start_traffic(lane, 100, lane, -1);
+      bad_percent[lane] = 10;
+    end
+    wait_cycles(150);
+    write_register(REGISTER_CONTROL, 0, 1);
+    note("config: CRC check disabled in a full-rate burst");
+    wait_cycles(150);
+    write_register(REGISTER_CONTROL, 1, 0);
+    note("config: CRC check enabled in a full-rate burst");
+    wait_cycles(150);
+    drain("check toggled in a burst");
     for (int channel = 0; channel < 4; channel++) begin
       expect_register(REGISTER_CRC_ERRORS + channel, bad_crcs_sent[channel] - sent_before[channel]);
+    end
+
+    // Clear one channel's counters at a time, each from its own lane
+    foreach (clear_order[step]) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        read_register(REGISTER_CRC_ERRORS + channel, counts[channel]);
+      end
+      write_register(REGISTER_CHANNEL_STATUS + clear_order[step], 0, clear_order[step]);
+      for (int channel = 0; channel < 4; channel++) begin
+        expect_register(REGISTER_CRC_ERRORS + channel, (channel == clear_order[step]) ? 0 : counts[channel]);
+      end
     end
 
     // Lower the retry limit
@@ -2020,6 +2587,19 @@ module forktail_tb;
     end
   endfunction
 
+  // Run a little traffic with every clock root on scan_clk and scan_en low
+  task automatic run_test_mode();
+    for (int lane = 0; lane < 4; lane++) begin
+      timing_exempt[lane] = 1'b1;
+      crc_policy[lane] = CRC_POLICY_NORMAL;
+      bad_percent[lane] = 5;
+      start_traffic(lane, 60, -1, 60);
+    end
+    note("test mode: reads on every channel with scan_clk at each clock root");
+    wait_cycles(200);
+    drain("test mode");
+  endtask
+
   // Run selection
 
   initial begin : main
@@ -2052,7 +2632,17 @@ module forktail_tb;
       duplicate_anchor[lane] = null;
     end
     cycle_limit = (run_cycles > 0) ? run_cycles + 20000 : 30000;
+
+    // Take the core cycle from scan_clk, which every clock root uses in test mode
+    if (test_name == "test_mode") begin
+      scan_clocking = 1'b1;
+      test_mode = 1'b1;
+      core_period = 10.0;
+    end
     set_clocks(test_name == "random", seed % 2);
+    if (test_name == "crossing") begin
+      share_edc_parity();
+    end
     $display("forktail_tb: test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
     for (int channel = 0; channel < 4; channel++) begin
       $display("channel %0d phases: dqa %0.3f dqb %0.3f edc %0.3f ns", channel, clock_phase[0][channel],
@@ -2072,6 +2662,7 @@ module forktail_tb;
       "overflow": run_overflow();
       "alignment": run_alignment();
       "config": run_config();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
