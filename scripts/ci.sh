@@ -6,26 +6,56 @@ mkdir -p build/ci
 passed=0
 failed=0
 
+# Count a finished step and show its log on failure
+finish() {
+    local name=$1
+    local status=$2
+    local seconds=$3
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $seconds s"
+    else
+        failed=$((failed + 1))
+        echo "ci: $name FAILED in $seconds s"
+        tail -25 "build/ci/$name.log"
+    fi
+    grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)" "build/ci/$name.log" | tail -12
+}
+
 # Run one step and keep its log
 step() {
     local name=$1
     shift
     echo "ci: $name"
     local start=$SECONDS
-    if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        echo "ci: $name FAILED in $((SECONDS - start)) s"
-        tail -25 "build/ci/$name.log"
-    fi
-    grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" "build/ci/$name.log" | tail -12
+    "$@" > "build/ci/$name.log" 2>&1
+    finish "$name" $? $((SECONDS - start))
 }
 
-# Sign-off's function checks on the RTL, each level
-step bench_channel signoff run signoff/read_channel.toml --only lock,design,bench --out build/ci/signoff_bench_channel
-step bench_top signoff run signoff/forktail.toml --only lock,design,bench --out build/ci/signoff_bench_top
+# Start a step in the background
+start_step() {
+    local name=$1
+    shift
+    echo "ci: $name started"
+    "$@" > "build/ci/$name.log" 2>&1 &
+}
+
+# Wait for a background step
+wait_step() {
+    local name=$1
+    local pid=$2
+    local start=$3
+    wait "$pid"
+    finish "$name" $? $((SECONDS - start))
+}
+
+# Sign-off's function checks and mutants on the RTL, each level, beside the flow
+function_checks=lock,design,bench,mutants
+begin=$SECONDS
+start_step function_channel signoff run signoff/read_channel.toml --only $function_checks --out build/ci/signoff_function_channel
+channel_pid=$!
+start_step function_top signoff run signoff/forktail.toml --only $function_checks --out build/ci/signoff_function_top
+top_pid=$!
 
 # The partition through global placement, its floorplan check and equivalence
 step place_channel make channel-place
@@ -39,6 +69,9 @@ placed_views=build/channel/place_views
 step synth_top make top-synth CHANNEL_SLOW_LIB="$PWD/$placed_views/read_channel_slow.lib"
 step views_top make top-views
 step early_top signoff run signoff/forktail.toml --early build/top/synth/forktail.v -D channel_views=$placed_views --out build/ci/signoff_early_top
+
+wait_step function_channel $channel_pid $begin
+wait_step function_top $top_pid $begin
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

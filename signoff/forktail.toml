@@ -3,14 +3,18 @@
 include = "signoff/forktail.limits.toml"
 design = "designs/forktail.json"
 
+# The flat layout holds four partitions beside the top's own 50,000 cells
+patience = 2
+
 [vars]
 channel_views = "build/channel/views"
 top_views = "build/top/views"
+top_build = "build/top"
 
 [files]
-synth = "build/top/synth/forktail.v"
-def = "build/top/forktail.final.def"
-gds = "build/top/forktail.gds"
+synth = "$top_build/synth/forktail.v"
+def = "$top_build/orfs/results/asap7/forktail/base/6_final.def"
+gds = "$top_build/orfs/results/asap7/forktail/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -38,7 +42,7 @@ model = ["tb/models/fakeregfile_128x64.v"]
 [[macro]]
 name = "read_channel"
 lef = "$channel_views/read_channel.lef"
-gds = "$channel_views/read_channel.gds"
+gds = "build/channel/orfs/results/asap7/read_channel/base/6_final.gds"
 lib = { slow = "$channel_views/read_channel_slow.lib", typical = "$channel_views/read_channel_typical.lib", fast = "$channel_views/read_channel_fast.lib" }
 
 # Each rail is fed at points 40 um apart along its M9 straps (20 um pitch, flow/forktail/pdn.tcl),
@@ -109,3 +113,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout; the RTL ties scan_out low"
+
+# Coverage exclusions
+
+[[coverage.exclude]]
+module = "deskew"
+text = ["quiet_cycles != 9'h1ff"]
+reason = "the flush ends in the cycle in which the quiet count reaches its target, 271 at most, so the count never reaches 511, where it would stop"
+
+[[coverage.exclude]]
+module = "retry_scoreboard"
+text = ["if (!fetch_pending) begin"]
+reason = "the walk enters WALK_DRAIN one edge after a cycle in which flushing is 1 and no prefetch can issue, so fetch_pending is always 0 there"

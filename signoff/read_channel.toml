@@ -103,3 +103,10 @@ model = ["tb/models/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+
+# Coverage exclusions
+
+[[coverage.exclude]]
+module = "deskew"
+text = ["quiet_cycles != 9'h1ff"]
+reason = "the flush ends in the cycle in which the quiet count reaches its target, 271 at most, so the count never reaches 511, where it would stop"
