@@ -18,8 +18,8 @@ miss one of the specification's targets. It is minor when it costs area,
 margin or a clear statement. Tests named ``test=...`` are runs of the
 top-level testbench, which sign-off runs for both levels. The drift run is the
 40,000-cycle run with drifting recovered clocks, and ch-010 is the routed
-partition's run. The top is not yet routed, so nothing that needs its layout
-has run. The Murphi models pass, and each of DR-21 to DR-24 undone makes the
+partition's run and top-004 the routed top's first whole sign-off run. The
+Murphi models pass, and each of DR-21 to DR-24 undone makes the
 message model give a sector to the wrong read.
 
 .. list-table::
@@ -55,7 +55,7 @@ message model give a sector to the wrong read.
        serves only prefetch and the flush walk.
      - ``test=kill_burst`` (kills inside a full-rate burst, throughput
        checked), drift run
-     - drift run passes. ``test=kill_burst`` fails, see DR-28.
+     - drift run passes. ``test=kill_burst`` passes.
    * - DR-3
      - A wire stage on channel 3 alone lets a grant to channel 3 and a grant
        to channel 0 one cycle later meet at one queue's write port, so a
@@ -67,7 +67,7 @@ message model give a sector to the wrong read.
        earlier.
      - ``test=crossing`` (channels 3 and 0 alternating, CRCs at the end of
        their window on channel 3)
-     - pass. The top's layout, which decides any wire stage, is not yet run.
+     - pass. The routed top (top-004) has no wire stage on any channel's path.
    * - DR-4
      - A verdict that releases a position through the pop-time check also
        sets its bits at the next edge. The next lap of that position then pops
@@ -78,7 +78,7 @@ message model give a sector to the wrong read.
        that is not reserved and unchecked is ignored and flagged.
      - ``test=crossing`` (verdicts in the pop cycle over four laps),
        queue-pipeline model
-     - pass. Model not yet run.
+     - pass. The models pass.
    * - DR-5
      - The flush was undefined. After a PHY reset the reader stayed
        misaligned, ready stayed high and reads accepted during the flush lost
@@ -101,7 +101,7 @@ message model give a sector to the wrong read.
        and a verdict, a kill during the flush, and the top walks only
        ungranted reads.
      - ``test=overflow`` (grants and passes in flight), message model
-     - pass. Model not yet run.
+     - pass. The models pass.
    * - DR-7
      - A lost or extra CRC or half in mid-traffic pairs every later sector
        with its neighbour's CRC. Each read then retries to the limit, and
@@ -111,7 +111,7 @@ message model give a sector to the wrong read.
        a missing CRC at the deadline and a sector with no read each flush the
        channel. The PHY bounds a CRC's lag at the pins to 4 ns.
      - ``test=alignment``, ``test=kill_burst`` (four kills in a row)
-     - ``test=alignment`` passes. ``test=kill_burst`` fails, see DR-28.
+     - ``test=alignment`` and ``test=kill_burst`` pass.
    * - DR-8
      - A two-entry output stage behind the register file's one-cycle read and
        a registered pop decision pops two sectors in three cycles, about 85
@@ -136,7 +136,7 @@ message model give a sector to the wrong read.
        computed CRC while the received one is late.
      - ``test=crossing`` (late CRCs on all channels into one queue),
        queue-pipeline model
-     - pass. Model not yet run.
+     - pass. The models pass.
    * - DR-11
      - A register-file clock offset of 60 ps built at SS shrinks to about
        29 ps at FF, which leaves about -19 ps of hold on some 1,570 inputs.
@@ -145,7 +145,9 @@ message model give a sector to the wrong read.
        120 ps at SS), room for hold buffers is kept by the pin edges, and
        input setup at SS is checked with the offset.
      - Hold at FF in the top's sign-off, offset in the clock report
-     - not yet run
+     - fails: the offset came out 142 ps at SS and 83 ps at FF once routed,
+       about 30 ps more than built, and hold misses by 28.5 ps at SS on the
+       files' read data (top-004)
    * - DR-12
      - The plan called ``cells`` a ceiling without the 1.5 times allowance of
        the size check. The listed units put the top near 27,000 to 30,000
@@ -189,7 +191,7 @@ message model give a sector to the wrong read.
      - Sign-off reads a run-time copy of each register file's view with its
        power groups removed, made by the build outside the repository.
      - Power and IR items of the top's sign-off run
-     - not yet run
+     - power passes; IR drop fails at 3.37% against 1.5% (top-004)
    * - DR-16
      - The scoreboard register files must stand upright, and four stacked
        along the west edge need about 150 um where about 72 um is free above
@@ -200,7 +202,8 @@ message model give a sector to the wrong read.
        derived again at RTL freeze.
      - Floorplan check script on the top (macro orientation and position),
        placed top
-     - not yet run
+     - pass: the routed top (top-004) has the row in place and every file
+       upright
    * - DR-17
      - Four reservations a cycle into one queue cost about 5,600 cells per
        queue and put the top near 34,000 to 39,000 cells, although a queue
@@ -218,7 +221,8 @@ message model give a sector to the wrong read.
      - The top's M6 crosses the partitions at a pitch of 10 um or less (about
        0.08%), and the top is fed at points 40 um apart along its M9 straps.
      - IR item of the top's sign-off run, M6 pitch in the floorplan check
-     - not yet run. The partition alone has 0.41% (ch-010).
+     - fails at the top: 3.37% on VDD against 1.5% (top-004). The partition
+       alone has 0.41% (ch-010).
    * - DR-19
      - A bit-serial CRC loop was kept as a chain by synthesis and missed the
        1 ns period by 1.9 ns, where a flat XOR matrix met 800 ps in one stage.
@@ -233,7 +237,8 @@ message model give a sector to the wrong read.
      - None. The requirements give no minimum, so the limits take the safe
        reading and the padding is budgeted.
      - Hold at FF in sign-off of both levels
-     - partition passes, hold +11.5 ps at FF (ch-010). Top not yet run.
+     - partition passes, hold +11.5 ps at FF (ch-010). The top misses by
+       4.1 ps at FF on five endpoints (top-004).
    * - DR-21
      - A read waiting in the skid behind a full queue is missed by the flush
        walk. Its sector arrives, finds no outstanding read and is dropped by
@@ -246,7 +251,7 @@ message model give a sector to the wrong read.
        without a placeholder before the flush can end.
      - ``test=overflow`` (reads in the skid behind a full queue at a flush),
        message model
-     - pass. Model not yet run.
+     - pass. The models pass.
    * - DR-22
      - The quiet count could end before the last read accepted at the flush
        start had returned. With ``FLUSH_QUIET`` at 128 its data may reach the
@@ -259,7 +264,7 @@ message model give a sector to the wrong read.
        the input capture, the synchronizers and any wire stages.
      - ``test=config`` (a flush at ``FLUSH_QUIET`` 64 with a 40-cycle
        device), ``test=phy_reset`` (a four-cycle reset), message model
-     - pass. Model not yet run.
+     - pass. The models pass.
    * - DR-23
      - A sector with no outstanding read must flush the channel, but only the
        top knows which reads are outstanding and no partition input carries
@@ -271,7 +276,7 @@ message model give a sector to the wrong read.
        channel's credits exceed its outstanding reads, sets ``ERROR[4+c]``
        and makes no grant to the channel until the flush ends.
      - ``test=alignment`` (a sector with no request), message model
-     - pass. Model not yet run.
+     - pass. The models pass.
    * - DR-24
      - With ``check_enable`` at 0 forcing all verdicts to pass, a grant that
        the channel answers during an overflow flush is passed. Data read while
@@ -282,8 +287,8 @@ message model give a sector to the wrong read.
        flush kills stay kills.
      - ``test=config`` (check disabled in traffic with CRC errors), message
        model
-     - ``test=config`` passes, but no run is arranged to flush a channel
-       while the check is disabled. Model not yet run.
+     - pass: ``test=overflow`` flushes channels with the check off and grants
+       in flight, and the message model passes
    * - DR-25
      - The depth count assumed that both halves are written together, and no
        skew between them was bounded. With lane A 6 cycles ahead of lane B, 13
@@ -334,9 +339,9 @@ message model give a sector to the wrong read.
        rate above one kill a cycle can still overflow a buffer, which
        flushes the channel without losing a read.
      - ``test=kill_burst``
-     - fails. Its always-failing phase asks for about 1.4 kills a cycle for
-       400 cycles, more than the response port carries. This is a fault of
-       the bench's traffic, which is being corrected.
+     - pass. An earlier version of the run asked for about 1.4 kills a cycle
+       for 400 cycles, more than the response port carries; its traffic was
+       corrected to keep within the interface document.
    * - DR-29
      - The in-flight list retires one entry a cycle. Every cycle in which a
        killed head waits for a full reissue list leaves one more settled entry
