@@ -56,9 +56,12 @@ estimate at every corner.
 
 ## Using the repository
 
-The test command is `make ci`. It runs sign-off's function checks on both
-levels, takes the partition through placement with its floorplan check and
-equivalence proof, and checks both levels' constraints before routing.
+The test command is `make ci`. It runs sign-off's bench and mutant checks on
+both levels, takes the partition through placement with its floorplan check
+and equivalence proof, and checks both levels' constraints before routing.
+The bench's twelve runs pass at both levels and so does coverage; the top's
+mutants pass, and the partition's stand at 25 of 30 against 26, listed in
+`signoff/pending`.
 
 Other targets:
 
