@@ -2371,6 +2371,30 @@ module forktail_tb;
     end
     wait_cycles(400);
     drain("after alignment faults");
+
+    // End a flush at each pointer position
+    // Each round moves the lane buffers' pointers by one word with a read on every channel, then flushes
+    // every channel with a lone CRC, so that over 24 rounds the readers restart at each of the 24 codes.
+    write_register(REGISTER_FLUSH_QUIET, 64);
+    note("alignment: flushes ending at each pointer position");
+    for (int round = 0; round < 24; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        void'(queue_read(lane, lane, INJECT_GOOD));
+      end
+      wait_settled(200);
+      for (int channel = 0; channel < 4; channel++) begin
+        device_lone_crc(channel);
+        disturb_channel(channel, "a CRC with no sector", 1'b0);
+      end
+      for (int channel = 0; channel < 4; channel++) begin
+        wait_flush_over(channel);
+      end
+    end
+    write_register(REGISTER_FLUSH_QUIET, 128);
+    for (int channel = 0; channel < 4; channel++) begin
+      write_register(REGISTER_CHANNEL_STATUS + channel, 0);
+    end
+    drain("flushes at each position");
   endtask
 
   // A configuration read that waits in its lane's slot, while two other responses fill the response port,
