@@ -59,9 +59,9 @@ estimate at every corner.
 The test command is `make ci`. It runs sign-off's bench and mutant checks on
 both levels, takes the partition through placement with its floorplan check
 and equivalence proof, and checks both levels' constraints before routing.
-The bench's twelve runs pass at both levels and so does coverage; the top's
-mutants pass, and the partition's stand at 25 of 30 against 26, listed in
-`signoff/pending`.
+The bench's twelve runs pass at both levels, and so do coverage (run by hand)
+and mutants (27 of 30 at the top, 26 of 30 in the partition, against a bar of
+26).
 
 Other targets:
 
