@@ -51,8 +51,9 @@ set core_inputs [get_ports {core_reset grant_* flush_request status_clear cfg_*}
 set_input_delay -max 250 {*}[at_mean_arrival core_clk] $core_inputs
 set_input_delay -min 0 {*}[at_mean_arrival core_clk] $core_inputs
 
-# Credit to the top's grant arbiter, which needs most of the cycle
-set_output_delay -max 550 {*}[at_mean_arrival core_clk] [get_ports {sector_credit[*]}]
+# Credit to the top's grant arbiter, which needs most of the cycle. From channel 3 the credit
+# crosses about 350 um of the top to the westmost scoreboard within the same cycle.
+set_output_delay -max 600 {*}[at_mean_arrival core_clk] [get_ports {sector_credit[*]}]
 set_output_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports {sector_credit[*]}]
 
 # Registered core outputs

@@ -150,6 +150,31 @@ dict for {chain flops} $chains {
     dict set ordered $chain $order
 }
 
+# End each chain at its flop nearest the scan ports, which the pin order puts at the middle of
+# the north edge. A PHY chain otherwise ends deep in its lane storage, and its scan output
+# reached the top's west-edge scan pins 125 ps late.
+set die [$block getDieArea]
+set port_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $scan::dbu}]
+set port_y [expr {[$die yMax] / double($scan::dbu)}]
+dict for {chain order} $ordered {
+    set best ""
+    set best_distance 0.0
+    foreach inst $order {
+        if {[dict exists $first_stages $inst] || $inst in $seconds} {
+            continue
+        }
+        lassign [scan::centre $inst] x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    set index [lsearch -exact $order $best]
+    dict set ordered $chain [concat [lreplace $order $index $index] [list $best]]
+    puts [format "scan_stitch: chain %d ends at %s, %.1f um from the scan ports" $chain [$best getName] $best_distance]
+}
+
 # Stitch QN to SI along each chain, from scan_in to scan_out. The scan flops
 # have only QN, so every stage inverts what it shifts.
 dict for {chain order} $ordered {
