@@ -54,6 +54,7 @@ export POST_FLOORPLAN_TCL = $(FORKTAIL_ROOT)/flow/read_channel/scan_insert.tcl
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FORKTAIL_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY = 0.50
+export PRE_RESIZE_TCL = $(FORKTAIL_FLOW)/scan_enable_release.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TNS_END_PERCENT = 100

@@ -30,6 +30,15 @@ foreach clock [all_clocks] {
 set ::clock_tree_built 1
 read_sdc $::env(FORKTAIL_CONSTRAINTS)
 set_propagated_clock [all_clocks]
+
+# Free scan_en and time the scan ports' hold against core_clk, whose tree the clock mux hands
+# the scan clock in shift mode, so that this repair mends shift mode's hold as well. Only this
+# session sees these lines; sign-off times each mode by its own constraints.
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
+set_input_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports {scan_in[*]}]
+set_output_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports {scan_out[*]}]
 estimate_parasitics -placement
 
 # Collect the top's register clock pins
@@ -88,10 +97,12 @@ proc clear_of_macros {x y} {
 }
 
 # Give each register file and partition a branch of its own from one buffer beside the root:
-# repeaters every 60 um, the first beside the root and the last driving the clock pin. The
-# branch then takes delay cells at its start until the macro leads the registers as wanted at
-# the slow corner. A partition's own tree takes 102 ps from its pin, and the register files
-# want 100 to 120 ps for their 50 ps input hold.
+# repeaters at most 60 um apart, the first beside the root and the last beside the clock pin.
+# The branch then takes delay cells at its start until the macro leads the registers as wanted
+# at the slow corner. A partition's own tree takes 102 ps from its pin. The register files want
+# 100 to 120 ps once routed for their 50 ps input hold, and their routed branches came out
+# 27 ps faster than this estimate while the last repeater stood 60 um from the pin (top-004),
+# so they are set 95 ps ahead here.
 set driver [lindex [lmap iterm [$root_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
 lassign [[$driver getInst] getLocation] root_x root_y
 set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] macro_clock_root]
@@ -111,16 +122,16 @@ set spacing 60.0
 set branches {}
 dict for {name pins} $macro_pins {
     set inst [$block findInst $name]
-    set lead [expr {[[$inst getMaster] getName] eq "read_channel" ? 105.0 : 115.0}]
+    set lead [expr {[[$inst getMaster] getName] eq "read_channel" ? 105.0 : 95.0}]
     set box [[$inst findITerm [lindex $pins 0]] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set length [expr {(abs($pin_x - $root_x) + abs($pin_y - $root_y)) / double($dbu)}]
-    set stages [expr {max(1, int(ceil($length / $spacing)))}]
+    set stages [expr {int(ceil($length / $spacing)) + 1}]
     set net $branch_net
     set first ""
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        set fraction [expr {double($stage - 1) / $stages}]
+        set fraction [expr {double($stage - 1) / ($stages - 1)}]
         lassign [clear_of_macros [expr {round($root_x + $fraction * ($pin_x - $root_x))}] \
             [expr {round($root_y + $fraction * ($pin_y - $root_y))}]] x y
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] macro_clock_${stage}_$name]

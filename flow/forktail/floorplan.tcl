@@ -90,8 +90,9 @@ foreach inst $channels {
 set channel_top [lindex [dict get $channel_box 0] 3]
 
 # Register files stand upright: R0 has its pins on the west edge, MY on the east edge.
-# Each pin edge faces a channel wide enough for a tapped row of hold buffers.
-set pin_channel 15.12
+# Each pin edge faces a channel wide enough for a tapped row of hold buffers. Rows under
+# 14 um between the macro halos get no tap cells, so the channel is 14 um plus both halos.
+set pin_channel 16.2
 
 # Place the consumer-queue files, four groups along the north edge
 set queue_files [instances_of fakeregfile_64x64]

@@ -18,8 +18,11 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offse
 # M6 at 8.64 um joins the partitions' M5 straps often enough that their own drop stays small.
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 2.0
+
+# M8 and M9 carry no signals, so they take straps of the widest legal 2 um at 10 um. With 1.6 um
+# at 20 um the top dropped 3.4% by the west register files, which draw the most current per area.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

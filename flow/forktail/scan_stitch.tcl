@@ -209,7 +209,7 @@ while {[llength $items] > $scan::fanout} {
     incr level
 }
 
-# Keep the tree through the placer's buffer removal and later repair
+# Keep the tree through the placer's buffer removal. The design repair after global placement takes it over.
 foreach {buffer net} $tree {
     $buffer setDoNotTouch 1
     $net setDoNotTouch 1
