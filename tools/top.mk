@@ -51,7 +51,7 @@ top_db_settings := DESIGN_NAME PLATFORM SDC_FILE ASAP7_USE_VT CORNER CORNERS SLO
 top_floorplan_settings := DIE_AREA CORE_AREA MACRO_PLACEMENT_TCL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
 	PDN_TCL POST_FLOORPLAN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 top_place_gp_settings := POST_GLOBAL_PLACE_SKIP_IO_TCL PLACE_DENSITY
-top_place_settings := TNS_END_PERCENT PLACE_DENSITY
+top_place_settings := TNS_END_PERCENT PLACE_DENSITY PRE_RESIZE_TCL
 top_cts_settings := PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL FORKTAIL_CONSTRAINTS \
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 top_grt_settings := PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MAX_ROUTING_LAYER
@@ -122,7 +122,7 @@ $(TOP_STAMPS)/place_gp.done: $(TOP_STAMPS)/place_gp.sum $(TOP_STAMPS)/floorplan.
 
 # Port buffers, repair and detailed placement
 $(TOP_STAMPS)/place.sum: $(TOP_STAMPS)/place_gp.done FORCE
-	$(call content_stamp,$(TOP_STAMPS)/place_gp.sum,$(call top_values,$(top_place_settings)))
+	$(call content_stamp,$(TOP_STAMPS)/place_gp.sum $(call top_hooks,$(top_place_settings)),$(call top_values,$(top_place_settings)))
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum $(TOP_STAMPS)/place_gp.done
 	@echo "detailed placement: forktail"
