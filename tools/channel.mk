@@ -52,7 +52,7 @@ channel_values = $(shell grep -E '^export ($(subst $(space),|,$(strip $(1)))) ' 
 channel_hooks = $(filter %.tcl,$(call channel_values,$(1)))
 
 .PHONY: channel-synth channel-floorplan channel-place-gp channel-place channel-cts channel-grt channel-route \
-	channel-final channel-timing channel-eqcheck channel-early channel-image channel-views channel-place-views \
+	channel-final channel-timing channel-equivalence channel-early channel-image channel-views channel-place-views \
 	channel-check channel-cts-report channel-final-report channel-final-image clean-channel
 
 channel-synth: $(CHANNEL_STAMPS)/synth.done
@@ -131,7 +131,7 @@ $(CHANNEL)/placed_timing.txt: $(CHANNEL_STAMPS)/place.done flow/read_channel/rep
 CHANNEL_EQ_STAGE ?= 3_place
 CHANNEL_EQ := $(realpath $(dir $(CHANNEL)))/$(notdir $(CHANNEL))/eqcheck
 
-channel-eqcheck: $(CHANNEL_STAMPS)/$(if $(filter 3_place,$(CHANNEL_EQ_STAGE)),place,place_gp).done
+channel-equivalence: $(CHANNEL_STAMPS)/$(if $(filter 3_place,$(CHANNEL_EQ_STAGE)),place,place_gp).done
 	@mkdir -p $(CHANNEL_EQ)/in
 	@echo "eqcheck: reference from the RTL"
 	$(SYNTH) ref --top read_channel $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \

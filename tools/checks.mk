@@ -13,7 +13,7 @@ CHECKS_SIMULATE := $(SIM) sim
 
 .PHONY: checks checks-gray checks-scan checks-four-state checks-targets
 
-checks: checks-gray checks-scan checks-four-state checks-targets
+checks: checks-gray checks-scan checks-four-state checks-targets checks-scan-top checks-flat-timing
 
 # Gray pointer skew and delay, each corner in its own session. GRAY_LEVEL=top
 # times the four partitions flat inside the routed top.
@@ -83,3 +83,69 @@ checks-targets: $(TARGETS_SCAN_NETLIST) $(if $(filter $(CHANNEL_RESULTS)/6_final
 	@DEF=$(TARGETS_DEF) SCAN_NETLIST=$(TARGETS_SCAN_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) \
 	MACRO_LEFS="$(CHECKS_MACRO_LEFS) $(CURDIR)/build/channel/views/read_channel.lef" \
 		$(OPENROAD) -exit -no_splash scripts/targets.tcl 2>&1 | grep -E "^(PASS|FAIL|targets|Error|\[ERROR)"; exit $${PIPESTATUS[0]}
+
+# Scan shift through the 28 chains of the top, with the routed partition's
+# netlist under it. Chains are stitched after the first global placement, so
+# SCAN_TOP_STAGE can name 3_3_place_gp or any later stage.
+SCAN_TOP_STAGE ?= 6_final
+SCAN_TOP_RESULTS ?= $(CURDIR)/build/top/orfs/results/$(PLATFORM)/forktail/base
+SCAN_TOP_PARTITION ?= $(SCAN_NETLIST)
+SCAN_TOP_THREADS ?= 4
+SCAN_TOP := $(CHECKS)/scan_top
+
+.PHONY: checks-scan-top
+
+$(SCAN_TOP)/forktail_$(SCAN_TOP_STAGE).v: $(SCAN_TOP_RESULTS)/$(SCAN_TOP_STAGE).odb
+	@mkdir -p $(dir $@)
+	echo 'read_db $<; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@.new' > $(SCAN_TOP)/write_netlist_$(SCAN_TOP_STAGE).tcl
+	$(PNR) -exit $(SCAN_TOP)/write_netlist_$(SCAN_TOP_STAGE).tcl > $(SCAN_TOP)/write_netlist_$(SCAN_TOP_STAGE).log 2>&1
+	mv $@.new $@
+
+checks-scan-top: $(SCAN_TOP)/forktail_$(SCAN_TOP_STAGE).v $(SCAN_TOP_PARTITION)
+	@NETLIST=$< PARTITION_NETLIST=$(SCAN_TOP_PARTITION) BENCH=tests/scan/scan_shift_top_tb.v \
+	LIBS="$(TYPICAL_LIBS)" OUT_DIR=$(SCAN_TOP) PYTHON=$(PYTHON) \
+	SIMULATE="$(CHECKS_SIMULATE) --threads $(SCAN_TOP_THREADS)" \
+		bash scripts/scan_shift.sh
+
+# Flat timing of the top with each partition under its instance, by its own
+# routed parasitics, in both modes at both corners, one session each. Before
+# the top is routed, name a stage's netlist and leave out the top's parasitics,
+# for example FLAT_TOP_NETLIST=build/checks/flat/forktail_4_cts.v FLAT_TOP_SPEF=
+FLAT_TOP_RESULTS ?= $(CURDIR)/build/top/orfs/results/$(PLATFORM)/forktail/base
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
+FLAT_THREADS ?= 4
+FLAT := $(CHECKS)/flat
+
+.PHONY: checks-flat-timing
+
+$(FLAT)/forktail_%.v: $(FLAT_TOP_RESULTS)/%.odb
+	@mkdir -p $(dir $@)
+	echo 'read_db $<; write_verilog $@.new' > $(FLAT)/write_netlist_$*.tcl
+	$(PNR) -exit $(FLAT)/write_netlist_$*.tcl > $(FLAT)/write_netlist_$*.log 2>&1
+	mv $@.new $@
+
+flat_session = echo "checks-flat-timing: $(1) mode, $(2) corner"; \
+	MODE=$(1) CORNER=$(2) SDC=constraints/forktail.$(1).sdc \
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(CHECKS_MACRO_LEFS)" \
+	LIBS="$(call asap7_libs,R,$(3)) $(call asap7_libs,L,$(3)) $(CHECKS_MACRO_LIBS)" \
+	NETLISTS="$(CHANNEL_RESULTS)/6_final.v $(FLAT_TOP_NETLIST)" TOP=forktail SPEF=$(FLAT_TOP_SPEF) \
+	PARTITION_SPEF=$(CHANNEL_RESULTS)/6_final.spef PREFIXES="u_channel0 u_channel1 u_channel2 u_channel3" \
+	REPORT=$(FLAT)/flat_timing.txt \
+	$(PNR) -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1 || status=1; \
+	grep -E "^flat_timing: (parasitics|exceptions|limitation|unconstrained|setup|hold|clock|[0-9]+ problems)|^(PASS|FAIL) " $(FLAT)/$(1)_$(2).log | \
+		grep -v " worst .* ps$$"; \
+	grep -qx "PASS flat_timing: $(1) $(2)" $(FLAT)/$(1)_$(2).log || status=1; \
+	grep -qE "^(PASS|FAIL) flat_timing" $(FLAT)/$(1)_$(2).log || tail -5 $(FLAT)/$(1)_$(2).log;
+
+checks-flat-timing: $(filter $(FLAT)/%,$(FLAT_TOP_NETLIST))
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/flat_timing.txt
+	@status=0; \
+	$(call flat_session,func,slow,SS) \
+	$(call flat_session,func,fast,FF) \
+	$(call flat_session,shift,slow,SS) \
+	$(call flat_session,shift,fast,FF) \
+	echo "checks-flat-timing: table in $(FLAT)/flat_timing.txt"; \
+	cat $(FLAT)/flat_timing.txt; \
+	exit $$status

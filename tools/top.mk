@@ -64,7 +64,7 @@ top_values = $(shell grep -E '^export ($(subst $(top_space),|,$(strip $(1)))) ' 
 top_hooks = $(filter %.tcl,$(call top_values,$(1)))
 
 .PHONY: top-synth top-floorplan top-place top-placed top-timing top-image top-views top-early \
-	top-cts top-cts-report top-grt top-route top-final top-final-report top-final-image top-signoff \
+	top-cts top-cts-report top-grt top-route top-eco top-final top-final-report top-final-image top-signoff \
 	top-signoff-timing clean-top
 
 top-synth: $(TOP_STAMPS)/synth.done
@@ -73,6 +73,7 @@ top-place: $(TOP_STAMPS)/place_gp.done
 top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
+top-eco: $(TOP_STAMPS)/eco.done
 top-final: $(TOP_STAMPS)/final.done
 
 # Synthesis with the partitions as black boxes
@@ -199,13 +200,25 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum $(TOP_STAMPS)/grt.done
 	@echo "detailed route: forktail"
 	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -E "DRT-0199|Total wire length =|Number of violations" $(TOP_LOGS)/5_2_route.log | tail -3 || true
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb
+	@touch $@
+
+# Setup ECO on the routed database, which the final stage then reads as 5_route.odb
+top_eco_settings :=
+$(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.done FORCE
+	$(call content_stamp,$(TOP_STAMPS)/route.sum flow/forktail/eco.tcl,$(call top_values,$(top_eco_settings)))
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum $(TOP_STAMPS)/route.done
+	@echo "eco: forktail"
+	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/forktail/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	@grep -E "^eco:|^worst slack|^tns|Number of violations" $(TOP_LOGS)/5_4_eco.log | tail -12 || true
 	@touch $@
 
 # Final database, extraction, GDS merged with the partitions, and the DEF for sign-off
-$(TOP_STAMPS)/final.sum: $(TOP_STAMPS)/route.done FORCE
-	$(call content_stamp,$(TOP_STAMPS)/route.sum $(call top_hooks,$(top_final_settings)),$(call top_values,$(top_final_settings)))
+$(TOP_STAMPS)/final.sum: $(TOP_STAMPS)/eco.done FORCE
+	$(call content_stamp,$(TOP_STAMPS)/eco.sum $(call top_hooks,$(top_final_settings)),$(call top_values,$(top_final_settings)))
 
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum $(TOP_STAMPS)/route.done
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum $(TOP_STAMPS)/eco.done
 	@echo "final: forktail"
 	$(top_orfs) do-finish
 	$(top_orfs) do-gds

@@ -1,0 +1,83 @@
+# Hand-off views
+
+ifndef CHANNEL_CONFIG
+include tools/channel.mk
+endif
+ifndef TOP_CONFIG
+include tools/top.mk
+endif
+
+HANDOFF := build/handoff
+HANDOFF_CHANNEL := $(HANDOFF)/read_channel
+HANDOFF_TOP := $(HANDOFF)/forktail
+
+.PHONY: handoff-channel handoff-top
+
+# Copy one view, failing on a missing or empty source
+define handoff_copy
+@mkdir -p $(@D)
+@test -s $(1) || { echo "handoff: $(1) is missing or empty"; exit 1; }
+cp $(1) $@.new
+@mv $@.new $@
+endef
+
+# Rewrite the partition views only when they are out of date, because the
+# top's layout reads them. The sub-make takes final.done as built, since this
+# make has brought it up to date, and a -o given here does not reach it.
+channel_view_files := $(CHANNEL)/views/read_channel.lef \
+	$(foreach corner,slow fast typical,$(CHANNEL)/views/read_channel_$(corner).lib)
+
+$(channel_view_files) &: $(CHANNEL_STAMPS)/final.done flow/read_channel/views.tcl $(CHANNEL_SDC)
+	$(MAKE) --no-print-directory -o $(CHANNEL_STAMPS)/final.done channel-views
+
+# Partition
+handoff-channel: $(addprefix $(HANDOFF_CHANNEL)/read_channel,.gds .lef _slow.lib _fast.lib _typical.lib \
+		.v .spef .func.sdc .shift.sdc)
+	@echo "handoff: $(words $^) views of read_channel in $(HANDOFF_CHANNEL)"
+
+$(HANDOFF_CHANNEL)/read_channel.gds: $(CHANNEL_STAMPS)/final.done
+	$(call handoff_copy,$(CHANNEL_RESULTS)/6_final.gds)
+
+$(HANDOFF_CHANNEL)/read_channel.v: $(CHANNEL_STAMPS)/final.done
+	$(call handoff_copy,$(CHANNEL_RESULTS)/6_final.v)
+
+$(HANDOFF_CHANNEL)/read_channel.spef: $(CHANNEL_STAMPS)/final.done
+	$(call handoff_copy,$(CHANNEL_RESULTS)/6_final.spef)
+
+$(HANDOFF_CHANNEL)/read_channel.lef: $(CHANNEL)/views/read_channel.lef
+	$(call handoff_copy,$<)
+
+$(foreach corner,slow fast typical,$(HANDOFF_CHANNEL)/read_channel_$(corner).lib): \
+		$(HANDOFF_CHANNEL)/read_channel_%.lib: $(CHANNEL)/views/read_channel_%.lib
+	$(call handoff_copy,$<)
+
+$(HANDOFF_CHANNEL)/read_channel.func.sdc $(HANDOFF_CHANNEL)/read_channel.shift.sdc: \
+		$(HANDOFF_CHANNEL)/read_channel.%.sdc: constraints/read_channel.%.sdc
+	$(call handoff_copy,$<)
+
+# Top
+handoff-top: $(addprefix $(HANDOFF_TOP)/forktail,.gds .lef .v .spef .func.sdc .shift.sdc)
+	@echo "handoff: $(words $^) views of forktail in $(HANDOFF_TOP)"
+
+$(HANDOFF_TOP)/forktail.gds: $(TOP_STAMPS)/final.done
+	$(call handoff_copy,$(TOP_RESULTS)/6_final.gds)
+
+$(HANDOFF_TOP)/forktail.v: $(TOP_STAMPS)/final.done
+	$(call handoff_copy,$(TOP_RESULTS)/6_final.v)
+
+$(HANDOFF_TOP)/forktail.spef: $(TOP_STAMPS)/final.done
+	$(call handoff_copy,$(TOP_RESULTS)/6_final.spef)
+
+$(HANDOFF_TOP)/forktail.func.sdc $(HANDOFF_TOP)/forktail.shift.sdc: \
+		$(HANDOFF_TOP)/forktail.%.sdc: constraints/forktail.%.sdc
+	$(call handoff_copy,$<)
+
+# Abstract of the routed top
+$(HANDOFF_TOP)/forktail.lef: $(TOP_STAMPS)/final.done
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	@test -s $(TOP_RESULTS)/6_final.odb || { echo "handoff: $(TOP_RESULTS)/6_final.odb is missing or empty"; exit 1; }
+	echo 'read_db $(TOP_RESULTS)/6_final.odb; write_abstract_lef -bloat_occupied_layers $@.new' > $(HANDOFF)/logs/forktail_lef.tcl
+	$(PNR) -exit $(HANDOFF)/logs/forktail_lef.tcl > $(HANDOFF)/logs/forktail_lef.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/forktail_lef.log; exit 1; }
+	@test -s $@.new || { echo "handoff: no abstract written, see $(HANDOFF)/logs/forktail_lef.log"; exit 1; }
+	@mv $@.new $@
