@@ -4,10 +4,11 @@ include tools/common.mk
 include tools/channel.mk
 include tools/top.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: ci model place synth early check signoff-bench drift
+.PHONY: ci model place synth early check signoff-bench drift handoff signoff
 
 # Checks that every landing runs
 ci:
@@ -35,3 +36,11 @@ signoff-bench:
 # 40,000 cycles with every recovered clock at its own drifting phase
 drift:
 	bash scripts/drift_run.sh
+
+# Build the hand-off views of both levels into build/handoff
+handoff: handoff-channel handoff-top
+
+# Rebuild both levels, sign each off whole and run the project's checks, outside CI.
+# The recipe also runs under make -n, where the script only lists its steps.
+signoff:
+	+bash scripts/signoff_all.sh $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)

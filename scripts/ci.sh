@@ -49,8 +49,8 @@ wait_step() {
     finish "$name" $? $((SECONDS - start))
 }
 
-# Sign-off's function checks and mutants on the RTL, each level, beside the flow
-function_checks=lock,design,bench,mutants
+# Sign-off's function checks, coverage and mutants on the RTL, each level, beside the flow
+function_checks=lock,design,bench,coverage,mutants
 begin=$SECONDS
 start_step function_channel signoff run signoff/read_channel.toml --only $function_checks --out build/ci/signoff_function_channel
 channel_pid=$!
@@ -60,7 +60,7 @@ top_pid=$!
 # The partition through global placement, its floorplan check and equivalence
 step place_channel make channel-place
 step check_channel make channel-check
-step equivalence_channel make channel-eqcheck
+step equivalence_channel make channel-equivalence
 step early_channel signoff run signoff/read_channel.toml --early build/channel/placed.def --out build/ci/signoff_early_channel
 step views_channel make channel-place-views
 

@@ -1,0 +1,102 @@
+# Top setup ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_routed.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# Read the constraints again with the tree built, so that port budgets count from the
+# propagated mean clock arrival as sign-off counts them
+set ::clock_tree_built 1
+read_sdc $::env(FORKTAIL_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires and time them, as the final report does. The timer reads the
+# extracted wires only from SPEF; without it the repair saw -13 ps where sign-off had -89 ps.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_routed.spef
+read_spef $::env(RESULTS_DIR)/5_4_routed.spef
+puts "eco: before the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Record the pins of every net with their shapes, which a change of threshold voltage keeps
+proc net_signatures {block} {
+    set signatures {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+set before [net_signatures $block]
+
+# Repair setup on the extracted wires. Cells are neither moved nor made smaller, so that the
+# rest of the routing stands, and a net whose pins change in any way is routed again below.
+# The repair on placement estimates instead mended 13 ps of -98 ps for 12,700 rerouted nets
+# and broke hold by 3 ps (top-007).
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -skip_size_down -skip_cell_moves -skip_placing_again -skip_remap -verbose
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net whose pins changed or moved, so that the router draws them again
+set after [net_signatures $block]
+set rerouted 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+
+# Route the changed nets with the flow's own settings
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+    error "eco: nets are left open after the ECO route"
+}
+
+# Take away the low-density bands beside the register files' pin edges, which served only the
+# placement. Filler cells keep out of them, and the rows' n-wells broke there, so that the
+# middle of each pin channel reached no tap (416 wells at sign-off in top-006).
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0.0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# Fill the rows again and join the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Report what the repair gained on fresh parasitics
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+puts "eco: after the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,688 @@
+# Flat timing across the hierarchy
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set report $::env(REPORT)
+
+# Read a setting that may be absent
+proc setting {name} {
+    expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
+set top_spef [setting SPEF]
+set partition_spef [setting PARTITION_SPEF]
+set prefixes [lmap prefix [setting PREFIXES] {string trimright $prefix /}]
+puts "flat_timing: $mode mode, $corner corner, top $::env(TOP), partitions [expr {[llength $prefixes] ? $prefixes : {none}}]"
+
+# Table fields, filled in as the figures come
+set row [dict create setup - setup_tns - setup_failing - hold - hold_tns - hold_failing - trees - \
+    unconstrained - clock - registers - insertion - files - lead -]
+set problems {}
+
+# Record a failure and go on
+proc problem {text} {
+    global problems
+    lappend problems $text
+    puts "flat_timing: problem: $text"
+}
+
+# Append the summary row and give the verdict
+proc finish {} {
+    global mode corner report row problems
+    set verdict [expr {[llength $problems] ? "FAIL" : "PASS"}]
+    set format "%-5s  %-6s  %8s  %9s  %6s  %8s  %9s  %6s  %6s  %6s  %-8s  %7s  %-23s  %-21s  %7s  %s"
+    set header [expr {![file exists $report] || [file size $report] == 0}]
+    set out [open $report a]
+    if {$header} {
+        puts $out [format $format mode corner setup "setup TNS" fail hold "hold TNS" fail trees uncon \
+            clock sinks "insertion min/mean/max" "files min/mean/max" lead verdict]
+    }
+    puts $out [format $format $mode $corner {*}[lmap key {setup setup_tns setup_failing hold hold_tns \
+        hold_failing trees unconstrained clock registers insertion files lead} {dict get $row $key}] $verdict]
+    close $out
+    if {[llength $problems]} {
+        puts "flat_timing: [llength $problems] problems: [join $problems {; }]"
+    }
+    puts "$verdict flat_timing: $mode $corner"
+    exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+# Check that every input exists
+set inputs [concat $::env(LEFS) $::env(LIBS) $::env(NETLISTS) $::env(SDC)]
+if {$top_spef ne ""} {
+    lappend inputs $top_spef
+}
+if {[llength $prefixes]} {
+    if {$partition_spef eq ""} {
+        problem "PREFIXES given without PARTITION_SPEF"
+    }
+    lappend inputs $partition_spef
+} elseif {$partition_spef ne ""} {
+    problem "PARTITION_SPEF given without PREFIXES"
+}
+foreach file $inputs {
+    if {$file ne "" && ![file readable $file]} {
+        problem "missing input $file"
+    }
+}
+if {[llength $problems]} {
+    finish
+}
+
+# Run a loading step, and stop at its error
+proc attempt {args} {
+    if {[catch {uplevel 1 $args} message]} {
+        problem "[lindex $args 0] failed: $message"
+        finish
+    }
+}
+
+# Read the libraries of this corner and the netlists
+foreach lef $::env(LEFS) {
+    attempt read_lef $lef
+}
+foreach lib $::env(LIBS) {
+    attempt read_liberty $lib
+}
+foreach netlist $::env(NETLISTS) {
+    puts "flat_timing: reading $netlist"
+    attempt read_verilog $netlist
+}
+
+# Keep the hierarchy, so that each partition's parasitics can be read under its instance
+attempt link_design -hier $::env(TOP)
+foreach prefix $prefixes {
+    set instance [get_cells -quiet $prefix]
+    if {[llength $instance] != 1 || ![get_property $instance is_hierarchical]} {
+        problem "PREFIXES entry $prefix names no partition instance of $::env(TOP)"
+    }
+}
+if {[llength $problems]} {
+    finish
+}
+
+# Name the part of the hierarchy that holds a pin
+proc region {pin} {
+    global prefixes
+    set head [lindex [split $pin /] 0]
+    expr {$head in $prefixes && $head ne $pin ? $head : "top"}
+}
+
+# Pass on a tool message caught among a report's lines
+proc tool_message {line} {
+    if {[regexp {^\[(WARNING|INFO) } $line]} {
+        puts "flat_timing: note: $line"
+        return 1
+    }
+    return 0
+}
+
+# Count the unannotated and partly annotated drivers of each region
+proc unannotated {} {
+    with_output_to_variable text {
+        report_parasitic_annotation -report_unannotated
+    }
+    set counts {}
+    set stated {}
+    set kind ""
+    foreach line [split $text \n] {
+        if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+            dict set stated $kind $count
+        } elseif {$kind ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+            dict incr counts "$kind [region $pin]"
+        } elseif {[string trim $line] ne "" && ![tool_message $line]} {
+            problem "unparsed annotation line: $line"
+        }
+    }
+
+    # Check the listed pins against the stated totals
+    foreach kind {unannotated {partially unannotated}} {
+        set listed 0
+        dict for {key count} $counts {
+            if {[string match "$kind *" $key]} {
+                incr listed $count
+            }
+        }
+        if {![dict exists $stated $kind] || [dict get $stated $kind] != $listed} {
+            problem "annotation report states [expr {[dict exists $stated $kind] ? [dict get $stated $kind] : {no}}] $kind drivers and lists $listed"
+        }
+    }
+    return $counts
+}
+
+# Sort the nets of a SPEF file by their driver: a port of the file's own scope,
+# a partition instance (only in the top's file), another cell, or none
+proc spef_drivers {file} {
+    global prefixes
+    set names {}
+    set delimiter :
+    set section ""
+    set counts [dict create port 0 cell 0 none 0]
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        switch -glob -- $line {
+            {\*DELIMITER *} {
+                set delimiter [lindex $line 1]
+            }
+            {\*NAME_MAP*} {
+                set section map
+            }
+            {\*CONN*} {
+                set section conn
+                set driver none
+            }
+            {\*D_NET *} - {\*R_NET *} {
+                set section ""
+                set driver none
+            }
+            {\*CAP*} - {\*RES*} - {\*PORTS*} {
+                set section ""
+            }
+            {\*END*} {
+                dict incr counts $driver
+                set section ""
+            }
+            default {
+                if {$section eq "map"} {
+                    if {[regexp {^(\*\d+)\s+(\S+)} $line -> key name]} {
+                        dict set names $key $name
+                    }
+                } elseif {$section eq "conn" && $driver eq "none"} {
+                    if {[regexp {^\*P\s+\S+\s+[IB]\M} $line]} {
+                        set driver port
+                    } elseif {[regexp {^\*I\s+(\S+)\s+[OB]\M} $line -> pin]} {
+                        set instance [string range $pin 0 [string last $delimiter $pin]-1]
+                        if {[dict exists $names $instance]} {
+                            set instance [dict get $names $instance]
+                        }
+                        set driver [expr {$instance in $prefixes ? $instance : "cell"}]
+                    }
+                }
+            }
+        }
+    }
+    close $channel
+    return $counts
+}
+
+# Count the nets that each file should annotate
+set expected {}
+if {$top_spef ne ""} {
+    set drivers [spef_drivers $top_spef]
+    dict set expected top [expr {[dict get $drivers port] + [dict get $drivers cell]}]
+    puts "flat_timing: $top_spef holds nets driven by [join [lmap {kind count} $drivers {list $count $kind}] {, }]"
+}
+if {[llength $prefixes]} {
+    set drivers [spef_drivers $partition_spef]
+    puts "flat_timing: $partition_spef holds nets driven by [join [lmap {kind count} $drivers {list $count $kind}] {, }]"
+    foreach prefix $prefixes {
+        dict set expected $prefix [dict get $drivers cell]
+    }
+}
+
+# Read the parasitics, each partition's file under its own instance
+proc read_parasitics {} {
+    global top_spef partition_spef prefixes problems
+    if {$top_spef ne ""} {
+        puts "flat_timing: reading $top_spef"
+        if {[catch {read_spef $top_spef} message]} {
+            problem "read_spef $top_spef failed: $message"
+        }
+    }
+    foreach prefix $prefixes {
+        puts "flat_timing: reading $partition_spef for $prefix"
+        if {[catch {read_spef -path $prefix $partition_spef} message]} {
+            problem "read_spef -path $prefix failed: $message"
+        }
+    }
+    if {[llength $problems]} {
+        finish
+    }
+}
+set before [unannotated]
+read_parasitics
+
+# Read the constraints as sign-off does, with the tree built. The SDC takes the register
+# nearest the mean clock arrival as its port reference, so the wires must be in place first.
+set ::clock_tree_built 1
+puts "flat_timing: reading $::env(SDC)"
+attempt read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Name the one clock that reaches a partition pin
+proc pin_clock {pin} {
+    set clocks [lmap clock [get_property [get_pins $pin] clocks] {get_name $clock}]
+    if {[llength $clocks] != 1} {
+        problem "$pin carries [expr {[llength $clocks] ? [join $clocks {, }] : {no clock}}], where one clock is needed"
+        finish
+    }
+    return [lindex $clocks 0]
+}
+
+# Find pins under a partition, and stop where a pattern matches none
+proc partition_pins {prefix patterns} {
+    set pins {}
+    foreach pattern $patterns {
+        set found [get_pins -quiet $prefix/$pattern]
+        if {![llength $found]} {
+            problem "no pin matches $prefix/$pattern"
+            finish
+        }
+        lappend pins {*}$found
+    }
+    return $pins
+}
+
+# Bound the paths between the clocks of two partition pins at 800 ps both ways, with no hold
+# check. Where one clock reaches both pins, leave those paths timed, because cutting a clock
+# to itself would also drop every check inside each tree.
+set crossings {}
+set limited {}
+proc mirror_crossing {prefix from to} {
+    global crossings limited
+    set first [pin_clock $prefix/$from]
+    set second [pin_clock $prefix/$to]
+    if {$first eq $second} {
+        lappend limited [list $prefix $from $to]
+        puts "flat_timing: limitation: $prefix/$from and $prefix/$to both carry $first, so the paths between their trees stay timed"
+        return
+    }
+    foreach {launch capture} [list $first $second $second $first] {
+        set_max_delay 800 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+        set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+        lappend crossings [list $prefix $launch $capture]
+    }
+}
+
+# Apply each partition's own exceptions under its instance, with the top's clocks in place of
+# its own. Its PHY reset bounds need no copy, because the top's reset ports drive those pins
+# through buffers alone and carry the same bound and hold cut. Its case analysis on test_mode,
+# scan_en and scan_clk repeats the top's own, which reaches those pins through buffers as well.
+set gray_buses {}
+foreach prefix $prefixes {
+    if {$mode eq "func"} {
+        # Mirror the partition's functional clock crossings
+        foreach pin {dqa_clk dqb_clk edc_clk} {
+            mirror_crossing $prefix $pin core_clk
+        }
+    } else {
+        # Mirror the partition's shift case analysis, which holds its PHY clocks and lanes still
+        set_case_analysis 0 [partition_pins $prefix {dqa_clk dqb_clk edc_clk}]
+        set_case_analysis 0 [partition_pins $prefix {dqa_valid dqa_data[*] dqb_valid dqb_data[*] edc_valid[*] edc_crc[*]}]
+
+        # Mirror the partition's shift crossings between its scan_clk and core_clk trees
+        mirror_crossing $prefix scan_clk core_clk
+    }
+
+    # Mirror the partition's Gray pointer bounds, the same in both modes
+    foreach side {write read} {
+        set registers [partition_pins $prefix u_buffer_*.${side}_code*/CLK]
+        set synchronizers [partition_pins $prefix u_buffer_*.u_${side}_pointer_sync.stage1*/D]
+        set_max_delay 400 -ignore_clock_latency -from $registers -to $synchronizers
+        lappend gray_buses [list $prefix $side $registers $synchronizers]
+    }
+}
+
+# Read the parasitics again, because a load that the SDC sets later is timed wrongly until then
+read_parasitics
+
+# Check that each file annotated every driver of its own region that its nets name.
+# A partition's nets from its input ports are driven from the top, so they count there.
+set after [unannotated]
+foreach region [concat top $prefixes] {
+    set was [expr {[dict exists $before "unannotated $region"] ? [dict get $before "unannotated $region"] : 0}]
+    set now [expr {[dict exists $after "unannotated $region"] ? [dict get $after "unannotated $region"] : 0}]
+    set partly [expr {[dict exists $after "partially unannotated $region"] ? [dict get $after "partially unannotated $region"] : 0}]
+    set gained [expr {$was - $now}]
+    if {![dict exists $expected $region]} {
+        puts "flat_timing: parasitics $region: no file, $gained of $was drivers annotated from other files, $partly in part"
+        continue
+    }
+    set nets [dict get $expected $region]
+    puts "flat_timing: parasitics $region: $gained of $was drivers annotated, $partly in part, $nets expected"
+    if {$nets == 0 || $gained < $nets} {
+        problem "parasitics of $region annotate $gained drivers, and the file drives $nets nets"
+    }
+}
+
+# Check that each mirrored crossing reaches only paths into, out of or inside its partition
+foreach crossing $crossings {
+    lassign $crossing prefix launch capture
+    set ends 0
+    set outside 0
+    foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+            -group_path_count 1000000 -endpoint_path_count 1] {
+        incr ends
+        if {[region [get_full_name [get_property $path startpoint]]] ne $prefix
+                && [region [get_full_name [get_property $path endpoint]]] ne $prefix} {
+            incr outside
+        }
+    }
+    puts "flat_timing: mirrored $prefix $launch to $capture: $ends endpoints, $outside outside $prefix"
+    if {$outside} {
+        problem "the mirrored crossing $launch to $capture of $prefix reaches $outside endpoints outside it"
+    }
+}
+
+# Check that every Gray pointer synchronizer ends a bounded path
+foreach bus $gray_buses {
+    lassign $bus prefix side registers synchronizers
+    set bounded 0
+    foreach pin $synchronizers {
+        set path [lindex [find_timing_paths -from $registers -to $pin -path_delay max] 0]
+        if {$path ne "" && [$path is_path_delay]} {
+            incr bounded
+        }
+    }
+    puts "flat_timing: mirrored $prefix $side pointers: $bounded of [llength $synchronizers] synchronizer inputs under the 400 ps bound"
+    if {$bounded != [llength $synchronizers]} {
+        problem "[expr {[llength $synchronizers] - $bounded}] $side pointer synchronizers of $prefix have no bounded path"
+    }
+}
+
+# Check that the top's bound covers each partition's PHY reset pins, and that they have no hold check
+set resets 0
+foreach prefix $prefixes {
+    foreach pin {dqa_rst_n dqb_rst_n edc_rst_n} {
+        set through [get_pins $prefix/$pin]
+        set path [lindex [find_timing_paths -through $through -path_delay max] 0]
+        set start [expr {$path eq "" ? "" : [get_property $path startpoint]}]
+        if {$path eq "" || ![$path is_path_delay] || ![get_property $start is_port]} {
+            problem "no bound from a top port covers $prefix/$pin"
+        } elseif {[llength [find_timing_paths -through $through -path_delay min]]} {
+            problem "$prefix/$pin has a hold check"
+        } else {
+            incr resets
+        }
+    }
+}
+puts "flat_timing: exceptions mirrored under [llength $prefixes] partitions: [llength $crossings] crossing bounds,\
+ [llength $gray_buses] Gray pointer bounds, [llength $limited] crossings left timed, $resets PHY reset pins under the top's bound"
+
+# List the endpoints that no timing check reaches
+with_output_to_variable text {
+    check_setup -verbose -unconstrained_endpoints
+}
+set stated 0
+set listed {}
+foreach line [split $text \n] {
+    if {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> stated]} {
+        continue
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+        lappend listed $pin
+    } elseif {[string trim $line] ne "" && ![tool_message $line]} {
+        problem "unparsed check_setup line: $line"
+    }
+}
+if {$stated != [llength $listed]} {
+    problem "check_setup counts $stated unconstrained endpoints and lists [llength $listed]"
+}
+
+# Keep those that no path bound covers either. The timer also lists an endpoint that only a
+# set_max_delay reaches, such as a reset synchronizer under its crossing bound, and sign-off
+# counts that one as constrained.
+set unconstrained {}
+set shown 0
+foreach name $listed {
+    set object [get_pins -quiet $name]
+    if {![llength $object]} {
+        set object [get_ports -quiet $name]
+    }
+    set path ""
+    if {[llength $object] == 1 && [get_full_name $object] eq $name} {
+        set path [lindex [find_timing_paths -to $object -path_delay max] 0]
+    }
+    if {$path ne "" && [$path is_path_delay] && abs([get_property $path slack]) < 1e20} {
+        set note [format "bounded, %.1f ps from %s" [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+    } else {
+        lappend unconstrained $name
+        set note "unconstrained"
+    }
+    if {[incr shown] <= 100} {
+        puts "flat_timing:   $name  $note"
+    }
+}
+if {$shown > 100} {
+    puts "flat_timing:   and [expr {$shown - 100}] more"
+}
+dict set row unconstrained [llength $unconstrained]
+puts "flat_timing: unconstrained endpoints [llength $unconstrained], and [expr {[llength $listed] - [llength $unconstrained]}] more under a path bound only"
+if {[llength $unconstrained]} {
+    problem "[llength $unconstrained] unconstrained endpoints"
+}
+
+# Report the worst slack of each path group
+set groups [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] {{path delay} asynchronous}]
+foreach delay {max min} {
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    foreach group $groups {
+        if {[catch {find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 1} paths]
+            || ![llength $paths]} {
+            continue
+        }
+        puts [format "flat_timing: %-5s %-14s worst %8.1f ps" $check $group [get_property [lindex $paths 0] slack]]
+    }
+}
+
+# Name a path's launching or capturing clock
+proc clock_name {path property} {
+    set clock [get_property $path $property]
+    expr {$clock eq "" ? "none" : [get_name $clock]}
+}
+
+# Tell which partition pin a clock path comes in by, among those whose crossings stay timed
+set entries {}
+foreach item $limited {
+    lassign $item prefix from to
+    foreach pin [list $from $to] {
+        set inside {}
+        foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $prefix/$pin]] {
+            if {[region [get_full_name $leaf]] eq $prefix} {
+                lappend inside [get_full_name $leaf]
+            }
+        }
+        if {![llength $inside]} {
+            problem "no pin inside $prefix loads $prefix/$pin"
+        }
+        foreach leaf $inside {
+            dict set entries $leaf [list $prefix $pin]
+        }
+    }
+}
+proc entry {path} {
+    global entries
+    if {$path in {"" NULL}} {
+        return ""
+    }
+    foreach pin [$path pins] {
+        set name [get_full_name $pin]
+        if {[dict exists $entries $name]} {
+            return [dict get $entries $name]
+        }
+    }
+    return ""
+}
+
+# Tell whether a path runs between the two trees of such a partition
+proc between_trees {path} {
+    global entries
+    if {![dict size $entries]} {
+        return ""
+    }
+    set launch [entry [$path path]]
+    set capture [entry [$path target_clk_path]]
+    if {[llength $launch] && [llength $capture] && [lindex $launch 0] eq [lindex $capture 0]
+            && [lindex $launch 1] ne [lindex $capture 1]} {
+        return [lindex $launch 0]
+    }
+    return ""
+}
+
+# Describe a path on one line
+proc describe {check path} {
+    set prefix [between_trees $path]
+    format "flat_timing: %-5s path %8.1f ps  from %s (%s)  to %s (%s)%s" $check [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [clock_name $path startpoint_clock] \
+        [get_full_name [get_property $path endpoint]] [clock_name $path endpoint_clock] \
+        [expr {$prefix eq "" ? "" : "  between the trees of $prefix"}]
+}
+
+# Sum up each check over every endpoint. A path object lasts only until the next search, so
+# the worst path outside the limitation is kept as its description.
+dict set row trees 0
+foreach delay {max min} check {setup hold} {
+    set worst [worst_slack -$delay]
+    set total [total_negative_slack -$delay]
+    set failing {}
+    set crossing {}
+    set trees {}
+    set worst_timed {}
+    foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[get_property $path slack] >= 0} {
+            continue
+        }
+        set endpoint [get_full_name [get_property $path endpoint]]
+        dict set failing $endpoint 1
+        if {[clock_name $path startpoint_clock] ne [clock_name $path endpoint_clock]} {
+            dict set crossing $endpoint 1
+        }
+        set prefix [between_trees $path]
+        if {$prefix ne ""} {
+            dict set trees $endpoint [list $prefix [get_property $path endpoint]]
+        } elseif {![llength $worst_timed] || [get_property $path slack] < [lindex $worst_timed 0]} {
+            set worst_timed [list [get_property $path slack] $endpoint [describe $check $path]]
+        }
+    }
+
+    # Count an endpoint there only if every failing path to it runs between the trees
+    dict for {endpoint item} $trees {
+        foreach path [find_timing_paths -to [lindex $item 1] -path_delay $delay -slack_max 0 \
+                -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+            if {[get_property $path slack] < 0 && [between_trees $path] eq ""} {
+                dict unset trees $endpoint
+                if {![llength $worst_timed] || [get_property $path slack] < [lindex $worst_timed 0]} {
+                    set worst_timed [list [get_property $path slack] $endpoint [describe $check $path]]
+                }
+                break
+            }
+        }
+    }
+    set by_partition {}
+    dict for {endpoint item} $trees {
+        dict incr by_partition [lindex $item 0]
+    }
+    if {abs($worst) > 1e20} {
+        problem "no $check paths are timed"
+        continue
+    }
+    dict set row $check [format %.1f $worst]
+    dict set row ${check}_tns [format %.1f $total]
+    dict set row ${check}_failing [dict size $failing]
+    dict incr row trees [dict size $trees]
+    puts [format "flat_timing: %-5s worst %8.1f ps  TNS %9.1f ps  failing endpoints %d, %d of them between two clocks, %d between the two trees of a partition" \
+        $check $worst $total [dict size $failing] [dict size $crossing] [dict size $trees]]
+    foreach prefix [lsort [dict keys $by_partition]] {
+        set count [dict get $by_partition $prefix]
+        puts "flat_timing: limitation: $count $check failures in $prefix run between its two trees, which one clock drives here"
+    }
+    if {$worst < 0} {
+        problem "$check slack [format %.1f $worst] ps"
+    }
+
+    # Name the worst three paths, and the worst failing one that no limitation explains
+    set named {}
+    foreach path [lrange [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 3 -endpoint_path_count 1] 0 2] {
+        lappend named [get_full_name [get_property $path endpoint]]
+        puts [describe $check $path]
+    }
+    if {[dict size $trees] && [llength $worst_timed] && [lindex $worst_timed 1] ni $named} {
+        puts [lindex $worst_timed 2]
+    }
+}
+
+# Insertion of a clock pin, midway between early and late as sign-off counts it
+proc insertion {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e20} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+proc spread {values} {
+    list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [tcl::mathfunc::max {*}$values]
+}
+
+# Sort the clock pins of the core clock into registers by region and register files.
+# Shift mode drives every clock root from scan_clk, so that clock stands in for core_clk there.
+set clock core_clk
+if {![llength [get_clocks -quiet core_clk]]} {
+    set clock scan_clk
+}
+dict set row clock $clock
+set by_region {}
+set file_values {}
+set unclocked 0
+foreach pin [all_registers -clock $clock -clock_pins] {
+    set value [insertion $pin]
+    if {$value eq ""} {
+        incr unclocked
+        continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match fakeregfile_* $master] && ![string match ICG* $master]} {
+        dict lappend by_region [region [get_full_name $pin]] $value
+    }
+}
+
+# Take both clock pins of each register file, because only the read clock launches data
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {$clock ni [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
+            continue
+        }
+        set value [insertion $pin]
+        if {$value eq ""} {
+            incr unclocked
+        } else {
+            lappend file_values $value
+        }
+    }
+}
+if {$unclocked} {
+    problem "$unclocked clock pins of $clock have no arrival"
+}
+
+# Report the insertion of each region, then of all registers together
+set all_values {}
+foreach region [concat top $prefixes] {
+    if {![dict exists $by_region $region]} {
+        problem "no registers of $clock in $region"
+        continue
+    }
+    set values [dict get $by_region $region]
+    lappend all_values {*}$values
+    lassign [spread $values] low mean high
+    puts [format "flat_timing: clock %s %-10s registers %5d  insertion min %6.1f mean %6.1f max %6.1f ps" \
+        $clock $region [llength $values] $low $mean $high]
+}
+if {[llength $all_values]} {
+    lassign [spread $all_values] low mean high
+    dict set row registers [llength $all_values]
+    dict set row insertion [format %.1f/%.1f/%.1f $low $mean $high]
+    puts [format "flat_timing: clock %s all registers %5d  insertion min %6.1f mean %6.1f max %6.1f ps  spread %5.1f ps" \
+        $clock [llength $all_values] $low $mean $high [expr {$high - $low}]]
+}
+
+# Report the register files' clock offset beside the registers
+if {[llength $file_values] && [llength $all_values]} {
+    lassign [spread $file_values] file_low file_mean file_high
+    dict set row files [format %.1f/%.1f/%.1f $file_low $file_mean $file_high]
+    dict set row lead [format %.1f [expr {$mean - $file_mean}]]
+    puts [format "flat_timing: clock %s register files %3d pins  insertion min %6.1f mean %6.1f max %6.1f ps  lead on registers %6.1f ps" \
+        $clock [llength $file_values] $file_low $file_mean $file_high [expr {$mean - $file_mean}]]
+} else {
+    puts "flat_timing: clock $clock reaches no register file"
+}
+
+finish
