@@ -45,26 +45,26 @@ lef = "$channel_views/read_channel.lef"
 gds = "build/channel/orfs/results/asap7/read_channel/base/6_final.gds"
 lib = { slow = "$channel_views/read_channel_slow.lib", typical = "$channel_views/read_channel_typical.lib", fast = "$channel_views/read_channel_fast.lib" }
 
-# Each rail is fed at points 40 um apart along its M9 straps (20 um pitch, flow/forktail/pdn.tcl),
-# standing for the vias from the GPU's grid. Straps over the notch start at y = 42 um.
+# Each rail is fed at points 40 um apart along every other M9 strap, 20 um apart across, standing
+# for the vias from the GPU's grid. Straps over the notch start at y = 42 um.
 [power]
 sources.VDD = [
-    ["M9", 5.68, 21.4], ["M9", 5.68, 61.4], ["M9", 5.68, 101.4], ["M9", 25.68, 21.4],
-    ["M9", 25.68, 61.4], ["M9", 25.68, 101.4], ["M9", 45.68, 21.4], ["M9", 45.68, 61.4],
-    ["M9", 45.68, 101.4], ["M9", 65.68, 21.4], ["M9", 65.68, 61.4], ["M9", 65.68, 101.4],
-    ["M9", 85.68, 21.4], ["M9", 85.68, 61.4], ["M9", 85.68, 101.4], ["M9", 105.68, 21.4],
-    ["M9", 105.68, 61.4], ["M9", 105.68, 101.4], ["M9", 125.68, 21.4], ["M9", 125.68, 61.4],
-    ["M9", 125.68, 101.4], ["M9", 145.68, 21.4], ["M9", 145.68, 61.4], ["M9", 145.68, 101.4],
-    ["M9", 165.68, 21.4], ["M9", 165.68, 61.4], ["M9", 165.68, 101.4], ["M9", 185.68, 21.4],
-    ["M9", 185.68, 61.4], ["M9", 185.68, 101.4], ["M9", 205.68, 21.4], ["M9", 205.68, 61.4],
-    ["M9", 205.68, 101.4], ["M9", 225.68, 21.4], ["M9", 225.68, 61.4], ["M9", 225.68, 101.4],
-    ["M9", 245.68, 21.4], ["M9", 245.68, 61.4], ["M9", 245.68, 101.4], ["M9", 265.68, 21.4],
-    ["M9", 265.68, 61.4], ["M9", 265.68, 101.4], ["M9", 285.68, 21.4], ["M9", 285.68, 61.4],
-    ["M9", 285.68, 101.4], ["M9", 305.68, 21.4], ["M9", 305.68, 61.4], ["M9", 305.68, 101.4],
-    ["M9", 325.68, 21.4], ["M9", 325.68, 61.4], ["M9", 325.68, 101.4], ["M9", 345.68, 61.4],
-    ["M9", 345.68, 101.4], ["M9", 365.68, 61.4], ["M9", 365.68, 101.4], ["M9", 385.68, 61.4],
-    ["M9", 385.68, 101.4], ["M9", 405.68, 61.4], ["M9", 405.68, 101.4], ["M9", 425.68, 61.4],
-    ["M9", 425.68, 101.4], ["M9", 445.68, 61.4], ["M9", 445.68, 101.4],
+    ["M9", 6.08, 21.4], ["M9", 6.08, 61.4], ["M9", 6.08, 101.4], ["M9", 26.08, 21.4],
+    ["M9", 26.08, 61.4], ["M9", 26.08, 101.4], ["M9", 46.08, 21.4], ["M9", 46.08, 61.4],
+    ["M9", 46.08, 101.4], ["M9", 66.08, 21.4], ["M9", 66.08, 61.4], ["M9", 66.08, 101.4],
+    ["M9", 86.08, 21.4], ["M9", 86.08, 61.4], ["M9", 86.08, 101.4], ["M9", 106.08, 21.4],
+    ["M9", 106.08, 61.4], ["M9", 106.08, 101.4], ["M9", 126.08, 21.4], ["M9", 126.08, 61.4],
+    ["M9", 126.08, 101.4], ["M9", 146.08, 21.4], ["M9", 146.08, 61.4], ["M9", 146.08, 101.4],
+    ["M9", 166.08, 21.4], ["M9", 166.08, 61.4], ["M9", 166.08, 101.4], ["M9", 186.08, 21.4],
+    ["M9", 186.08, 61.4], ["M9", 186.08, 101.4], ["M9", 206.08, 21.4], ["M9", 206.08, 61.4],
+    ["M9", 206.08, 101.4], ["M9", 226.08, 21.4], ["M9", 226.08, 61.4], ["M9", 226.08, 101.4],
+    ["M9", 246.08, 21.4], ["M9", 246.08, 61.4], ["M9", 246.08, 101.4], ["M9", 266.08, 21.4],
+    ["M9", 266.08, 61.4], ["M9", 266.08, 101.4], ["M9", 286.08, 21.4], ["M9", 286.08, 61.4],
+    ["M9", 286.08, 101.4], ["M9", 306.08, 21.4], ["M9", 306.08, 61.4], ["M9", 306.08, 101.4],
+    ["M9", 326.08, 21.4], ["M9", 326.08, 61.4], ["M9", 326.08, 101.4], ["M9", 346.08, 61.4],
+    ["M9", 346.08, 101.4], ["M9", 366.08, 61.4], ["M9", 366.08, 101.4], ["M9", 386.08, 61.4],
+    ["M9", 386.08, 101.4], ["M9", 406.08, 61.4], ["M9", 406.08, 101.4], ["M9", 426.08, 61.4],
+    ["M9", 426.08, 101.4], ["M9", 446.08, 61.4], ["M9", 446.08, 101.4],
 ]
 sources.VSS = [
     ["M9", 3.08, 21.4], ["M9", 3.08, 61.4], ["M9", 3.08, 101.4], ["M9", 23.08, 21.4],
