@@ -12,7 +12,8 @@ run that stopped before the final stage they are the clock tree stage's,
 after its repair. Overflow is given after the global route and after its repair,
 and ``(skip)`` marks a top run whose repair on the global routes was skipped.
 DRC counts the detailed router's violations, and area is the cell area
-without fillers. The top's area is that of its own movable cells, without the
+without fillers. An ECO row gives the ECO stage's own timing on the extracted
+wires of the database it started from. The top's area is that of its own movable cells, without the
 partitions and register files.
 
 ======== ========== ============== ========== ========== ========== ============ ===== ==========
@@ -33,4 +34,9 @@ top-002  2026-12-20 global route   -152.9     -3,786     +3.3       7,522 /     
 top-003  2026-12-20 detailed route -196.6     -2,650     +1.2       2,763 / (skip) 1,946 11,473
 top-004  2026-12-20 sign-off       -107.6     -1,832     -4.1       1,966 / (skip) 0     11,371
 top-005  2026-12-20 detailed route -206.1     -2,418     +10.0      2,482 / (skip) 256   11,502
+ch-011   2026-12-20 sign-off       +27.9      0          +12.5      0 / 0        0     3,076
+top-006  2026-12-20 sign-off       -88.8      -1,371     +3.7       1,485 / (skip) 0     11,577
+top-007  2026-12-20 ECO            -84.7      -1,021     -3.4       (ECO)        0     (ECO)
+top-008  2026-12-20 placement      (stopped)                        (not run)
+top-009  2026-12-20 sign-off       -84.6      -1,931     +3.9       1,485 / (skip) 0     11,577
 ======== ========== ============== ========== ========== ========== ============ ===== ==========

@@ -1,0 +1,15 @@
+name,figure,value
+read_channel,bench_bytes_per_cycle,128
+read_channel,cell_area_um2,3076.1
+read_channel,core_area_um2,4618.94
+read_channel,die_area_um2,4936.2
+read_channel,excepted_endpoints,1566
+read_channel,exceptions,23
+read_channel,hold_slack_ns,0.012506
+read_channel,max_delays_ns,1.2
+read_channel,period_ns,1
+read_channel,power_mw,7.42655
+read_channel,setup_slack_ns,0.027905
+read_channel,synth_cells,11199
+read_channel,timed_endpoints,20779
+read_channel,wire_length_um,77401.9
