@@ -17,8 +17,9 @@ A finding is serious when it can lose or corrupt a sector, stop a queue, or
 miss one of the specification's targets. It is minor when it costs area,
 margin or a clear statement. Tests named ``test=...`` are runs of the
 top-level testbench, which sign-off runs for both levels. The drift run is the
-40,000-cycle run with drifting recovered clocks, and ch-010 is the routed
-partition's run and top-004 the routed top's first whole sign-off run. The
+40,000-cycle run with drifting recovered clocks, ch-011 is the routed
+partition's signed-off run, and top-009 is the routed top's latest whole
+sign-off run. The
 Murphi models pass, and each of DR-21 to DR-24 undone makes the
 message model give a sector to the wrong read.
 
@@ -43,7 +44,8 @@ message model give a sector to the wrong read.
        is recounted, and ``DEPTH`` is 12 rather than chosen from the cell
        count.
      - ``test=workload``, ``test=random``, drift run, Gray report
-     - pass, 128.0 bytes a cycle. Gray bits at most 266.8 ps (ch-010).
+     - pass, 128.0 bytes a cycle. Gray bits at most 236.2 ps, flat in the
+       routed top (top-009).
    * - DR-2
      - Prefetch and reissue share the scoreboard register file's one read
        port. At full rate a kill either starves prefetch, so grants are missed
@@ -67,7 +69,7 @@ message model give a sector to the wrong read.
        earlier.
      - ``test=crossing`` (channels 3 and 0 alternating, CRCs at the end of
        their window on channel 3)
-     - pass. The routed top (top-004) has no wire stage on any channel's path.
+     - pass. The routed top (top-009) has no wire stage on any channel's path.
    * - DR-4
      - A verdict that releases a position through the pop-time check also
        sets its bits at the next edge. The next lap of that position then pops
@@ -145,9 +147,10 @@ message model give a sector to the wrong read.
        120 ps at SS), room for hold buffers is kept by the pin edges, and
        input setup at SS is checked with the offset.
      - Hold at FF in the top's sign-off, offset in the clock report
-     - fails: the offset came out 142 ps at SS and 83 ps at FF once routed,
-       about 30 ps more than built, and hold misses by 28.5 ps at SS on the
-       files' read data (top-004)
+     - hold passes at SS and FF in func mode (top-009). The offset came out
+       86 ps at SS and 68 ps at FF once routed, against the 100 to 120 and 50
+       to 60 ps planned. Three scoreboard-file inputs miss setup at SS by up
+       to 55 ps (top-006)
    * - DR-12
      - The plan called ``cells`` a ceiling without the 1.5 times allowance of
        the size check. The listed units put the top near 27,000 to 30,000
@@ -191,7 +194,7 @@ message model give a sector to the wrong read.
      - Sign-off reads a run-time copy of each register file's view with its
        power groups removed, made by the build outside the repository.
      - Power and IR items of the top's sign-off run
-     - power passes; IR drop fails at 3.37% against 1.5% (top-004)
+     - power passes; IR drop fails at 2.66% against 1.5% (top-009)
    * - DR-16
      - The scoreboard register files must stand upright, and four stacked
        along the west edge need about 150 um where about 72 um is free above
@@ -202,7 +205,7 @@ message model give a sector to the wrong read.
        derived again at RTL freeze.
      - Floorplan check script on the top (macro orientation and position),
        placed top
-     - pass: the routed top (top-004) has the row in place and every file
+     - pass: the routed top (top-009) has the row in place and every file
        upright
    * - DR-17
      - Four reservations a cycle into one queue cost about 5,600 cells per
@@ -221,15 +224,17 @@ message model give a sector to the wrong read.
      - The top's M6 crosses the partitions at a pitch of 10 um or less (about
        0.08%), and the top is fed at points 40 um apart along its M9 straps.
      - IR item of the top's sign-off run, M6 pitch in the floorplan check
-     - fails at the top: 3.37% on VDD against 1.5% (top-004). The partition
-       alone has 0.41% (ch-010).
+     - fails at the top: 2.66% on VDD against 1.5% (top-009), down from
+       3.37% with M8 and M9 straps 2 um wide every 10 um. The drop now sits at
+       the register files' own via stacks. The partition alone has 0.24%
+       (ch-011).
    * - DR-19
      - A bit-serial CRC loop was kept as a chain by synthesis and missed the
        1 ns period by 1.9 ns, where a flat XOR matrix met 800 ps in one stage.
      - minor
      - The CRC is written as an XOR matrix in two stages.
      - Sign-off timing of the routed partition
-     - pass, setup +30.6 ps at SS (ch-010)
+     - pass, setup +27.9 ps at SS (ch-011)
    * - DR-20
      - The 0 ns minimum input delay on the core-clock ports asks for 30 to
        75 ps of hold padding on about 200 inputs at FF.
@@ -237,8 +242,9 @@ message model give a sector to the wrong read.
      - None. The requirements give no minimum, so the limits take the safe
        reading and the padding is budgeted.
      - Hold at FF in sign-off of both levels
-     - partition passes, hold +11.5 ps at FF (ch-010). The top misses by
-       4.1 ps at FF on five endpoints (top-004).
+     - partition passes, hold +12.5 ps at FF (ch-011). The top passes func
+       hold at FF and misses shift hold at FF by 1.2 ps on four scheduler
+       inputs (top-009).
    * - DR-21
      - A read waiting in the skid behind a full queue is missed by the flush
        walk. Its sector arrives, finds no outstanding read and is dropped by

@@ -990,10 +990,11 @@ PHY edge and the notch rather than by area.
 
 Channels 0, 1 and 2 stand along the south edge, and channel 3 stands on the
 notch's north edge, farthest from the crossbar. The routing channels between
-partitions are 9.48 um wide, within the specification's 12 um, and hold no
-standard cells, because rows that short beside a block get no tap cells. No
-signal needs to cross them, since each partition's PHY pins face the die edge
-and its other pins face north. The crossbar and the grant arbiter sit
+partitions are 9.48 um wide, within the specification's 12 um. Their rows
+get tap cells (sign-off's wells check passes there in run top-006), and the
+placer may use them. No signal needs to
+cross them, since each partition's PHY pins face the die edge and its other
+pins face north. The crossbar and the grant arbiter sit
 centrally just north of the partitions, so that the credit-and-grant cycle and
 the four 256-bit buses stay short. The verdict registers sit beside the queue
 logic. Signals use up to M7 and cross the partitions on M6 and M7.
@@ -1061,8 +1062,8 @@ current from its straps to its cells.
    * - Top
      - 1.5%
      - M6 to M9, joined to the partitions' M5 straps from M6 at a pitch of
-       10 um or less, supply pins on the M9 straps, fed at points 40 um
-       apart along them
+       10 um or less, M8 and M9 straps 2 um wide every 10 um, supply pins on
+       the M9 straps, fed at points 40 um apart along every other strap
 
 The drop along a partition's M5 straps between two of the top's M6 feeds is in
 neither level's analysis. For a uniformly loaded strap fed at both ends it
@@ -1086,11 +1087,12 @@ at most 25% of cells.
      - Partition
      - Top
    * - Power with the activity of ``test=workload``
-     - 7.4 mW (sign-off on run ch-010)
-     - not yet run
+     - 7.4 mW (sign-off on run ch-011)
+     - 149.7 mW with the four partitions and the register files (sign-off
+       on run top-006)
    * - Static IR drop
-     - 0.41% (run ch-010), against 0.5%
-     - not yet run
+     - 0.24% (run ch-011), against 0.5%
+     - 2.66% on VDD and 2.14% on VSS (run top-009), against 1.5%
 
 
 Verification
@@ -1150,10 +1152,7 @@ within the PHY contract.
    * - ``test=kill_burst``
      - kills inside a full-rate burst with throughput checked, reads that
        fail on every attempt up to the retry limit, four kills in a row
-     - fails. Its always-failing phase asks for about 1.4 kills a cycle for
-       400 cycles, more than the response port carries, so a buffer
-       overflows. This is a fault of the bench's traffic, which is being
-       corrected.
+     - pass
    * - ``test=crossing``
      - channels 3 and 0 alternating into one queue with CRCs at the end of
        their window, late CRCs on all channels into one queue, verdicts in
@@ -1191,35 +1190,42 @@ within the PHY contract.
    * - Gray pointer report (``make checks-gray``)
      - each pointer bus at both corners, bit-to-bit skew within 100 ps and
        each bit under 800 ps
-     - pass on run ch-010. Worst bit 266.8 ps and worst skew 54.0 ps at SS,
-       130.3 ps and 25.9 ps at FF, for the six buses of the hardened
-       partition, which all four channels share
-   * - Partition sign-off (timing, layout, decks, logic)
-     - setup and hold at every corner in both modes, placement, routing,
-       grid, IR drop, DRC, LVS, equivalence, crossings
-     - pass on run ch-010, setup +30.6 ps at SS and hold +11.5 ps at FF,
-       DRC 0. The DRC deck ran on 36 of the die's 50 windows, and the
-       equivalence proof left 11 of 16,177 compare points to 20,000 random
-       cycles.
+     - pass on run top-009, the 24 buses flat in the routed top. Worst bit
+       236.2 ps and worst skew 36.3 ps at SS, 112.9 ps and 19.5 ps at FF
+   * - Partition sign-off, whole run
+     - every check of the sign-off command
+     - pass on run ch-011, setup +27.9 ps at SS and hold +12.5 ps at FF.
+       The equivalence proof left 4 to 10 of 16,177 compare points to
+       20,000 random cycles.
    * - Scan shift (``make checks-scan``)
      - a shift through every chain at both levels
-     - pass on the partition (5,284 flops on six chains), top not yet run
+     - pass on the partition (5,284 flops on six chains, run ch-011) and on
+       the top (36,491 flops on 28 chains, run top-009)
    * - Four-state check (``make checks-four-state``)
      - no control output unknown after reset, on the top's RTL
      - pass
    * - Floorplan and target checks (``make checks-targets``)
      - utilization, aspect, channel widths, keep-outs, pin sides, macro
        orientation, routing layers, SLVT share, chains
-     - pass on run ch-010 (SLVT 0%), top not yet run
+     - pass on runs ch-010 and top-009 (SLVT 0%, widest channel 9.50 um)
    * - Message and queue-pipeline models
      - ordering and replay rules, the DR-4 case
      - pass: 22,972,136 and 2,482,552 states
    * - Coverage, mutants and gate-level simulation
      - sign-off's function group
-     - not yet run
-   * - Top layout, flat timing, top IR drop and power
-     - setup and hold across the hierarchy at both corners in both modes
-     - not yet run, because the top is not yet routed
+     - coverage and mutants pass at both levels. Gate-level runs pass on the
+       partition and fail on the top from the random starts (run top-009)
+   * - Top sign-off, whole run
+     - every check of the sign-off command
+     - fails on run top-009: setup at SS (-81.4 ps), the scan outputs'
+       800 ps bound, shift hold at FF (-1.2 ps), gate-level runs and IR
+       drop; see ``signoff/pending``
+   * - Flat timing (``make checks-flat-timing``)
+     - setup and hold across the hierarchy at both corners in both modes,
+       each partition by its own parasitics
+     - fails on run top-009: setup -126.5 ps at SS in func mode, and shift
+       hold between each partition's two clock trees, which one scan clock
+       drives in the flat view; func mode passes at FF
 
 
 Planned sizes
@@ -1262,12 +1268,12 @@ a size.
    * - Partition outline
      - 96 x 48 um
      -
-     - 99.36 x 49.68 um (run ch-010)
+     - 99.36 x 49.68 um (runs ch-010 and ch-011)
      -
    * - Top outline
      - 440 x 120 um L
      -
-     - 448 x 123 um L (not yet routed)
+     - 448 x 123 um L with a 112 x 41 um notch (run top-006)
      -
 
 The plan's estimate for the top was far too low, because the top is
@@ -1285,3 +1291,14 @@ The partition is below its estimate, because its logic is small beside its
 plan allows, and each entry adds 290 flops, so no depth in that range brings
 the partition near 22,000. The planned size is corrected to the synthesized
 count instead.
+
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit that declares it in this section. The
+outlines that the utilizations give are the partition's 99.36 x 49.68 um
+(56.0% at the floorplan) and the top's L of 448 x 123 um with its
+112 x 41 um south-east notch. After the freeze, an RTL change needs a reason
+from a report, a review finding or a failing test, and the commit that makes
+it names that reason.
