@@ -16,7 +16,6 @@ module forktail_tb;
   localparam int CRC_EARLY = 0;
   localparam int CRC_NORMAL = 1;
   localparam int CRC_LATE = 2;
-  localparam int CRC_FIXED = 3;
 
   localparam int CRC_POLICY_NORMAL = 0;
   localparam int CRC_POLICY_MIXED = 1;
@@ -27,6 +26,14 @@ module forktail_tb;
   // Keep CRCs 0.1 ns inside the 4 ns limit, so that edge rounding never breaks it
   localparam real CRC_WINDOW_NS = 3.9;
   localparam int BYTES_PER_SECTOR = 32;
+  localparam real SCAN_PERIOD_NS = 10.0;
+
+  // Plans keep 2 ps more than the 5-cycle spacing, so that rounding the recovered clocks' edges to the
+  // picosecond never breaks it. In test mode every word leaves on a scan_clk edge, which needs no rounding.
+  localparam int SPACING_CYCLES = 5;
+  localparam real SPACING_GUARD_NS = 0.002;
+  localparam int SPACING_SLACK_CYCLES = 16;
+  localparam int STREAM_LENGTH = 12;
 
   class request_item;
     bit is_config;
@@ -52,13 +59,15 @@ module forktail_tb;
     real launch_crc;
     int crc_mode;
     real crc_lag;
-    real crc_at;
     bit faulty;
+    int channel;
+    int queue;
   endclass
 
   class phy_word;
     phy_sector sector;
     real due;
+    real planned;
     logic [127:0] data;
   endclass
 
@@ -233,14 +242,32 @@ module forktail_tb;
   phy_sector sector_of_attempt [int];
   int single_high_percent = 0;
 
+  // Coming edges of the dq clocks and the last planned launch of each lane
+  real fall_times [2][4][$];
+  int fall_edges [2][4];
+  real lane_planned [2][4] = '{default: '{default: -1.0}};
+  real memo_time [4] = '{default: -1.0};
+  real memo_due [4];
+  real memo_later [4];
+
+  // Sector spacing at one queue, by queue and channel
+  bit spacing = 1'b1;
+  real planned_later [4][4][$];
+  real later_half_seen [4][4] = '{default: '{default: -1.0}};
+  int flush_quiet = 128;
+  int slack_cycles = SPACING_SLACK_CYCLES;
+  int held_returns = 0;
+  real longest_hold = 0.0;
+  real closest_gap = -1.0;
+
   // Scheduler state
   request_item lane_pending [4][$];
   request_item lane_offer [4];
   request_item config_waiting [4][$];
   request_item deferred_reissues [$];
   bit defer_reissues = 1'b0;
-  read_attempt held_reads [4][$];
-  bit hold_device = 1'b0;
+  int waiting_queue [4] = '{default: -1};
+  longint waiting_since [4] = '{default: 0};
   int traffic_rate [4] = '{default: 0};
   int traffic_queue [4] = '{default: -1};
   int traffic_left [4] = '{default: 0};
@@ -343,7 +370,7 @@ module forktail_tb;
   initial begin : scan_clock_generator
     wait (clocks_ready);
     forever begin
-      #5.0;
+      #(SCAN_PERIOD_NS / 2.0);
       scan_clk = ~scan_clk;
     end
   end
@@ -396,6 +423,165 @@ module forktail_tb;
     end
   endfunction
 
+  // Check the later half of a sector against the last one that each other channel sent for its queue
+  function automatic void check_spacing(input phy_sector sector);
+    real later;
+    real gap;
+    later = larger(sector.launch_a, sector.launch_b);
+    for (int other = 0; other < 4; other++) begin
+      if (other == sector.channel || later_half_seen[sector.queue][other] < 0.0) begin
+        continue;
+      end
+      gap = later - later_half_seen[sector.queue][other];
+      closest_gap = (closest_gap < 0.0 || gap < closest_gap) ? gap : closest_gap;
+      if (gap < real'(SPACING_CYCLES) * core_period - 0.0005) begin
+        fail($sformatf("bench broke the queue spacing: queue %0d sectors of channels %0d and %0d %0.3f ns apart",
+                       sector.queue, other, sector.channel, gap));
+      end
+    end
+    later_half_seen[sector.queue][sector.channel] = later;
+  endfunction
+
+  // Return slots
+
+  // Round to the picosecond, as the simulator places each clock edge
+  function automatic real on_time_grid(input real value);
+    return $floor(value * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  // Falling edge at which a lane launches a word due at the given time, behind a word launched at after. The
+  // table of coming edges adds half periods in the order of the clock generators, so that it follows a drifting
+  // clock to the picosecond.
+  function automatic real launch_edge(input int lane, input int channel, input real due, input real after);
+    real start;
+    real fall;
+    int low;
+    int high;
+    int middle;
+    start = larger(due - 0.000001, after + 0.01);
+    if (scan_clocking) begin
+      return SCAN_PERIOD_NS * $ceil(start / SCAN_PERIOD_NS);
+    end
+
+    // Drop past edges and add coming ones
+    while (fall_times[lane][channel].size() > 1 && fall_times[lane][channel][1] < $realtime - 2.0) begin
+      void'(fall_times[lane][channel].pop_front());
+    end
+    fall = fall_times[lane][channel][fall_times[lane][channel].size() - 1];
+    while (on_time_grid(fall) < start) begin
+      fall += half_period(lane, channel, fall_edges[lane][channel]);
+      fall_edges[lane][channel]++;
+      fall += half_period(lane, channel, fall_edges[lane][channel]);
+      fall_times[lane][channel].push_back(fall);
+    end
+
+    // Find the first edge at or after the start
+    low = 0;
+    high = fall_times[lane][channel].size() - 1;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (on_time_grid(fall_times[lane][channel][middle]) < start) begin
+        low = middle + 1;
+      end else begin
+        high = middle;
+      end
+    end
+    return on_time_grid(fall_times[lane][channel][low]);
+  endfunction
+
+  // Later half of a sector due at the given time, after the words already queued on the channel's lanes
+  function automatic real later_half_at(input int channel, input real due);
+    real after;
+    real later;
+    later = 0.0;
+    for (int lane = 0; lane < 2; lane++) begin
+      after = lane_planned[lane][channel];
+      if (extra_half[lane][channel] > 0) begin
+        after = launch_edge(lane, channel, due + lane_skew[lane][channel], after);
+      end
+      later = larger(later, launch_edge(lane, channel, due + lane_skew[lane][channel], after));
+    end
+    return later;
+  endfunction
+
+  // Earliest due time, from the given one on, whose later half lies at least 5 core cycles from the sectors
+  // that the other channels are to send for the queue
+  function automatic real spaced_due(input int channel, input int queue, input real due, output real later);
+    real gap;
+    real target;
+    real candidate;
+    real earliest;
+    real period;
+    gap = real'(SPACING_CYCLES) * core_period + (scan_clocking ? 0.0 : SPACING_GUARD_NS);
+    period = scan_clocking ? SCAN_PERIOD_NS : 1.0;
+    for (int step = 0; step < 100; step++) begin
+      // Reuse the later half of the nominal due time, which the lane asks for once for each queue
+      if (step == 0 && memo_time[channel] == $realtime && memo_due[channel] == due) begin
+        later = memo_later[channel];
+      end else begin
+        later = later_half_at(channel, due);
+      end
+      if (step == 0) begin
+        memo_time[channel] = $realtime;
+        memo_due[channel] = due;
+        memo_later[channel] = later;
+      end
+      if (!spacing) begin
+        return due;
+      end
+      target = -1.0;
+      for (int other = 0; other < 4; other++) begin
+        if (other == channel) begin
+          continue;
+        end
+        foreach (planned_later[queue][other][index]) begin
+          if (later > planned_later[queue][other][index] - gap + 0.000001 &&
+              later < planned_later[queue][other][index] + gap - 0.000001) begin
+            target = larger(target, planned_later[queue][other][index] + gap);
+          end
+        end
+      end
+      if (target < 0.0) begin
+        return due;
+      end
+
+      // Move to the earliest due time at which either half leaves at or after the target. A word due just
+      // after the edge before the launch edge still leaves at it, and the recovered clocks drift by under 1%.
+      earliest = -1.0;
+      for (int lane = 0; lane < 2; lane++) begin
+        candidate = launch_edge(lane, channel, target, -1.0) - lane_skew[lane][channel] - 0.99 * period;
+        earliest = (earliest < 0.0 || candidate < earliest) ? candidate : earliest;
+      end
+      due = larger(due + 0.000001, earliest);
+    end
+    fail($sformatf("no return slot for a sector of channel %0d into queue %0d", channel, queue));
+    return due;
+  endfunction
+
+  function automatic void plan_return(input int channel, input int queue, input real later);
+    real oldest;
+    oldest = $realtime - 2.0 * real'(SPACING_CYCLES) * core_period;
+    for (int each_queue = 0; each_queue < 4; each_queue++) begin
+      for (int each_channel = 0; each_channel < 4; each_channel++) begin
+        while (planned_later[each_queue][each_channel].size() != 0 &&
+               planned_later[each_queue][each_channel][0] < oldest) begin
+          void'(planned_later[each_queue][each_channel].pop_front());
+        end
+      end
+    end
+    planned_later[queue][channel].push_back(later);
+  endfunction
+
+  // Queue a word on a lane at the edge that will launch it
+  function automatic void lane_push(input int lane, input int channel, input phy_word word);
+    word.planned = launch_edge(lane, channel, word.due, lane_planned[lane][channel]);
+    if (word.planned - word.due < 0.01) begin
+      word.due = word.planned - 0.01;
+    end
+    lane_planned[lane][channel] = word.planned;
+    lane_words[lane][channel].push_back(word);
+  endfunction
+
   function automatic void choose_crc_timing(input int channel, input phy_sector sector);
     int policy;
     policy = crc_policy[channel];
@@ -435,7 +621,7 @@ module forktail_tb;
       copy.sector = null;
       copy.due = word.due;
       copy.data = idle_pattern();
-      lane_words[lane][channel].push_back(copy);
+      lane_push(lane, channel, copy);
       note($sformatf("channel %0d lane %s: extra word injected", channel, choose(lane == 0, "dqa", "dqb")));
     end
 
@@ -454,8 +640,8 @@ module forktail_tb;
       copy.due = word.due - real'(duplicate_span[channel]);
       copy.data = word.data;
       if (duplicate_anchor[channel] == null) begin
-        lane_words[lane][channel].push_back(copy);
-        lane_words[lane][channel].push_back(word);
+        lane_push(lane, channel, copy);
+        lane_push(lane, channel, word);
         duplicate_anchor[channel] = word;
       end else begin
         for (index = 0; index < lane_words[lane][channel].size(); index++) begin
@@ -464,7 +650,7 @@ module forktail_tb;
           end
         end
         lane_words[lane][channel].insert(index, copy);
-        lane_words[lane][channel].push_back(word);
+        lane_push(lane, channel, word);
       end
       duplicate_left[channel]--;
       if (duplicate_left[channel] == 0) begin
@@ -473,7 +659,7 @@ module forktail_tb;
       return;
     end
 
-    lane_words[lane][channel].push_back(word);
+    lane_push(lane, channel, word);
   endfunction
 
   function automatic phy_sector device_sector(input int channel, input logic [255:0] data, input bit bad_crc,
@@ -496,6 +682,8 @@ module forktail_tb;
     sector.launch_b = -1.0;
     sector.launch_crc = -1.0;
     sector.faulty = 1'b0;
+    sector.channel = channel;
+    sector.queue = -1;
     choose_crc_timing(channel, sector);
 
     // Queue both halves
@@ -533,15 +721,26 @@ module forktail_tb;
     return sector;
   endfunction
 
+  function automatic int read_latency_of(input int channel);
+    return (next_latency[channel] > 0) ? next_latency[channel] : channel_latency[channel];
+  endfunction
+
+  // Issue the device read, held back as far as the queue's spacing needs
   function automatic void device_read(input int channel, input read_attempt attempt);
     phy_sector sector;
-    int latency;
-    latency = channel_latency[channel];
-    if (next_latency[channel] > 0) begin
-      latency = next_latency[channel];
-      next_latency[channel] = 0;
+    real due;
+    real spaced;
+    real later;
+    due = $realtime + real'(read_latency_of(channel)) * core_period;
+    next_latency[channel] = 0;
+    spaced = spaced_due(channel, attempt.queue, due, later);
+    if (spaced > due) begin
+      held_returns++;
+      longest_hold = larger(longest_hold, spaced - due);
     end
-    sector = device_sector(channel, attempt.data, attempt.bad_crc, $realtime + real'(latency) * core_period);
+    sector = device_sector(channel, attempt.data, attempt.bad_crc, spaced);
+    sector.queue = attempt.queue;
+    plan_return(channel, attempt.queue, later);
     sector_of_attempt[attempt.serial] = sector;
   endfunction
 
@@ -590,7 +789,7 @@ module forktail_tb;
     word.sector = null;
     word.due = $realtime;
     word.data = idle_pattern();
-    lane_words[lane][channel].push_back(word);
+    lane_push(lane, channel, word);
   endfunction
 
   function automatic phy_word next_word(input int lane, input int channel);
@@ -602,6 +801,7 @@ module forktail_tb;
       return null;
     end
     word = lane_words[lane][channel].pop_front();
+    lane_planned[lane][channel] = larger(lane_planned[lane][channel], $realtime);
     if (trace_channel == channel && word.sector != null) begin
       $display("%0.3f ch%0d %s %h crc %h", $realtime, channel, choose(lane == 0, "dqa", "dqb"), word.data[15:0],
                word.sector.crc);
@@ -613,6 +813,9 @@ module forktail_tb;
         word.sector.launch_b = $realtime;
       end
       check_sector_timing(channel, word.sector);
+      if (word.sector.queue >= 0 && word.sector.launch_a >= 0.0 && word.sector.launch_b >= 0.0) begin
+        check_spacing(word.sector);
+      end
     end
     return word;
   endfunction
@@ -627,7 +830,8 @@ module forktail_tb;
     end
     for (index = 0; index < lane_words[lane][channel].size(); index++) begin
       if (lane_words[lane][channel][index].sector == sector) begin
-        return larger(lane_words[lane][channel][index].due, $realtime + 1.01 * real'(index)) + 1.01;
+        return larger(lane_words[lane][channel][index].planned,
+                      larger(lane_words[lane][channel][index].due, $realtime + 1.01 * real'(index)) + 1.01);
       end
     end
     return 0.0;
@@ -643,9 +847,6 @@ module forktail_tb;
     sector = entry.sector;
     if (sector == null) begin
       return now >= entry.due;
-    end
-    if (sector.crc_mode == CRC_FIXED) begin
-      return now >= sector.crc_at;
     end
     if (sector.faulty) begin
       return now >= sector.due + 1.0;
@@ -803,6 +1004,81 @@ module forktail_tb;
     return 1'b0;
   endfunction
 
+  // How long the queue's spacing would hold back the sector of a read that the lane offers now
+  function automatic real return_delay(input int lane, input int queue);
+    real due;
+    real later;
+    due = $realtime + core_period / 2.0 + real'(read_latency_of(lane)) * core_period;
+    return spaced_due(lane, queue, due, later) - due;
+  endfunction
+
+  // A read may return up to slack_cycles late, and its last word must still reach the pins inside FLUSH_QUIET
+  function automatic real return_slack(input int lane);
+    int cycles;
+    cycles = flush_quiet - read_latency_of(lane) - 8;
+    cycles = (cycles > slack_cycles) ? slack_cycles : (cycles < 0) ? 0 : cycles;
+    return real'(cycles) * core_period + 0.000001;
+  endfunction
+
+  // A lane that has waited longer for the queue, and could be accepted now, goes first
+  function automatic bit older_waiter(input int lane, input int queue, input longint since);
+    for (int other = 0; other < 4; other++) begin
+      if (other == lane || waiting_queue[other] != queue || sched_req_ready[other] !== 1'b1 ||
+          lane_offer[other] != null || lane_pending[other].size() == 0) begin
+        continue;
+      end
+      if (lane_pending[other][0].is_config || lane_pending[other][0].queue != queue) begin
+        continue;
+      end
+      if (waiting_since[other] < since || (waiting_since[other] == since && other < lane)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit queue_open(input int lane, input int queue, input longint since);
+    if (one_lane_per_queue && queue_offered_elsewhere(queue, lane)) begin
+      return 1'b0;
+    end
+    return !older_waiter(lane, queue, since) && return_delay(lane, queue) <= return_slack(lane);
+  endfunction
+
+  // Offer a read only when its sector can keep the queue's spacing without returning too late
+  function automatic bit may_offer(input int lane, input request_item item);
+    if (item.is_config) begin
+      return 1'b1;
+    end
+    if (!spacing) begin
+      return !one_lane_per_queue || !queue_offered_elsewhere(item.queue, lane);
+    end
+    if (waiting_queue[lane] != item.queue) begin
+      waiting_queue[lane] = item.queue;
+      waiting_since[lane] = cycle;
+    end
+    if (!queue_open(lane, item.queue, waiting_since[lane])) begin
+      return 1'b0;
+    end
+    waiting_queue[lane] = -1;
+    return 1'b1;
+  endfunction
+
+  // Pick a random queue among those that the lane can feed now
+  function automatic int random_queue(input int lane);
+    int open [$];
+    if (spacing) begin
+      for (int queue = 0; queue < 4; queue++) begin
+        if (queue_open(lane, queue, cycle)) begin
+          open.push_back(queue);
+        end
+      end
+    end
+    if (open.size() == 0) begin
+      return traffic_random.below(4);
+    end
+    return open[traffic_random.below(open.size())];
+  endfunction
+
   function automatic logic [31:0] config_word(input request_item item);
     return {item.config_write, 7'd0, 8'(item.config_index), 16'(item.config_value)};
   endfunction
@@ -820,7 +1096,7 @@ module forktail_tb;
       if (!traffic_random.percent(traffic_rate[lane])) begin
         continue;
       end
-      queue = (traffic_queue[lane] >= 0) ? traffic_queue[lane] : traffic_random.below(4);
+      queue = (traffic_queue[lane] >= 0) ? traffic_queue[lane] : random_queue(lane);
       inject = (inject_pattern[lane].size() != 0) ? inject_pattern[lane][0] : INJECT_BY_RATE;
       if (!queue_read(lane, queue, inject)) begin
         continue;
@@ -841,8 +1117,7 @@ module forktail_tb;
     for (int step = 0; step < 4; step++) begin
       lane = int'((cycle + longint'(step)) % 4);
       if (lane_offer[lane] == null && lane_pending[lane].size() != 0) begin
-        item = lane_pending[lane][0];
-        if (item.is_config || !one_lane_per_queue || !queue_offered_elsewhere(item.queue, lane)) begin
+        if (may_offer(lane, lane_pending[lane][0])) begin
           lane_offer[lane] = lane_pending[lane].pop_front();
         end
       end
@@ -901,6 +1176,7 @@ module forktail_tb;
         case (item.config_index)
           REGISTER_CONTROL: model.set_check_enable(item.config_value[0]);
           REGISTER_RETRY_LIMIT: model.set_retry_limit(item.config_value & 7);
+          REGISTER_FLUSH_QUIET: flush_quiet = ((item.config_value & 'hFF) < 64) ? 64 : item.config_value & 'hFF;
           default: ;
         endcase
         item.config_done = 1'b1;
@@ -915,11 +1191,7 @@ module forktail_tb;
       $display("[%0d] lane %0d accepted read %0d tag %0d queue %0d retry %0d%s", cycle, lane, attempt.lane_serial,
                attempt.tag, attempt.queue, attempt.retry, choose(attempt.bad_crc, " bad CRC", ""));
     end
-    if (hold_device) begin
-      held_reads[lane].push_back(attempt);
-    end else begin
-      device_read(lane, attempt);
-    end
+    device_read(lane, attempt);
   endfunction
 
   // Consumer and response port models
@@ -1098,6 +1370,11 @@ module forktail_tb;
     cycle++;
     if (clocks_ready) begin
       monitor_ports();
+    end
+
+    // Take handshakes only once the first core reset has reached the ports. Until then a
+    // netlist started from random register values can show a pop or a response that no read made.
+    if (clocks_ready && checks_armed) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (sched_req_valid[lane] === 1'b1 && sched_req_ready[lane] === 1'b1 && lane_offer[lane] != null) begin
           accept_request(lane, lane_offer[lane]);
@@ -1390,6 +1667,9 @@ module forktail_tb;
     for (int lane = 0; lane < 2; lane++) begin
       for (int channel = 0; channel < 4; channel++) begin
         lane_skew[lane][channel] = drift ? 0.6 * phy_random.fraction() : 0.0;
+        fall_times[lane][channel].delete();
+        fall_times[lane][channel].push_back(clock_phase[lane][channel] + half_period(lane, channel, 0));
+        fall_edges[lane][channel] = 0;
       end
     end
   endfunction
@@ -1446,9 +1726,11 @@ module forktail_tb;
     // Reset the scheduler and consumers
     stop_traffic();
     model.reset();
+    flush_quiet = 128;
     for (int lane = 0; lane < 4; lane++) begin
       lane_pending[lane].delete();
       lane_offer[lane] = null;
+      waiting_queue[lane] = -1;
       config_waiting[lane].delete();
       bad_run[lane] = 0;
       clean_needed[lane] = 1'b0;
@@ -1543,6 +1825,11 @@ module forktail_tb;
   // Stop the run with its verdict
   task automatic finish_run();
     note($sformatf("%0d pops, %0d responses, %0d errors", pops_total, responses_total, error_count));
+    note($sformatf("queue spacing held back %0d sector returns, the longest by %0.1f cycles", held_returns,
+                   longest_hold / core_period));
+    if (closest_gap >= 0.0) begin
+      note($sformatf("closest sectors of two channels at one queue: %0.3f cycles apart", closest_gap / core_period));
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1712,7 +1999,7 @@ module forktail_tb;
     drain("four kills");
   endtask
 
-  // Sectors timed to the core edge
+  // Core edges
 
   function automatic longint edge_now();
     return longint'($realtime / core_period + 0.5);
@@ -1722,16 +2009,6 @@ module forktail_tb;
     return (real'(edge_number) - 0.5) * core_period;
   endfunction
 
-  // Core edge at which a synchronizer first samples a write, or -1 for a write too close to an edge to tell
-  function automatic longint sampling_edge(input real write_time);
-    real position;
-    position = write_time / core_period + 0.5;
-    if (position - $floor(position) < 0.02 || $ceil(position) - position < 0.02) begin
-      return -1;
-    end
-    return longint'($floor(position)) + 1;
-  endfunction
-
   // Falling edge of a recovered clock at or after a time, for clocks that do not drift
   function automatic real falling_edge_from(input int domain, input int channel, input real start);
     real period;
@@ -1739,55 +2016,6 @@ module forktail_tb;
     period = (domain == 2) ? 2.0 : 1.0;
     first = clock_phase[domain][channel] + period / 2.0;
     return first + period * $ceil((start - first) / period);
-  endfunction
-
-  // Due time of a sector whose later half is first sampled at the given core edge, or -1. Each half passes
-  // an input register, so it is written 1.5 ns after its launch.
-  function automatic real halves_due(input int channel, input longint edge_number);
-    real due;
-    longint seen;
-    longint latest;
-    for (int step = 0; step < 40; step++) begin
-      due = core_edge_time(edge_number) - 3.0 + 0.05 * real'(step);
-      latest = 0;
-      for (int lane = 0; lane < 2; lane++) begin
-        seen = sampling_edge(falling_edge_from(lane, channel, due) + 1.5);
-        latest = (seen < 0 || latest < 0) ? -1 : (seen > latest) ? seen : latest;
-      end
-      if (latest == edge_number) begin
-        return due;
-      end
-    end
-    return -1.0;
-  endfunction
-
-  // Launch time of a CRC that is first sampled at the given core edge, or -1. The EDC lane writes on the
-  // rising edge after the launch, and only every other core edge can see it, because its clock runs at half
-  // the rate.
-  function automatic real crc_launch(input int channel, input longint edge_number);
-    real launch;
-    launch = falling_edge_from(2, channel, core_edge_time(edge_number) - 4.0);
-    for (int step = 0; step < 3; step++) begin
-      if (sampling_edge(launch + 1.0) == edge_number) begin
-        return launch;
-      end
-      launch += 2.0;
-    end
-    return -1.0;
-  endfunction
-
-  // Put three EDC clocks in the same half of a core cycle pair, so that three channels can have CRCs
-  // sampled at one core edge. A shift by one core period keeps each clock at a random phase.
-  function automatic void share_edc_parity();
-    int parity [4];
-    int count;
-    for (int channel = 0; channel < 4; channel++) begin
-      parity[channel] = int'($floor(clock_phase[2][channel] / core_period + 0.5)) % 2;
-    end
-    count = parity[0] + parity[1] + parity[2] + parity[3];
-    if (count == 2) begin
-      clock_phase[2][3] = clock_phase[2][3] + ((clock_phase[2][3] < 1.0) ? 1.0 : -1.0);
-    end
   endfunction
 
   int rank_orders [24][4];
@@ -1808,95 +2036,77 @@ module forktail_tb;
     end
   endfunction
 
-  // CRC sampling edge for a rank, relative to the first grant's read edge R0. The ranks that must coincide
-  // take their CRCs at one edge, which is the deadline for rank 0 when four coincide, and the others may
-  // take theirs one edge earlier.
-  function automatic longint crc_edge_for(input int channel, input int rank, input int width, input longint first_read);
-    longint verdict_edge;
-    verdict_edge = first_read + width + 2;
-    if (crc_launch(channel, verdict_edge - 3) >= 0.0) begin
-      return verdict_edge - 3;
-    end
-    if (rank >= width - 1 && crc_launch(channel, verdict_edge - 4) >= 0.0) begin
-      return verdict_edge - 4;
-    end
-    return -1;
-  endfunction
-
-  // One read from each lane into a queue, with sectors timed so that the channels are read at R0 to R0+3 and
-  // the late CRCs make the verdicts of the first three (width 3) or all four (width 4) reach the queue in one
-  // cycle, the cycle in which the oldest position is popped. done stays 0 when the clock phases allow no order.
-  task automatic timed_verdict_group(input int queue, input int width, input int group, input int bad_mask,
-                                     output bit done);
-    int order [4];
-    int offer [4];
-    int count;
-    longint first_read;
-    longint crc_edge [4];
-    real due [4];
-    bit found;
-    int head;
+  // One read from each lane into a queue, offered one a cycle in the given order. The spacing holds each
+  // sector back to 5 cycles behind the one before, the closest that the scheduler contract allows, and the
+  // CRCs come 3.9 ns after their halves, so each verdict reaches the queue late and in the cycle of its pop.
+  task automatic closest_spacing_group(input int queue, input int order [4], input int bad_mask);
     int lane;
-    read_attempt attempt;
-    phy_sector sector;
-    found = 1'b0;
-    done = 1'b0;
-
-    // Find an order of channels that the phases allow
-    for (int step = 0; step < 48 && !found; step++) begin
-      first_read = edge_now() + 60 + longint'(step / 24);
-      order = rank_orders[(group * 7 + step) % 24];
-      found = 1'b1;
-      for (int rank = 0; rank < 4; rank++) begin
-        due[rank] = halves_due(order[rank], first_read + rank - 3);
-        crc_edge[rank] = crc_edge_for(order[rank], rank, width, first_read);
-        if (due[rank] < 0.0 || crc_edge[rank] < 0) begin
-          found = 1'b0;
-        end
-      end
-    end
-    if (!found) begin
-      return;
-    end
-
-    // Offer the reads one a cycle, first the one to be popped first, from a coinciding channel
-    head = order[group % width];
-    offer = '{head, 0, 0, 0};
-    count = 1;
     for (int rank = 0; rank < 4; rank++) begin
-      if (order[rank] != head) begin
-        offer[count] = order[rank];
-        count++;
-      end
-    end
-    hold_device = 1'b1;
-    for (int index = 0; index < 4; index++) begin
-      lane = offer[index];
+      lane = order[rank];
       void'(queue_read(lane, queue, bad_mask[lane] ? INJECT_BAD : INJECT_GOOD));
       while (lane_pending[lane].size() != 0 || lane_offer[lane] != null) begin
         @(posedge core_clk);
       end
     end
-    hold_device = 1'b0;
+    note($sformatf("closest spacing: channels %0d %0d %0d %0d into queue %0d", order[0], order[1], order[2],
+                   order[3], queue));
+  endtask
 
-    // Send the sectors
-    for (int rank = 0; rank < 4; rank++) begin
-      lane = order[rank];
-      attempt = held_reads[lane].pop_front();
-      sector = device_sector(lane, attempt.data, attempt.bad_crc, due[rank]);
-      sector.crc_mode = CRC_FIXED;
-      sector.crc_at = crc_launch(lane, crc_edge[rank]) - 0.001;
-      sector_of_attempt[attempt.serial] = sector;
+  // Let a held consumer take one sector
+  task automatic pop_one(input int queue);
+    @(posedge core_clk);
+    consumer_hold[queue] = 1'b0;
+    @(posedge core_clk);
+    consumer_hold[queue] = 1'b1;
+  endtask
+
+  task automatic wait_accepted(input int lane);
+    while (traffic_left[lane] != 0 || lane_pending[lane].size() != 0 || lane_offer[lane] != null) begin
+      @(posedge core_clk);
     end
-    note($sformatf("late verdicts: channels %0d %0d %0d %0d read from edge %0d, %0d verdicts together, head on %0d",
-                   order[0], order[1], order[2], order[3], first_read, width, head));
-    wait_cycles(int'(first_read - edge_now()) + 40);
-    done = 1'b1;
+  endtask
+
+  // A sector whose read waits in the skid for room in a full queue stays in its buffer, and asks for the queue
+  // once a pop lets the read in. The pop comes while another channel streams sectors into the queue, one a
+  // cycle, so that both ask in the same cycle with their sectors at the pins far more than 5 cycles apart. The
+  // streaming channel won the last grant, so it loses this one. Each channel streams once.
+  task automatic held_meets_stream(input int queue);
+    int held;
+    longint accepted;
+
+    // Fill the 64 positions and the 3 entries of the output stage, less one stream
+    consumer_hold[queue] = 1'b1;
+    start_traffic(0, 100, queue, 67 - STREAM_LENGTH);
+    wait_accepted(0);
+    for (int stream = 0; stream < 4; stream++) begin
+      held = (stream + 2) % 4;
+      if (stream > 0) begin
+        repeat (STREAM_LENGTH) pop_one(queue);
+      end
+
+      // Give the stream 40 cycles more latency, so that it arrives well after the held sector
+      channel_latency[stream] = read_latency + 40;
+      start_traffic(stream, 100, queue, STREAM_LENGTH);
+      wait_accepted(stream);
+      accepted = cycle;
+      channel_latency[stream] = read_latency;
+      void'(queue_read(held, queue, INJECT_GOOD));
+      wait_accepted(held);
+
+      // Let the held read in halfway through the stream
+      while (cycle < accepted + longint'(read_latency + 40 - STREAM_LENGTH / 2)) begin
+        @(posedge core_clk);
+      end
+      pop_one(queue);
+      wait_cycles(STREAM_LENGTH + 20);
+      note($sformatf("crossing: channel %0d streamed into queue %0d as a held sector of channel %0d came in",
+                     stream, queue, held));
+    end
+    consumer_hold[queue] = 1'b0;
   endtask
 
   task automatic run_crossing();
     bit bad;
-    bit done;
     int bad_masks [12];
     bad_masks = '{'b0001, 'b0110, 'b1000, 'b0000, 'b1011, 'b0100, 'b0010, 'b1101, 'b1001, 'b0011, 'b1110, 'b0101};
 
@@ -1937,24 +2147,25 @@ module forktail_tb;
     wait_cycles(450);
     drain("late CRCs into one queue");
 
-    // Send CRCs past the PHY contract, within the deadline, so that verdicts meet at the pop
+    // Send four channels into queue 0 at the closest spacing
     list_rank_orders();
     for (int channel = 0; channel < 4; channel++) begin
-      crc_policy[channel] = CRC_POLICY_NORMAL;
-      timing_exempt[channel] = 1'b1;
+      crc_policy[channel] = CRC_POLICY_LATE;
+      crc_late_lag[channel] = CRC_WINDOW_NS;
     end
-    note("crossing: three or four verdicts reach queue 0 in the cycle of its pop");
+    note("crossing: four channels into queue 0 at the closest spacing, late verdicts at each pop");
     for (int group = 0; group < 12; group++) begin
-      timed_verdict_group(0, (group % 2 == 0) ? 4 : 3, group, bad_masks[group], done);
-      if (!done) begin
-        fail($sformatf("the clock phases leave no timing for %0d verdicts in one cycle", (group % 2 == 0) ? 4 : 3));
-      end
+      closest_spacing_group(0, rank_orders[(group * 7) % 24], bad_masks[group]);
       wait_settled(600);
     end
+    drain("closest spacing");
+
+    // Meet a held sector at the grant
     for (int channel = 0; channel < 4; channel++) begin
-      timing_exempt[channel] = 1'b0;
+      crc_policy[channel] = CRC_POLICY_MIXED;
     end
-    drain("verdicts at one pop");
+    held_meets_stream(2);
+    drain("held sectors against streams");
 
     // Reverse verdicts on the next lap
     defer_reissues = 1'b1;
@@ -2064,31 +2275,26 @@ module forktail_tb;
     drain("PHY resets");
   endtask
 
-  // The slow channel answers after 60 cycles and the fast one after 20, so reads that the scheduler spaced
-  // 40 cycles apart return to the queue together at twice its rate, and grants and passing verdicts are in
-  // flight when a buffer overflows.
-  task automatic double_rate_into_queue(input int slow, input int fast, input int queue);
-    longint start_cycle;
-    channel_latency[slow] = 60;
-    channel_latency[fast] = 20;
-    crc_policy[slow] = CRC_POLICY_NORMAL;
-    crc_policy[fast] = CRC_POLICY_NORMAL;
-    start_cycle = cycle;
-    start_traffic(slow, 100, queue, 30);
-    while (cycle < start_cycle + 40) begin
+  // Hold a channel's dqb words 8 ns behind its dqa words at full rate, four times the skew that the PHY
+  // contract allows. The pairing lag then needs more entries than the buffer has, so the dqa buffer overflows
+  // while grants and passing verdicts are in flight.
+  task automatic overflow_by_skew(input int channel, input int queue);
+    crc_policy[channel] = CRC_POLICY_NORMAL;
+    lane_skew[1][channel] = 8.0;
+    timing_exempt[channel] = 1'b1;
+    disturb_channel(channel, $sformatf("dqb words 8 ns behind dqa into queue %0d", queue), 1'b1);
+    flush_armed[channel] = 1'b0;
+    start_traffic(channel, 100, queue, 30);
+    while (traffic_left[channel] != 0 || lane_offer[channel] != null || lane_pending[channel].size() != 0) begin
       @(posedge core_clk);
     end
-    disturb_channel(fast, $sformatf("returns into queue %0d at twice its rate", queue), 1'b1);
-    disturb_channel(slow, $sformatf("returns into queue %0d at twice its rate", queue), 1'b1);
-    flush_armed[fast] = 1'b0;
-    flush_armed[slow] = 1'b0;
-    start_traffic(fast, 100, queue, 30);
+
+    // Send the reissues with their halves together, so that they do not overflow the buffer again
+    lane_skew[1][channel] = 0.0;
     wait_cycles(600);
-    finish_flush(fast);
-    finish_flush(slow);
+    finish_flush(channel);
     drain("overflow");
-    channel_latency[fast] = read_latency;
-    channel_latency[slow] = read_latency;
+    timing_exempt[channel] = 1'b0;
   endtask
 
   // A read accepted as a flush starts comes back 127 cycles later, the longest that FLUSH_QUIET at 128
@@ -2194,20 +2400,13 @@ module forktail_tb;
     int status;
     int dropped;
     int held;
-    int overflowed;
 
-    double_rate_into_queue(1, 0, 0);
-    overflowed = -1;
-    for (int channel = 1; channel >= 0; channel--) begin
-      read_register(REGISTER_CHANNEL_STATUS + channel, status, 2);
-      read_register(REGISTER_DROPPED + channel, dropped, 2);
-      note($sformatf("channel %0d status %02h, %0d words dropped", channel, status, dropped));
-      if ((status & 'h3) != 0 && dropped != 0) begin
-        overflowed = channel;
-      end
-    end
-    if (overflowed < 0) begin
-      fail("neither channel 0 nor 1 shows a dqa or dqb overflow with dropped words");
+    overflow_by_skew(1, 0);
+    read_register(REGISTER_CHANNEL_STATUS + 1, status, 2);
+    read_register(REGISTER_DROPPED + 1, dropped, 2);
+    note($sformatf("channel 1 status %02h, %0d words dropped", status, dropped));
+    if (status[0] !== 1'b1 || dropped == 0) begin
+      fail("channel 1 shows no dqa overflow with dropped words");
     end
     expect_register(REGISTER_ERROR, 0, 'h0F);
     for (int channel = 0; channel < 2; channel++) begin
@@ -2254,7 +2453,8 @@ module forktail_tb;
     start_traffic(2, 100, 2, -1);
     wait_cycles(100);
     drain("PHY resets with the check off");
-    double_rate_into_queue(3, 2, 1);
+    overflow_by_skew(3, 1);
+    expect_register(REGISTER_CHANNEL_STATUS + 3, 'h01, 'h01);
     write_register(REGISTER_CONTROL, 1);
     for (int channel = 2; channel < 4; channel++) begin
       write_register(REGISTER_CHANNEL_STATUS + channel, 0);
@@ -2559,6 +2759,10 @@ module forktail_tb;
     log_pop_queue = 0;
     pop_lane_log.delete();
     one_lane_per_queue = 1'b0;
+
+    // Let every lane fill its skid at once, so that the lanes contend for the queue, and hold back the device
+    // reads instead, as far as FLUSH_QUIET allows
+    slack_cycles = 1000;
     @(negedge core_clk);
     log_pop_from = cycle;
     for (int count = 0; count < 4; count++) begin
@@ -2571,6 +2775,7 @@ module forktail_tb;
     consumer_hold[0] = 1'b0;
     drain("four lanes into one queue");
     one_lane_per_queue = 1'b1;
+    slack_cycles = SPACING_SLACK_CYCLES;
     log_pop_lanes = 1'b0;
     check_rotation();
 
@@ -2645,6 +2850,7 @@ module forktail_tb;
     if (!$value$plusargs("min_bytes_per_cycle=%d", bench_minimum)) begin
       bench_minimum = 128;
     end
+    spacing = !$test$plusargs("no_spacing");
     model = new();
     traffic_random = new(seed * 4 + 0);
     port_random = new(seed * 4 + 1);
@@ -2664,10 +2870,10 @@ module forktail_tb;
       core_period = 10.0;
     end
     set_clocks(test_name == "random", seed % 2);
-    if (test_name == "crossing") begin
-      share_edc_parity();
-    end
     $display("forktail_tb: test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    if (!spacing) begin
+      $display("forktail_tb: queue spacing off, so the bench breaks the scheduler contract");
+    end
     for (int channel = 0; channel < 4; channel++) begin
       $display("channel %0d phases: dqa %0.3f dqb %0.3f edc %0.3f ns", channel, clock_phase[0][channel],
                clock_phase[1][channel], clock_phase[2][channel]);
