@@ -103,7 +103,10 @@ message model give a sector to the wrong read.
        and a verdict, a kill during the flush, and the top walks only
        ungranted reads.
      - ``test=overflow`` (grants and passes in flight), message model
-     - pass. The models pass.
+     - pass. The models pass. ``test=overflow`` now overflows a channel by
+       holding one half 8 ns behind the other, not by two channels filling
+       one queue, and whether grants are in flight at its flush has not been
+       measured since that change.
    * - DR-7
      - A lost or extra CRC or half in mid-traffic pairs every later sector
        with its neighbour's CRC. Each read then retries to the limit, and
@@ -138,7 +141,10 @@ message model give a sector to the wrong read.
        computed CRC while the received one is late.
      - ``test=crossing`` (late CRCs on all channels into one queue),
        queue-pipeline model
-     - pass. The models pass.
+     - pass. The models pass. Within the 5-cycle spacing the bench brings
+       verdicts together only where a sector was held back
+       (``test=crossing``), so four verdicts in one cycle are covered by the
+       queue-pipeline model alone.
    * - DR-11
      - A register-file clock offset of 60 ps built at SS shrinks to about
        29 ps at FF, which leaves about -19 ps of hold on some 1,570 inputs.
@@ -378,7 +384,9 @@ message model give a sector to the wrong read.
        would let a queue write wait without costing the channel a read slot,
        is not built; it would remove the rule.
      - a directed run of the failing case, not yet written
-     - open
+     - open. Every bench run keeps the rule and fails on a sector that
+       breaks it (with ``+no_spacing`` 9 of 12 runs fail on that check); the
+       directed run of the failing case is not written.
    * - DR-31
      - A change of ``RETRY_LIMIT`` reaches kills already waiting in a reissue
        list, and whether a kill near the write was taken by the response port

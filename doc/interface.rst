@@ -653,6 +653,9 @@ Up to four verdicts, one from each channel, can reach one queue in the same
 cycle, each for a different position. All of them are applied in that cycle,
 none is delayed or lost, and each affects only the poison of its position. The
 consumer sees them only as ``cons_poison`` on each sector, in position order.
+Note that within the scheduler contract's 5-cycle spacing, verdicts of
+different channels meet at one queue only when a sector was held back, for
+example behind a read waiting in its skid.
 
 Two verdicts for one position in one cycle cannot come from correct operation,
 because a position holds one read. If they come, the lowest channel's verdict

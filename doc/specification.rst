@@ -1131,7 +1131,12 @@ poison) and each response. The partition is tested where it stands, inside
 the top, and sign-off runs the same bench for each level. The device model
 returns each sector as a function of its request, so a misaligned sector is
 caught, and drives the PHY inputs on the falling edge of each recovered clock
-within the PHY contract.
+within the PHY contract. It plans each device return so that one queue's
+sectors from different channels reach the pins at least 5 core cycles apart,
+as *Forktail-EDC interface*, Scheduler contract, asks, and fails on any sector
+that breaks the rule. Note that the crossing run's held-back sector counts on
+the queue's three-entry output stage (64 + 3 filler reads), so a change of that
+depth would take the contention out of the run without a failure.
 
 .. list-table::
    :header-rows: 1
@@ -1155,8 +1160,10 @@ within the PHY contract.
      - pass
    * - ``test=crossing``
      - channels 3 and 0 alternating into one queue with CRCs at the end of
-       their window, late CRCs on all channels into one queue, verdicts in
-       the pop cycle over four laps of one queue
+       their window, four channels into one queue exactly 5 cycles apart
+       with late CRCs, a sector held behind a skid read meeting another
+       channel's stream, verdicts in the pop cycle over four laps of one
+       queue
      - pass
    * - ``test=core_reset``
      - two core resets in mid-traffic, reads offered from the first cycle
@@ -1168,9 +1175,9 @@ within the PHY contract.
        long, reads offered from the first cycle after it ends
      - pass
    * - ``test=overflow``
-     - two channels returning into one queue at twice its rate with grants
-       and passes in flight, the overflow flags and dropped-word counts and
-       their clearing, a flush with reads in the skid behind a full queue
+     - a channel overflowing with one half held 8 ns behind the other, the
+       overflow flags and dropped-word counts and their clearing, a flush
+       with reads in the skid behind a full queue
      - pass
    * - ``test=alignment``
      - a CRC left out or added, a ``dqa`` word left out or added, a ``dqb``
