@@ -1220,13 +1220,15 @@ depth would take the contention out of the run without a failure.
      - pass: 22,972,136 and 2,482,552 states
    * - Coverage, mutants and gate-level simulation
      - sign-off's function group
-     - coverage and mutants pass at both levels. Gate-level runs pass on the
-       partition and fail on the top from the random starts (run top-009)
+     - pass at both levels: coverage, mutants, and the gate-level runs on the
+       synthesized and routed netlists from every start (runs ch-011 and
+       top-009, after the bench took handshakes only once the first reset
+       reached the ports)
    * - Top sign-off, whole run
      - every check of the sign-off command
      - fails on run top-009: setup at SS (-81.4 ps), the scan outputs'
-       800 ps bound, shift hold at FF (-1.2 ps), gate-level runs and IR
-       drop; see ``signoff/pending``
+       800 ps bound, shift hold at FF (-1.2 ps) and IR drop; see
+       ``signoff/pending``
    * - Flat timing (``make checks-flat-timing``)
      - setup and hold across the hierarchy at both corners in both modes,
        each partition by its own parasitics

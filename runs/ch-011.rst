@@ -47,7 +47,16 @@ removed::
 
 A second whole run, started while the bench was being changed, failed
 ``gatesim`` on ``test=config`` from every start, because it compiled a
-half-edited bench. That run does not count, and the partition's final run
-follows the bench change (see the README).
+half-edited bench. That run does not count. The third, on the committed bench
+that keeps the scheduler's 5-cycle spacing, ended in SIGNOFF PASS with all
+27 checks that apply, the record among them::
+
+    PASS  gatesim      24 of 24 items passed, 720 s
+    PASS  ir           2 of 2 items passed, 791 s
+    PASS  mutants      2 of 2 items passed, 813 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS read_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Its IR drop is 0.24% on each rail.
 
 Not run on this layout: the 40,000-cycle drift run, which simulates the RTL.

@@ -22,8 +22,11 @@ Sign-off
 --------
 
 The whole run (``signoff run signoff/forktail.toml -D top_build=build/top_eco``)
-ran beside top-006's. Every n-well now reaches a tap, so LVS passes, and
-everything that passed on top-006 passes again.
+ran beside top-006's and took 100 minutes, most of it in the timing audit.
+Every n-well now reaches a tap, so LVS passes (its only failure was the
+pending row of the wells, since removed), and 24 checks pass: among them the
+bench, coverage, mutants, equivalence, RTL match, crossings, electrical,
+clocks, sdc, constrained, exceptions, routing, power (149.7 mW) and DRC.
 
 ============ ==================================================================
 Check        Lines from the report
@@ -36,9 +39,10 @@ ir           drop/VDD 2.66% (18.6 mV at ``u_queue0.u_regfile3``), drop/VSS
              2.14% (15 mV at ``u_scoreboard1``), against 1.5%
 ============ ==================================================================
 
-top-006's whole run, on the same layout before the ECO, also reported the
-timing audit, which took 80 minutes: clocks, sdc, constrained and exceptions
-pass. Its power is 149.7 mW with the activity of ``test=workload``.
+``levels`` stayed open while the partition's latest whole run, which
+compiled a bench in the middle of an edit, read FAIL. After the partition's
+whole run ended in SIGNOFF PASS, ``--only levels`` on this layout passes.
+``record`` stays open while the top has no passing run to record.
 
 The project's checks on this layout:
 
@@ -61,6 +65,8 @@ Open, with cause:
 * The IR drop sits at the register files, where each file's 4 or 5 mW
   passes a few M5-M6 and M6-M7 via stacks. A denser grid over the files is
   the next step; it was not tried.
-* The gate-level runs fail because the bench takes a pop from the random
-  start state, before the reset has reached the consumer ports, as a real
-  pop.
+* The gate-level runs failed because the bench took a pop from the random
+  start state, before the reset had reached the consumer ports, as a real
+  pop. With the bench taking handshakes only once the first reset has
+  reached the ports, ``--only lock,design,bench,gatesim`` on this layout
+  passes all 24 gate-level items.

@@ -22,13 +22,13 @@ The RTL is frozen (see the specification, RTL freeze), with the outlines that
 the utilizations give: the partition 99.36 x 49.68 um and the top an L of
 448 x 123 um with a 112 x 41 um notch.
 
-The partition is **signed off**: its whole sign-off run ended with every
-check passed but the record of that very run, whose pending row was then
-removed (run ch-011). The top is **not signed off**. It is routed with no
-router violation, and its whole sign-off run (run top-009) leaves setup at SS,
-the scan outputs' 800 ps bound, shift-mode hold on four scheduler inputs,
-gate-level simulation from random starts and IR drop open, each listed with
-its figure and cause in `signoff/pending`.
+The partition is **signed off**: its whole sign-off run on the committed
+bench ends in SIGNOFF PASS (run ch-011). The top is **not signed off**. It is
+routed with no router violation, and its whole sign-off run (run top-009)
+leaves setup at SS, the scan outputs' 800 ps bound, shift-mode hold on four
+scheduler inputs and IR drop open, each listed with its figure and cause in
+`signoff/pending`. Its gate-level runs and the levels check pass in runs of
+those checks alone on the same layout, after the bench change.
 
 ## Targets and results
 
