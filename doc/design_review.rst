@@ -10,7 +10,14 @@ cases by reading, which are entered here as DR-21 to DR-26. Two changes to the
 architecture were made later, after the testbench's runs showed their failing
 cases, and are entered as DR-27 and DR-28. Those two changes and the fixes of
 DR-21 to DR-26 were then reviewed by reading in the same way, and the faults
-found are entered as DR-29 to DR-32. Each fix below is now part of
+found are entered as DR-29 to DR-32. A proposal to replace the grant's
+per-queue arbitration with a hold stage after the crossbar input register,
+which would have removed DR-30's spacing rule, was reviewed by reading before
+any RTL, by a reviewer who had no part in it and had the requirements, the
+specification and the proposal. Its faults are entered as DR-33 to DR-44. The
+review showed that no hold stage meets the queue-write bound, so the proposal's
+fall-back was built: the credit stops at the grant arbiter, and the
+scoreboards follow the grant register. Each fix below is now part of
 *Forktail-EDC specification* and *Forktail-EDC interface*.
 
 A finding is serious when it can lose or corrupt a sector, stop a queue, or
@@ -408,3 +415,117 @@ message model give a sector to the wrong read.
        ignored on purpose.
      - none
      - not applicable
+   * - DR-33
+     - A hold stage after the crossbar input register moves a sector's
+       waiting from before R, which the bound does not count, to after it,
+       which the bound counts. A channel can read its sectors late for
+       reasons the scheduler does not control (a full queue stalls its skid,
+       or a killed head holds the in-flight window). When it catches up, its
+       sectors meet other channels' on-time sectors for one queue, and a
+       write lands at R+8 in a three-kill burst and at R+10 to R+11 when a
+       full queue drains.
+     - serious
+     - No hold stage. The grant keeps the per-queue arbitration, and the
+       bookkeeping is retimed (DR-41 to DR-43).
+     - reading, worked cases
+     - closed by not building the hold stage
+   * - DR-34
+     - The proposal counted the spread of pins-to-crossbar delay between
+       channels as 4 cycles. Without stalls it is 1 cycle while the Gray
+       pointers stay within 0.4 ns, because the synchronizer phase and the
+       pointer bound together round one spread under 1 ns.
+     - minor
+     - None needed, since the hold stage is not built.
+     - reading, a scratch count over 40,000 random phase patterns
+     - not applicable
+   * - DR-35
+     - A per-queue hold that takes every granted sector with grants decided
+       per channel needs about 15 entries a queue, about 15,700 flops in all,
+       and still misses R+7 (DR-33).
+     - minor
+     - Not built.
+     - reading
+     - not applicable
+   * - DR-36
+     - The proposal's in-flight count omitted the crossbar output register.
+       With it a lone channel at full rate always has 5 sectors granted and
+       not yet written, so a limit of 4 would throttle it to 80%.
+     - minor
+     - Not built.
+     - reading
+     - not applicable
+   * - DR-37
+     - The proposal kept ``DEPTH`` at 12 on the claim that the hold stage
+       ends lost grant cycles, which its own hold-room gating contradicts.
+     - minor
+     - ``DEPTH`` is unchanged because the grant is unchanged.
+     - reading
+     - not applicable
+   * - DR-38
+     - A hold stage spends the three spare data cycles that are kept for wire
+       stages on all four channels' paths.
+     - minor
+     - Not built, so the spare cycles stay.
+     - reading
+     - not applicable
+   * - DR-39
+     - A small per-queue hold can be bounded from registered state alone
+       (each queue's backlog from the grant registers, and the number of
+       channels whose next sector goes to it). A 3-entry hold per queue with
+       grants limited that way keeps every write by R+7, but costs about
+       3,200 flops, spends all three spare cycles, and still refuses grants
+       when four channels' next sectors go to one queue, so it does not
+       remove the spacing rule either.
+     - minor
+     - Not built. The retimed bookkeeping removes the same timing path at a
+       fraction of the cost.
+     - reading
+     - not applicable
+   * - DR-40
+     - With the grant pointer a cycle behind the grant, the flush walk, which
+       loads its start from the pointer in every idle cycle, would start one
+       entry early after a grant in the cycle before ``flushing`` rises. The
+       walk then poisons a granted entry: a read is answered twice, or a
+       reissue carries two entries ORed together.
+     - serious
+     - The walk starts from the grant pointer plus the grant register.
+     - bench (12 runs); the same bench with the walk started from the pointer
+       alone also passes, so a directed run of a grant in the cycle before a
+       flush is still to be written
+     - pass, but not yet covered
+   * - DR-41
+     - The next-entry registers must hold the entries at the grant pointer
+       plus the grant register and one behind it, each with its own ready
+       bit. Loaded from the lagging pointer alone, the arbiter would offer an
+       entry already granted, and its position would get two sectors.
+     - serious
+     - The scoreboard offers both entries and both ready bits, indexed from
+       the pointer plus the grant register, and the arbiter picks with its
+       own grant register.
+     - bench (12 runs)
+     - pass
+   * - DR-42
+     - With the grant pointer lagging, the outstanding count would lag a
+       second cycle, and a stray sector completing one cycle after the last
+       grant could be taken as a new read's sector.
+     - minor
+     - The count is taken from the pointer plus the grant register, so it
+       lags one cycle as before.
+     - bench (12 runs)
+     - pass
+   * - DR-43
+     - With a hold stage a verdict could set ``checked`` before ``filled``,
+       and the statement that a verdict at R+5 gives ``cons_valid`` at R+7
+       would need a condition.
+     - minor
+     - Not applicable, since no hold stage is built.
+     - reading
+     - not applicable
+   * - DR-44
+     - The proposal gave no slack figure for the path from channel 3's credit
+       through the per-queue compare to the arbiter's own registers once the
+       scoreboards no longer load the grant.
+     - minor
+     - Measured on the routed top after the change (see the run records).
+     - routed top
+     - see `signoff/pending`

@@ -202,9 +202,23 @@ in request order, because a channel returns its sectors in request order.
 Prefetch moves the oldest entries into an in-flight list of 16 entries in
 flops, one clock gate per entry. A prefetch is issued while fewer than 16
 entries lie between the head of the list and the next register-file read, and
-lands two edges later. The grant takes the oldest ungranted entry of the list.
+lands three edges later. The grant takes the oldest ungranted entry of the list.
 The register file is read only by prefetch and by the flush walk, so the top
 always knows where a channel's next sector goes without waiting for it.
+
+Every input of the register file (write and read enables, addresses and write
+data) comes from a flop beside the file, because the file's clock leads the
+top's registers and an input formed in logic missed setup in run top-006. The
+write and the read both happen one edge after the cycle that decides them, so
+a prefetch of a new entry still reads it after its write.
+
+The grant pointer follows the grant register, one cycle after the grant, so
+that the late credit reaches no scoreboard register in its own cycle. The
+scoreboard offers the arbiter two registered entries, the one at the grant
+pointer and the one behind it, each with its own ready bit, and the grant
+register chooses between them. Where the scoreboard counts granted entries
+(the start of the flush walk and the outstanding count), it adds the grant
+register to the pointer.
 
 Verdicts return in grant order. The top records each one from its verdict
 register at R+6 (see `Pipeline and latency`_) against the oldest granted entry
@@ -234,7 +248,10 @@ happen only around a core reset, while the channel flushes and sends no
 credit.
 
 The top's grant arbiter keeps a 5-bit count of complete, ungranted sectors for
-each channel and registers a grant in the same cycle as the credit arrives. A
+each channel and registers a grant in the same cycle as the credit arrives. In
+that cycle the credit reaches only the arbiter's own registers (the grant
+register, the credit counts and each queue's last winner), and the arbiter
+stands between the channels. A
 channel is a candidate when its count or its incoming credit is above 0, it
 has an ungranted in-flight entry and it is not flushing. Each queue grants at
 most one candidate a cycle, and each channel gets at most one grant. Channels
@@ -1311,3 +1328,12 @@ outlines that the utilizations give are the partition's 99.36 x 49.68 um
 112 x 41 um south-east notch. After the freeze, an RTL change needs a reason
 from a report, a review finding or a failing test, and the commit that makes
 it names that reason.
+
+The top's RTL changed once after the freeze, for two reasons from run
+top-009's setup report at SS. The grant no longer reaches the scoreboards in
+its own cycle (*Forktail-EDC design review*, DR-33 to DR-44), and every input
+of a scoreboard's register file comes from a flop beside the file. The first
+offers the arbiter the same entries in the same cycles as before. The second
+makes a prefetch land one edge later, which delays a channel's next grant
+only where its in-flight list has run dry, as after a flush. The partition is
+unchanged.

@@ -82,3 +82,8 @@ macro_mw = { fakeregfile_64x64 = 4.0, fakeregfile_128x64 = 5.0 }
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min = 128.0
+
+# outline at RTL freeze: an L of 448 x 123 um with a 112 x 41 um south-east notch
+[[goal]]
+figure = "die_area_um2"
+max = 55104.1

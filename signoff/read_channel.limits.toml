@@ -42,3 +42,8 @@ top_layer = "M5"
 
 [limits]
 ir_drop_pct = 0.5
+
+# outline at RTL freeze: 99.36 x 49.68 um, 2:1 along the PHY, 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4936.3

@@ -110,7 +110,6 @@ module forktail (
     wire [63:0]   status_dropped_words;
     wire [23:0]   channel_scan_out;
 
-    wire [3:0]    grant_fire;
     wire [3:0]    grant_valid;
     wire [7:0]    grant_queue;
     wire [23:0]   grant_position;
@@ -144,10 +143,10 @@ module forktail (
     wire [3:0]    skid_empty;
     wire [7:0]    skid_read_count;
 
-    wire [3:0]    next_valid;
-    wire [7:0]    next_queue;
-    wire [23:0]   next_position;
-    wire [27:0]   next_entry;
+    wire [7:0]    offer_valid;
+    wire [15:0]   offer_queue;
+    wire [47:0]   offer_position;
+    wire [27:0]   offer_entry;
     wire [31:0]   outstanding;
     wire [15:0]   placeholder_valid;
     wire [23:0]   placeholder_position;
@@ -481,11 +480,11 @@ module forktail (
         .allocate_queue      (head_queue[1:0]),
         .allocate_position   (allocate_position[5:0]),
         .entry_room          (entry_room[0]),
-        .next_valid          (next_valid[0]),
-        .next_queue          (next_queue[1:0]),
-        .next_position       (next_position[5:0]),
-        .next_entry          (next_entry[6:0]),
-        .grant_fire          (grant_fire[0]),
+        .next_valid          (offer_valid[1:0]),
+        .next_queue          (offer_queue[3:0]),
+        .next_position       (offer_position[11:0]),
+        .next_entry          (offer_entry[6:0]),
+        .grant_valid         (grant_valid[0]),
         .verdict_valid       (verdict_retire[0]),
         .verdict_kill        (verdict_kill_held[0]),
         .flush_active        (flush_seen[0]),
@@ -524,11 +523,11 @@ module forktail (
         .allocate_queue      (head_queue[3:2]),
         .allocate_position   (allocate_position[11:6]),
         .entry_room          (entry_room[1]),
-        .next_valid          (next_valid[1]),
-        .next_queue          (next_queue[3:2]),
-        .next_position       (next_position[11:6]),
-        .next_entry          (next_entry[13:7]),
-        .grant_fire          (grant_fire[1]),
+        .next_valid          (offer_valid[3:2]),
+        .next_queue          (offer_queue[7:4]),
+        .next_position       (offer_position[23:12]),
+        .next_entry          (offer_entry[13:7]),
+        .grant_valid         (grant_valid[1]),
         .verdict_valid       (verdict_retire[1]),
         .verdict_kill        (verdict_kill_held[1]),
         .flush_active        (flush_seen[1]),
@@ -567,11 +566,11 @@ module forktail (
         .allocate_queue      (head_queue[5:4]),
         .allocate_position   (allocate_position[17:12]),
         .entry_room          (entry_room[2]),
-        .next_valid          (next_valid[2]),
-        .next_queue          (next_queue[5:4]),
-        .next_position       (next_position[17:12]),
-        .next_entry          (next_entry[20:14]),
-        .grant_fire          (grant_fire[2]),
+        .next_valid          (offer_valid[5:4]),
+        .next_queue          (offer_queue[11:8]),
+        .next_position       (offer_position[35:24]),
+        .next_entry          (offer_entry[20:14]),
+        .grant_valid         (grant_valid[2]),
         .verdict_valid       (verdict_retire[2]),
         .verdict_kill        (verdict_kill_held[2]),
         .flush_active        (flush_seen[2]),
@@ -610,11 +609,11 @@ module forktail (
         .allocate_queue      (head_queue[7:6]),
         .allocate_position   (allocate_position[23:18]),
         .entry_room          (entry_room[3]),
-        .next_valid          (next_valid[3]),
-        .next_queue          (next_queue[7:6]),
-        .next_position       (next_position[23:18]),
-        .next_entry          (next_entry[27:21]),
-        .grant_fire          (grant_fire[3]),
+        .next_valid          (offer_valid[7:6]),
+        .next_queue          (offer_queue[15:12]),
+        .next_position       (offer_position[47:36]),
+        .next_entry          (offer_entry[27:21]),
+        .grant_valid         (grant_valid[3]),
         .verdict_valid       (verdict_retire[3]),
         .verdict_kill        (verdict_kill_held[3]),
         .flush_active        (flush_seen[3]),
@@ -645,13 +644,12 @@ module forktail (
         .clk            (clk),
         .reset          (reset),
         .sector_credit  (sector_credit),
-        .next_valid     (next_valid),
-        .next_queue     (next_queue),
-        .next_position  (next_position),
-        .next_entry     (next_entry),
+        .offer_valid    (offer_valid),
+        .offer_queue    (offer_queue),
+        .offer_position (offer_position),
+        .offer_entry    (offer_entry),
         .flushing       (flushing),
         .outstanding    (outstanding),
-        .grant_fire     (grant_fire),
         .grant_valid    (grant_valid),
         .grant_queue    (grant_queue),
         .grant_position (grant_position),

@@ -5,14 +5,13 @@ module grant_arbiter (
 
     input  wire [7:0]  sector_credit,
 
-    input  wire [3:0]  next_valid,
-    input  wire [7:0]  next_queue,
-    input  wire [23:0] next_position,
-    input  wire [27:0] next_entry,
+    input  wire [7:0]  offer_valid,
+    input  wire [15:0] offer_queue,
+    input  wire [47:0] offer_position,
+    input  wire [27:0] offer_entry,
     input  wire [3:0]  flushing,
     input  wire [31:0] outstanding,
 
-    output wire [3:0]  grant_fire,
     output reg  [3:0]  grant_valid,
     output reg  [7:0]  grant_queue,
     output reg  [23:0] grant_position,
@@ -21,6 +20,11 @@ module grant_arbiter (
 );
 
     reg  [4:0]  credit_count [0:3];
+    wire [3:0]  grant_fire;
+    wire [3:0]  next_valid;
+    wire [7:0]  next_queue;
+    wire [23:0] next_position;
+    wire [27:0] next_entry;
     reg  [3:0]  last_winner [0:3];
     wire [3:0]  credit_ready;
     wire [3:0]  candidate;
@@ -49,6 +53,22 @@ module grant_arbiter (
             encode4 = {onehot[3] | onehot[2], onehot[3] | onehot[1]};
         end
     endfunction
+
+    // Next entry of each channel. The scoreboard offers the entry at its grant pointer and
+    // the one behind it, and the grant register tells whether the first is already granted.
+    genvar offer;
+    generate
+        for (offer = 0; offer < 4; offer = offer + 1) begin : offers
+            wire taken = grant_valid[offer];
+
+            assign next_valid[offer] = taken ? offer_valid[2*offer+1] : offer_valid[2*offer];
+            assign next_queue[2*offer+1:2*offer] = taken ? offer_queue[4*offer+3:4*offer+2]
+                                                         : offer_queue[4*offer+1:4*offer];
+            assign next_position[6*offer+5:6*offer] = taken ? offer_position[12*offer+11:12*offer+6]
+                                                            : offer_position[12*offer+5:12*offer];
+            assign next_entry[7*offer+6:7*offer] = offer_entry[7*offer+6:7*offer] + {6'd0, taken};
+        end
+    endgenerate
 
     // Candidates and the rivals that go before each, from registered state only. A channel
     // that holds more than two complete sectors has used up its buffer's margin for lost

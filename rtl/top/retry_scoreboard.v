@@ -13,11 +13,11 @@ module retry_scoreboard (
     input  wire [5:0]  allocate_position,
     output wire        entry_room,
 
-    output wire        next_valid,
-    output wire [1:0]  next_queue,
-    output wire [5:0]  next_position,
+    output wire [1:0]  next_valid,
+    output wire [3:0]  next_queue,
+    output wire [11:0] next_position,
     output wire [6:0]  next_entry,
-    input  wire        grant_fire,
+    input  wire        grant_valid,
 
     input  wire        verdict_valid,
     input  wire        verdict_kill,
@@ -88,17 +88,44 @@ module retry_scoreboard (
     wire       fetch_issue = ((walk_state == WALK_IDLE && !flushing) || walk_state == WALK_FILE)
                            && fetch_pointer != tail_pointer && window < 8'd16;
 
+    // Register every file input beside the file. The file's clock leads the registers', so
+    // an input formed in logic missed setup. Writes and reads both move one edge later,
+    // which keeps a read of a new entry behind its write.
+    reg         file_write;
+    reg  [6:0]  file_write_address;
+    reg  [52:0] file_write_data;
+    reg         file_read;
+    reg  [6:0]  file_read_address;
+    reg         read_killed;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            file_write <= 1'b0;
+            file_read <= 1'b0;
+        end else begin
+            file_write <= allocate_valid;
+            file_read <= fetch_issue;
+        end
+    end
+
+    always @(posedge clk) begin
+        file_write_address <= tail_pointer[6:0];
+        file_write_data <= {allocate_position, allocate_queue, allocate_retry, allocate_addr, allocate_tag};
+        file_read_address <= fetch_pointer[6:0];
+    end
+
     regfile_128x64 u_entries (
         .clk           (clk),
-        .write_enable  (allocate_valid),
-        .write_address (tail_pointer[6:0]),
-        .write_data    ({11'd0, allocate_position, allocate_queue, allocate_retry, allocate_addr, allocate_tag}),
-        .read_enable   (fetch_issue),
-        .read_address  (fetch_pointer[6:0]),
+        .write_enable  (file_write),
+        .write_address (file_write_address),
+        .write_data    ({11'd0, file_write_data}),
+        .read_enable   (file_read),
+        .read_address  (file_read_address),
         .read_data     (file_word)
     );
 
     wire [7:0] landed_next = landed_pointer + {7'd0, fetch_pending};
+    wire       fetch_busy = file_read | fetch_pending;
 
     // Gate the clock of each list entry, which is written only when its prefetch lands
     genvar entry;
@@ -280,7 +307,11 @@ module retry_scoreboard (
 
     wire [7:0] tail_next = tail_pointer + 8'd1;
     wire [7:0] fetch_next = fetch_pointer + 8'd1;
-    wire [7:0] grant_after = grant_pointer + 8'd1;
+    // The grant pointer follows the grant register, a cycle after the grant, so that the
+    // late credit stops at the arbiter. Where the granted count matters now, the register's
+    // grant is added back.
+    wire [7:0] grant_mark = grant_pointer + {7'd0, grant_valid};
+    wire [7:0] mark_after = grant_mark + 8'd1;
 
     wire flush_ends = (walk_state == WALK_DONE) & ~flush_active & ~await_flush;
 
@@ -295,6 +326,7 @@ module retry_scoreboard (
             tail_pointer <= 8'd0;
             occupancy <= 8'd0;
             fetch_pending <= 1'b0;
+            read_killed <= 1'b0;
             landing_killed <= 1'b0;
         end else begin
             if (retire_second) begin
@@ -308,15 +340,16 @@ module retry_scoreboard (
             fetch_pointer <= fetch_issue ? fetch_next : fetch_pointer;
             tail_pointer <= allocate_valid ? tail_next : tail_pointer;
             occupancy <= occupancy_next;
-            fetch_pending <= fetch_issue;
-            landing_killed <= walk_state == WALK_FILE;
+            fetch_pending <= file_read;
+            read_killed <= walk_state == WALK_FILE;
+            landing_killed <= read_killed;
 
             // The walk retired every entry past the grant pointer without a verdict
             if (flush_ends) begin
                 grant_pointer <= tail_pointer;
                 verdict_pointer <= tail_pointer;
             end else begin
-                grant_pointer <= grant_fire ? grant_after : grant_pointer;
+                grant_pointer <= grant_mark;
                 verdict_pointer <= verdict_pointer + {7'd0, verdict_take};
             end
         end
@@ -332,13 +365,13 @@ module retry_scoreboard (
             await_flush <= (await_flush | flush_request) & ~flush_active;
             case (walk_state)
                 WALK_IDLE: begin
-                    walk_pointer <= grant_pointer;
+                    walk_pointer <= grant_mark;
                     if (flushing) begin
                         walk_state <= WALK_DRAIN;
                     end
                 end
                 WALK_DRAIN: begin
-                    if (!fetch_pending) begin
+                    if (!fetch_busy) begin
                         walk_state <= WALK_LIST;
                     end
                 end
@@ -349,7 +382,7 @@ module retry_scoreboard (
                     end
                 end
                 WALK_FILE: begin
-                    if (fetch_pointer == tail_pointer && !fetch_pending) begin
+                    if (fetch_pointer == tail_pointer && !fetch_busy) begin
                         walk_state <= WALK_SKID;
                     end
                 end
@@ -392,39 +425,37 @@ module retry_scoreboard (
         end
     end
 
-    // Next entry for the grant arbiter: the entry at the grant pointer after this edge,
-    // taken from the register file's output when that entry lands at this edge. Both
-    // outcomes of this cycle's grant are registered and the registered grant picks one,
-    // so that the late grant reaches one flop rather than the list's read mux.
-    wire [7:0] item_at_grant = (fetch_pending && landed_pointer == grant_pointer)
-                             ? file_word[52:45] : flight[grant_pointer[3:0]][52:45];
-    wire [7:0] item_after_grant = (fetch_pending && landed_pointer == grant_after)
-                                ? file_word[52:45] : flight[grant_after[3:0]][52:45];
-    wire [7:0] unissued = tail_pointer - grant_pointer;
-    reg        next_ready;
-    reg        next_moved;
-    reg  [7:0] item_kept;
-    reg  [7:0] item_moved;
+    // Next entries for the grant arbiter: the entry at the grant pointer after this edge and
+    // the one behind it, each taken from the register file's output when it lands at this
+    // edge. The arbiter picks one with its own grant register, so the grant reaches no
+    // register here in its own cycle.
+    wire [7:0] item_at_mark = (fetch_pending && landed_pointer == grant_mark)
+                            ? file_word[52:45] : flight[grant_mark[3:0]][52:45];
+    wire [7:0] item_after_mark = (fetch_pending && landed_pointer == mark_after)
+                               ? file_word[52:45] : flight[mark_after[3:0]][52:45];
+    wire [7:0] unissued = tail_pointer - grant_mark;
+    reg        ready_at;
+    reg        ready_after;
+    reg  [7:0] item_at;
+    reg  [7:0] item_after;
 
     always @(posedge clk) begin
         if (reset) begin
-            next_ready <= 1'b0;
-            next_moved <= 1'b0;
+            ready_at <= 1'b0;
+            ready_after <= 1'b0;
         end else if (flush_ends) begin
-            next_ready <= 1'b0;
-            next_moved <= 1'b0;
+            ready_at <= 1'b0;
+            ready_after <= 1'b0;
         end else begin
-            next_ready <= grant_fire ? (grant_after != landed_next) : (grant_pointer != landed_next);
-            next_moved <= grant_fire;
+            ready_at <= grant_mark != landed_next;
+            ready_after <= (grant_mark != landed_next) & (mark_after != landed_next);
         end
     end
 
     always @(posedge clk) begin
-        item_kept <= item_at_grant;
-        item_moved <= item_after_grant;
+        item_at <= item_at_mark;
+        item_after <= item_after_mark;
     end
-
-    wire [7:0] next_item = next_moved ? item_moved : item_kept;
 
     // Outstanding reads, a cycle late. A late count errs towards more reads, because a
     // grant lowers the credit count at once, so the unsolicited-sector check stays safe.
@@ -436,9 +467,9 @@ module retry_scoreboard (
         end
     end
 
-    assign next_valid = (walk_state == WALK_IDLE) & next_ready;
-    assign next_queue = next_item[1:0];
-    assign next_position = next_item[7:2];
+    assign next_valid = {2{walk_state == WALK_IDLE}} & {ready_after, ready_at};
+    assign next_queue = {item_after[1:0], item_at[1:0]};
+    assign next_position = {item_after[7:2], item_at[7:2]};
     assign next_entry = grant_pointer[6:0];
     assign entry_room = ~occupancy[7];
 
