@@ -333,8 +333,10 @@ released with its ``poison`` bit. A queue has room for a reservation while
 fewer than 64 of its positions are reserved and not released, and a release
 makes room one cycle later.
 
-The register file is read only for a released position, at the edge that
-ends the cycle of the release, and ``cons_valid`` rises one edge later. For a
+The register files read the position at the pop pointer at every edge, so
+the release does not drive their read enable. The read at the edge that ends
+the cycle of a release is the released position's, the output stage takes
+only that one, and ``cons_valid`` rises one edge later. For a
 verdict that reaches the top verdict register at R+5 the read is at R+6 and
 ``cons_valid`` rises at R+7. The output stage is a head
 register with a two-entry skid behind it. A release is allowed only while the
@@ -1329,11 +1331,19 @@ outlines that the utilizations give are the partition's 99.36 x 49.68 um
 from a report, a review finding or a failing test, and the commit that makes
 it names that reason.
 
-The top's RTL changed once after the freeze, for two reasons from run
-top-009's setup report at SS. The grant no longer reaches the scoreboards in
-its own cycle (*Forktail-EDC design review*, DR-33 to DR-44), and every input
-of a scoreboard's register file comes from a flop beside the file. The first
-offers the arbiter the same entries in the same cycles as before. The second
-makes a prefetch land one edge later, which delays a channel's next grant
-only where its in-flight list has run dry, as after a flush. The partition is
-unchanged.
+The top's RTL changed after the freeze for reasons from the routed tops'
+setup reports at SS (runs top-009 and top-010):
+
+* The grant no longer reaches the scoreboards in its own cycle
+  (*Forktail-EDC design review*, DR-33 to DR-44). This offers the arbiter the
+  same entries in the same cycles as before.
+* Every input of a scoreboard's register file comes from a flop beside the
+  file. A prefetch then lands one edge later, which delays a channel's next
+  grant only where its in-flight list has run dry, as after a flush.
+* Each queue counts a reservation a cycle late, from its held copy, and adds
+  the held bit back wherever the count is read, so the count is read as
+  before.
+* The queue files' read enable is held high (see `Consumer queue`_).
+
+The bench's twelve runs give the same pops and responses before and after the
+last two changes. The partition is unchanged.

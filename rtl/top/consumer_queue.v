@@ -28,6 +28,8 @@ module consumer_queue (
     reg  [5:0]  pop_pointer;
     reg  [5:0]  pop_successor;
     reg  [6:0]  reserved_count;
+    reg         reserve_held;
+    wire [6:0]  reserved_now;
     reg         queue_occupied;
     reg         reserve_space_reg;
 
@@ -68,7 +70,7 @@ module consumer_queue (
 
             // Check the position lies between the pop and reservation pointers
             assign distance = slot_verdict_position[slot] - pop_pointer;
-            assign verdict_in_window[slot] = ({1'b0, distance} < reserved_count);
+            assign verdict_in_window[slot] = ({1'b0, distance} < reserved_now);
 
             assign verdict_at_head[slot] = verdict_valid[slot] & (slot_verdict_position[slot] == pop_pointer);
             assign verdict_at_successor[slot] = verdict_valid[slot] & (slot_verdict_position[slot] == pop_successor);
@@ -92,7 +94,6 @@ module consumer_queue (
     // the tag, so that the lane arbitration stays off the 64-position decode. The read
     // cannot be granted before its scoreboard entry has been prefetched, so no other event
     // reaches the position in that cycle.
-    reg         reserve_held;
     reg  [5:0]  reserve_held_position;
     reg  [9:0]  reserve_held_tag;
 
@@ -224,15 +225,20 @@ module consumer_queue (
     end
 
     // Advance pointers and count
-    // The flags are set from decoded counts so that the release only picks between them.
-    wire count_is_one = (reserved_count == 7'd1);
-    wire count_above_one = (reserved_count > 7'd1);
-    wire count_is_63 = (reserved_count == 7'd63);
-    wire count_is_64 = (reserved_count == 7'd64);
+    // The count takes each reservation a cycle late, from its held copy, and the held bit is
+    // added back wherever the count is read. The lane arbitration's late reservation then
+    // reaches only single gates ahead of flops. The flags are set from decoded counts so
+    // that the release only picks between them.
+    assign reserved_now = reserved_count + {6'd0, reserve_held};
+
+    wire count_is_one = (reserved_now == 7'd1);
+    wire count_above_one = (reserved_now > 7'd1);
+    wire count_is_63 = (reserved_now == 7'd63);
+    wire count_is_64 = (reserved_now == 7'd64);
     reg [6:0] reserved_count_next;
 
     always @(*) begin
-        case ({reserve_valid, release_head})
+        case ({reserve_held, release_head})
             2'b10:   reserved_count_next = reserved_count + 7'd1;
             2'b01:   reserved_count_next = reserved_count - 7'd1;
             default: reserved_count_next = reserved_count;
@@ -269,6 +275,9 @@ module consumer_queue (
     end
 
     // Sector storage
+    // The files read the pop pointer at every edge. The output stage takes the data only in
+    // the cycle after a release, so the other reads are never used, and the release stays
+    // off the files' read enable, which missed setup behind the files' clock lead.
     wire [255:0] read_data;
 
     regfile_64x64 u_regfile0 (
@@ -276,7 +285,7 @@ module consumer_queue (
         .write_enable  (write_valid),
         .write_address (write_position),
         .write_data    (write_data[63:0]),
-        .read_enable   (release_head),
+        .read_enable   (1'b1),
         .read_address  (pop_pointer),
         .read_data     (read_data[63:0])
     );
@@ -286,7 +295,7 @@ module consumer_queue (
         .write_enable  (write_valid),
         .write_address (write_position),
         .write_data    (write_data[127:64]),
-        .read_enable   (release_head),
+        .read_enable   (1'b1),
         .read_address  (pop_pointer),
         .read_data     (read_data[127:64])
     );
@@ -296,7 +305,7 @@ module consumer_queue (
         .write_enable  (write_valid),
         .write_address (write_position),
         .write_data    (write_data[191:128]),
-        .read_enable   (release_head),
+        .read_enable   (1'b1),
         .read_address  (pop_pointer),
         .read_data     (read_data[191:128])
     );
@@ -306,7 +315,7 @@ module consumer_queue (
         .write_enable  (write_valid),
         .write_address (write_position),
         .write_data    (write_data[255:192]),
-        .read_enable   (release_head),
+        .read_enable   (1'b1),
         .read_address  (pop_pointer),
         .read_data     (read_data[255:192])
     );
