@@ -15,7 +15,7 @@ puts "flat_timing: $mode mode, $corner corner, top $::env(TOP), partitions [expr
 
 # Table fields, filled in as the figures come
 set row [dict create setup - setup_tns - setup_failing - hold - hold_tns - hold_failing - trees - \
-    unconstrained - clock - registers - insertion - files - lead -]
+    classes - aside - counted - unconstrained - clock - registers - insertion - files - lead -]
 set problems {}
 
 # Record a failure and go on
@@ -29,15 +29,15 @@ proc problem {text} {
 proc finish {} {
     global mode corner report row problems
     set verdict [expr {[llength $problems] ? "FAIL" : "PASS"}]
-    set format "%-5s  %-6s  %8s  %9s  %6s  %8s  %9s  %6s  %6s  %6s  %-8s  %7s  %-23s  %-21s  %7s  %s"
+    set format "%-5s  %-6s  %8s  %9s  %6s  %8s  %9s  %6s  %6s  %-20s  %6s  %8s  %6s  %-8s  %7s  %-23s  %-21s  %7s  %s"
     set header [expr {![file exists $report] || [file size $report] == 0}]
     set out [open $report a]
     if {$header} {
-        puts $out [format $format mode corner setup "setup TNS" fail hold "hold TNS" fail trees uncon \
-            clock sinks "insertion min/mean/max" "files min/mean/max" lead verdict]
+        puts $out [format $format mode corner setup "setup TNS" fail hold "hold TNS" fail trees shift/idle/off/other \
+            aside counted uncon clock sinks "insertion min/mean/max" "files min/mean/max" lead verdict]
     }
-    puts $out [format $format $mode $corner {*}[lmap key {setup setup_tns setup_failing hold hold_tns \
-        hold_failing trees unconstrained clock registers insertion files lead} {dict get $row $key}] $verdict]
+    puts $out [format $format $mode $corner {*}[lmap key {setup setup_tns setup_failing hold hold_tns hold_failing \
+        trees classes aside counted unconstrained clock registers insertion files lead} {dict get $row $key}] $verdict]
     close $out
     if {[llength $problems]} {
         puts "flat_timing: [llength $problems] problems: [join $problems {; }]"
@@ -241,11 +241,52 @@ proc read_parasitics {} {
 set before [unannotated]
 read_parasitics
 
-# Read the constraints as sign-off does, with the tree built. The SDC takes the register
-# nearest the mean clock arrival as its port reference, so the wires must be in place first.
+# Find the first cells of each partition's clock trees
+set tree_entries {}
+foreach prefix $prefixes {
+    foreach pin {core_clk scan_clk dqa_clk dqb_clk edc_clk} {
+        set net [get_nets -quiet $prefix/$pin]
+        if {![llength $net]} {
+            problem "no net $prefix/$pin"
+            continue
+        }
+        foreach leaf [get_pins -quiet -of_objects $net] {
+            if {[region [get_full_name $leaf]] eq $prefix && [get_property $leaf direction] eq "input"} {
+                lappend tree_entries $leaf
+            }
+        }
+    }
+}
+if {[llength $problems]} {
+    finish
+}
+
+# Read the constraints as sign-off does, with the tree built. The SDC counts the port budgets
+# from the register nearest the mean clock arrival, and the top's SDC means the top's own
+# registers, because its layout holds each partition as a block. The partitions' trees are
+# cut while it is read, so that their registers take no part in that choice.
+if {[llength $tree_entries]} {
+    set_disable_timing $tree_entries
+}
 set ::clock_tree_built 1
-puts "flat_timing: reading $::env(SDC)"
+puts "flat_timing: reading $::env(SDC) with the clock cut at [llength $tree_entries] partition tree inputs"
 attempt read_sdc $::env(SDC)
+
+# Check that no partition register saw a clock while the port references were chosen
+set reached 0
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[region [get_full_name $pin]] ne "top"} {
+            incr reached
+        }
+    }
+}
+if {$reached} {
+    problem "$reached partition register clock pins were clocked while the SDC chose its port references"
+}
+if {[llength $tree_entries]} {
+    unset_disable_timing $tree_entries
+}
 set_propagated_clock [all_clocks]
 
 # Name the one clock that reaches a partition pin
@@ -273,17 +314,17 @@ proc partition_pins {prefix patterns} {
 }
 
 # Bound the paths between the clocks of two partition pins at 800 ps both ways, with no hold
-# check. Where one clock reaches both pins, leave those paths timed, because cutting a clock
-# to itself would also drop every check inside each tree.
+# check. Where one clock reaches both pins, as scan_clk does in shift mode, the paths between
+# the two trees stay timed, because one clock drives both trees in silicon too.
 set crossings {}
-set limited {}
+set shared {}
 proc mirror_crossing {prefix from to} {
-    global crossings limited
+    global crossings shared
     set first [pin_clock $prefix/$from]
     set second [pin_clock $prefix/$to]
     if {$first eq $second} {
-        lappend limited [list $prefix $from $to]
-        puts "flat_timing: limitation: $prefix/$from and $prefix/$to both carry $first, so the paths between their trees stay timed"
+        lappend shared [list $prefix $from $to]
+        puts "flat_timing: $prefix/$from and $prefix/$to both carry $first, so the paths between their trees are timed"
         return
     }
     foreach {launch capture} [list $first $second $second $first] {
@@ -396,7 +437,7 @@ foreach prefix $prefixes {
     }
 }
 puts "flat_timing: exceptions mirrored under [llength $prefixes] partitions: [llength $crossings] crossing bounds,\
- [llength $gray_buses] Gray pointer bounds, [llength $limited] crossings left timed, $resets PHY reset pins under the top's bound"
+ [llength $gray_buses] Gray pointer bounds, [llength $shared] crossings left timed, $resets PHY reset pins under the top's bound"
 
 # List the endpoints that no timing check reaches
 with_output_to_variable text {
@@ -471,7 +512,7 @@ proc clock_name {path property} {
 
 # Tell which partition pin a clock path comes in by, among those whose crossings stay timed
 set entries {}
-foreach item $limited {
+foreach item $shared {
     lassign $item prefix from to
     foreach pin [list $from $to] {
         set inside {}
@@ -526,76 +567,364 @@ proc describe {check path} {
         [expr {$prefix eq "" ? "" : "  between the trees of $prefix"}]
 }
 
-# Sum up each check over every endpoint. A path object lasts only until the next search, so
-# the worst path outside the limitation is kept as its description.
-dict set row trees 0
+# Sum up each check over every endpoint, keeping the worst failing path to each. A path
+# object lasts only until the next search, so its figures are copied out at once.
+set hold_failures {}
 foreach delay {max min} check {setup hold} {
     set worst [worst_slack -$delay]
     set total [total_negative_slack -$delay]
     set failing {}
-    set crossing {}
-    set trees {}
-    set worst_timed {}
     foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
-        if {[get_property $path slack] >= 0} {
+        set slack [get_property $path slack]
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {$slack >= 0 || ([dict exists $failing $endpoint] && [dict get $failing $endpoint slack] <= $slack)} {
             continue
         }
-        set endpoint [get_full_name [get_property $path endpoint]]
-        dict set failing $endpoint 1
-        if {[clock_name $path startpoint_clock] ne [clock_name $path endpoint_clock]} {
-            dict set crossing $endpoint 1
-        }
-        set prefix [between_trees $path]
-        if {$prefix ne ""} {
-            dict set trees $endpoint [list $prefix [get_property $path endpoint]]
-        } elseif {![llength $worst_timed] || [get_property $path slack] < [lindex $worst_timed 0]} {
-            set worst_timed [list [get_property $path slack] $endpoint [describe $check $path]]
-        }
-    }
-
-    # Count an endpoint there only if every failing path to it runs between the trees
-    dict for {endpoint item} $trees {
-        foreach path [find_timing_paths -to [lindex $item 1] -path_delay $delay -slack_max 0 \
-                -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
-            if {[get_property $path slack] < 0 && [between_trees $path] eq ""} {
-                dict unset trees $endpoint
-                if {![llength $worst_timed] || [get_property $path slack] < [lindex $worst_timed 0]} {
-                    set worst_timed [list [get_property $path slack] $endpoint [describe $check $path]]
-                }
-                break
-            }
-        }
-    }
-    set by_partition {}
-    dict for {endpoint item} $trees {
-        dict incr by_partition [lindex $item 0]
+        dict set failing $endpoint [dict create pin [get_property $path endpoint] slack $slack \
+            start [get_full_name [get_property $path startpoint]] launch [clock_name $path startpoint_clock] \
+            capture [clock_name $path endpoint_clock] trees [between_trees $path]]
     }
     if {abs($worst) > 1e20} {
         problem "no $check paths are timed"
         continue
     }
+
+    # Count the failures between two clocks and between the two trees of a partition
+    set crossing 0
+    set by_partition {}
+    dict for {endpoint failure} $failing {
+        if {[dict get $failure launch] ne [dict get $failure capture]} {
+            incr crossing
+        }
+        if {[dict get $failure trees] ne ""} {
+            dict incr by_partition [dict get $failure trees]
+        }
+    }
+    set trees [tcl::mathop::+ 0 {*}[dict values $by_partition]]
     dict set row $check [format %.1f $worst]
     dict set row ${check}_tns [format %.1f $total]
     dict set row ${check}_failing [dict size $failing]
-    dict incr row trees [dict size $trees]
     puts [format "flat_timing: %-5s worst %8.1f ps  TNS %9.1f ps  failing endpoints %d, %d of them between two clocks, %d between the two trees of a partition" \
-        $check $worst $total [dict size $failing] [dict size $crossing] [dict size $trees]]
+        $check $worst $total [dict size $failing] $crossing $trees]
     foreach prefix [lsort [dict keys $by_partition]] {
-        set count [dict get $by_partition $prefix]
-        puts "flat_timing: limitation: $count $check failures in $prefix run between its two trees, which one clock drives here"
+        puts "flat_timing: $check failures between the two trees of $prefix: [dict get $by_partition $prefix]"
     }
-    if {$worst < 0} {
+    if {$check eq "hold"} {
+        dict set row trees $trees
+    }
+
+    # Leave shift hold to the sorting below, which sets aside what shift never captures
+    if {$check eq "hold" && $mode eq "shift"} {
+        set hold_failures $failing
+        if {$worst < 0 && ![dict size $failing]} {
+            problem "hold slack [format %.1f $worst] ps, and no failing endpoint was found"
+        }
+    } elseif {$worst < 0} {
         problem "$check slack [format %.1f $worst] ps"
     }
 
-    # Name the worst three paths, and the worst failing one that no limitation explains
-    set named {}
+    # Name the worst three paths
     foreach path [lrange [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 3 -endpoint_path_count 1] 0 2] {
-        lappend named [get_full_name [get_property $path endpoint]]
         puts [describe $check $path]
     }
-    if {[dict size $trees] && [llength $worst_timed] && [lindex $worst_timed 1] ni $named} {
-        puts [lindex $worst_timed 2]
+}
+if {$mode ne "shift"} {
+    dict set row counted [dict get $row hold]
+}
+
+# Name the registers that the port budgets count from, on the worst hold paths of the ports.
+# The SDC has to have taken them among the top's own registers.
+proc port_reference {args} {
+    with_output_to_variable text {
+        report_checks {*}$args -path_delay min -format full_clock_expanded
+    }
+    set candidate ""
+    foreach line [split $text \n] {
+        if {[regexp {clock \S+ \((rise|fall) edge\)} $line]} {
+            set candidate ""
+        } elseif {[regexp {^\s*(-?[\d.]+\s+)+[v^]\s+(\S+)\s+\(\S+\)$} $line -> delay pin]} {
+            set candidate $pin
+        } elseif {[regexp {(input|output) external delay} $line]} {
+            return $candidate
+        }
+    }
+    return ""
+}
+set references {}
+foreach {side option ports} [list input -from [all_inputs] output -to [all_outputs]] {
+    set sampled {}
+    foreach path [find_timing_paths $option $ports -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1] {
+        lappend sampled [get_property $path [expr {$side eq "input" ? "startpoint" : "endpoint"}]]
+    }
+    foreach port [lsort -unique $sampled] {
+        set reference [port_reference $option $port]
+        if {$reference ne ""} {
+            dict lappend references $reference "$side [get_full_name $port]"
+        }
+    }
+}
+dict for {reference ports} $references {
+    puts "flat_timing: port reference [region $reference] $reference, for [llength $ports] of the sampled ports ([lindex $ports 0] among them)"
+    if {[region $reference] ne "top"} {
+        problem "the budgets of [join $ports {, }] count from $reference, a register of [region $reference]"
+    }
+}
+if {![dict size $references]} {
+    puts "flat_timing: port reference none among the ports sampled"
+}
+
+# Gather what a driver reaches through buffers and inverters: the SI pins of flops and the top's outputs
+proc scan_loads {driver} {
+    global flops
+    set found {}
+    set passed {}
+    set pending [list $driver]
+    while {[llength $pending]} {
+        set net [get_nets -quiet -of_objects [lindex $pending end]]
+        set pending [lrange $pending 0 end-1]
+        if {![llength $net]} {
+            continue
+        }
+        set iterator [[lindex $net 0] connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set load [$iterator next]
+            if {[$load is_top_level_port]} {
+                if {[get_property $load direction] eq "output"} {
+                    lappend found port [get_full_name $load]
+                }
+                continue
+            }
+            if {[get_property $load direction] ne "input"} {
+                continue
+            }
+            set cell [$load instance]
+            if {[dict exists $flops $cell]} {
+                if {[get_property $load lib_pin_name] eq "SI"} {
+                    lappend found flop $cell
+                }
+            } elseif {![dict exists $passed $cell]} {
+                set master [get_lib_cells -of_objects $cell]
+                if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+                    dict set passed $cell 1
+                    lappend pending {*}[get_pins -of_objects $cell -filter "direction == output"]
+                }
+            }
+        }
+        $iterator finish
+    }
+    return $found
+}
+
+# Tell whether a flop's SE pin is held at 1 in this mode
+proc scan_enabled {cell} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "SE"} {
+            if {[catch {sta::pin_sim_logic_value $pin} value]} {
+                problem "the logic value of [get_full_name $pin] can't be read: $value"
+                return 0
+            }
+            return [expr {$value eq "1"}]
+        }
+    }
+    return 0
+}
+
+if {$mode eq "shift"} {
+    # Trace the chains from the top's inputs. A flop is on a chain when the chain drives its
+    # SI pin, and the ports that the last flop of a chain reaches are its scan outputs.
+    set flops {}
+    foreach cell [all_registers -edge_triggered -cells] {
+        dict set flops $cell 1
+    }
+    set chain_of {}
+    set lengths {}
+    set successors {}
+    set outputs_of {}
+    foreach port [all_inputs] {
+        set head [get_full_name $port]
+        set work [list [list "" $port]]
+        while {[llength $work]} {
+            lassign [lindex $work end] from driver
+            set work [lrange $work 0 end-1]
+            foreach {kind load} [scan_loads $driver] {
+                if {$kind eq "port"} {
+                    if {$from ne ""} {
+                        dict lappend outputs_of $from $load
+                    }
+                    continue
+                }
+                if {$from ne ""} {
+                    dict incr successors $from
+                }
+                if {![dict exists $chain_of $load]} {
+                    dict set chain_of $load $head
+                    dict incr lengths $head
+                    foreach output [get_pins -of_objects $load -filter "direction == output"] {
+                        lappend work [list $load $output]
+                    }
+                }
+            }
+        }
+    }
+    set scan_outputs {}
+    dict for {flop head} $chain_of {
+        if {![dict exists $successors $flop] && [dict exists $outputs_of $flop]} {
+            foreach port [dict get $outputs_of $flop] {
+                dict set scan_outputs $port $head
+            }
+        }
+    }
+    puts "flat_timing: scan chains [dict size $lengths], [dict size $chain_of] of [dict size $flops] edge-triggered registers on them, [dict size $scan_outputs] scan outputs"
+
+    # Check that the scan shift simulation passed on the same chains as traced here, because
+    # it backs setting D pins aside
+    set evidence [setting SCAN_EVIDENCE]
+    set doubt ""
+    set simulated ""
+    if {$evidence eq ""} {
+        set doubt "SCAN_EVIDENCE names no scan shift simulation"
+    } elseif {![file readable $evidence/sim.log] || ![file readable $evidence/chains.txt]} {
+        set doubt "$evidence holds no sim.log and chains.txt of a scan shift simulation"
+    } else {
+        set channel [open $evidence/sim.log]
+        foreach line [split [read $channel] \n] {
+            regexp {^scan_shift: PASS, (\d+) flops on (\d+) chains$} $line -> simulated
+        }
+        close $channel
+        set channel [open $evidence/chains.txt]
+        set listed {}
+        foreach line [split [string trim [read $channel]] \n] {
+            if {![regexp {^(\d+) (\d+) [01]$} $line -> chain count]} {
+                set doubt "unparsed line in $evidence/chains.txt: $line"
+                break
+            }
+            dict set listed $chain $count
+        }
+        close $channel
+        if {$doubt eq "" && $simulated eq ""} {
+            set doubt "the scan shift simulation in $evidence did not pass"
+        }
+        if {$doubt eq "" && ($simulated != [dict size $chain_of] || [dict size $listed] != [dict size $lengths])} {
+            set doubt "the scan shift simulation in $evidence passed $simulated flops on [dict size $listed] chains, and [dict size $chain_of] flops on [dict size $lengths] chains are traced here"
+        }
+        dict for {chain count} [expr {$doubt eq "" ? $listed : {}}] {
+            set traced [expr {[dict exists $lengths "scan_in\[$chain\]"] ? [dict get $lengths "scan_in\[$chain\]"] : 0}]
+            if {$traced != $count} {
+                set doubt "chain $chain holds $count flops in the scan shift simulation in $evidence and $traced here"
+                break
+            }
+        }
+    }
+    if {$doubt eq ""} {
+        puts "flat_timing: evidence: the scan shift simulation in $evidence passed, $simulated flops on [dict size $listed] chains, the same chains as traced here"
+    } else {
+        puts "flat_timing: evidence: none, because $doubt"
+    }
+
+    # Sort the failing hold endpoints. The SI pin of a chain flop and a scan output end a shift
+    # path. A chain flop ignores its D pin while its SE pin is held at 1. A register off the
+    # chains captures in shift. Any other pin counts as well.
+    set registers {}
+    foreach cell [all_registers -cells] {
+        dict set registers $cell 1
+    }
+    set classes [dict create shift 0 idle 0 capture 0 other 0]
+    set sorted {}
+    dict for {endpoint failure} $hold_failures {
+        set pin [dict get $failure pin]
+        set chain "-"
+        if {[$pin is_top_level_port]} {
+            set class other
+            if {[dict exists $scan_outputs $endpoint]} {
+                set class shift
+                set chain [dict get $scan_outputs $endpoint]
+            }
+        } else {
+            set cell [$pin instance]
+            set name [get_property $pin lib_pin_name]
+            if {[dict exists $chain_of $cell]} {
+                set chain [dict get $chain_of $cell]
+                if {$name eq "SI"} {
+                    set class shift
+                } elseif {$name eq "D" && [scan_enabled $cell]} {
+                    set class idle
+                } else {
+                    set class other
+                }
+            } elseif {[dict exists $registers $cell]} {
+                set class capture
+            } else {
+                set class other
+            }
+        }
+        dict incr classes $class
+        lappend sorted [list [dict get $failure slack] $class $endpoint [dict get $failure start] $chain \
+            [expr {[dict get $failure trees] eq "" ? "-" : [dict get $failure trees]}]]
+    }
+    set sorted [lsort -real -index 0 $sorted]
+    set aside [expr {$doubt eq "" ? [dict get $classes idle] : 0}]
+    set counted [expr {[dict size $hold_failures] - $aside}]
+    set unproven [expr {[dict get $classes idle] - $aside}]
+    dict set row classes [join [dict values $classes] /]
+    dict set row aside $aside
+    puts "flat_timing: shift hold: [dict size $hold_failures] failing endpoints, [dict get $classes shift] on shift paths,\
+ [dict get $classes idle] on D pins of scan flops, [dict get $classes capture] on registers off the chains, [dict get $classes other] others"
+
+    # List every failing endpoint in the report and the log
+    set hold_report [setting HOLD_REPORT]
+    if {$hold_report eq ""} {
+        problem "HOLD_REPORT names no file for the failing endpoints"
+    } elseif {[catch {
+        set header [expr {![file exists $hold_report] || [file size $hold_report] == 0}]
+        set out [open $hold_report a]
+        if {$header} {
+            puts $out [format "%-6s  %-7s  %-6s  %8s  %-13s  %-10s  %s  %s" corner class action slack chain trees endpoint start]
+        }
+        foreach item $sorted {
+            lassign $item slack class endpoint start chain trees
+            set action [expr {$class eq "idle" && $aside ? "aside" : "fails"}]
+            puts $out [format "%-6s  %-7s  %-6s  %8.1f  %-13s  %-10s  %s  %s" $corner $class $action $slack $chain $trees $endpoint $start]
+        }
+        close $out
+    } message]} {
+        problem "the failing endpoints can't be written to $hold_report: $message"
+    }
+    foreach item $sorted {
+        lassign $item slack class endpoint start chain trees
+        set action [expr {$class eq "idle" && $aside ? "aside" : "fails"}]
+        puts [format "flat_timing:   %-5s %-7s %8.1f ps  %s  from %s" $action $class $slack $endpoint $start]
+    }
+
+    # Give the reason for every endpoint set aside, or count the D pins too where no evidence holds
+    if {$aside} {
+        puts "flat_timing: set aside: $aside hold failures on the D pins of scan flops, named above and in $hold_report.\
+ Each of these flops is on a chain, which drives its SI pin, and its SE pin is held at 1 in shift mode, so the flop\
+ takes SI and never captures D while scan_en is 1. The evidence is the gate-level scan shift simulation of\
+ checks-scan-top (scripts/scan_shift.sh) in $evidence, which shifted through all $simulated flops of these chains and passed."
+    }
+    if {$unproven} {
+        puts "flat_timing: $unproven hold failures on the D pins of scan flops count, because there is no evidence to set them aside"
+    }
+    if {$counted} {
+        problem "$counted shift hold failures count: [dict get $classes shift] on shift paths,\
+ [dict get $classes capture] on registers off the chains, [dict get $classes other] others, $unproven on D pins with no evidence"
+    }
+
+    # Find the worst hold slack among the endpoints that count
+    set kept {}
+    foreach item $sorted {
+        if {!$aside || [lindex $item 1] ne "idle"} {
+            dict set kept [lindex $item 2] 1
+        }
+    }
+    dict set row counted -
+    foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count [expr {$aside + 1}] -endpoint_path_count 1] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {!$aside || [dict exists $kept $endpoint] || ![dict exists $hold_failures $endpoint]} {
+            dict set row counted [format %.1f [get_property $path slack]]
+            puts [format "flat_timing: hold  counted worst %8.1f ps at %s" [get_property $path slack] $endpoint]
+            break
+        }
     }
 }
 
