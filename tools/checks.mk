@@ -11,7 +11,7 @@ CHECKS_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/l
 CHECKS_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 CHECKS_SIMULATE := $(SIM) sim
 
-.PHONY: checks checks-gray checks-scan checks-four-state checks-targets
+.PHONY: checks checks-gray checks-scan checks-four-state checks-targets pin-order
 
 checks: checks-gray checks-scan checks-four-state checks-targets checks-scan-top checks-flat-timing
 
@@ -33,17 +33,27 @@ gray_libs =
 gray_ready := $(CHANNEL_STAMPS)/final.done
 endif
 
+# The top's report is also written as RST by the last session. GRAY_RUN names the
+# layout's run in it, for example GRAY_RUN=top-009, and only a named run's report
+# goes to doc/, so that the checks of an unnamed build leave the documents alone.
+gray_named := $(GRAY_RUN)
+GRAY_RST ?= $(if $(filter top,$(GRAY_LEVEL)),$(if $(gray_named),doc,$(CHECKS)/gray)/gray_report.rst)
+GRAY_RUN ?= unnamed, from $(GRAY_TOP_RESULTS)
+gray_command = $(strip make checks-gray GRAY_LEVEL=$(GRAY_LEVEL) $(foreach variable,GRAY_TOP_RESULTS CHANNEL_RESULTS GRAY_RUN,\
+	$(if $(filter command line,$(origin $(variable))),$(variable)=$($(variable)))))
+gray_report = RST=$(GRAY_RST) RUN='$(GRAY_RUN)' COMMIT=$(shell git rev-parse --short HEAD) COMMAND="$(gray_command)"
+
 gray_corner = CORNER=$(1) LIBS="$(call asap7_libs,R,$(2)) $(call asap7_libs,L,$(2)) $(gray_libs)" \
-	TABLE=$(CHECKS)/gray/gray_skew.txt $(gray_inputs) \
+	TABLE=$(CHECKS)/gray/gray_skew.txt $(gray_inputs) $(3) \
 	$(PNR) -exit scripts/gray_skew.tcl > $(CHECKS)/gray/$(1).log 2>&1 || status=1; \
 	grep -E "^(gray_skew|PASS|FAIL)" $(CHECKS)/gray/$(1).log || tail -5 $(CHECKS)/gray/$(1).log;
 
 checks-gray: $(gray_ready)
 	@mkdir -p $(CHECKS)/gray
-	@rm -f $(CHECKS)/gray/gray_skew.txt
+	@rm -f $(CHECKS)/gray/gray_skew.txt $(CHECKS)/gray/gray_skew.tsv
 	@status=0; \
 	$(call gray_corner,slow,SS) \
-	$(call gray_corner,fast,FF) \
+	$(call gray_corner,fast,FF,$(if $(GRAY_RST),$(gray_report))) \
 	echo "checks-gray: table in $(CHECKS)/gray/gray_skew.txt"; \
 	cat $(CHECKS)/gray/gray_skew.txt; \
 	$(if $(filter channel,$(GRAY_LEVEL)),echo "checks-gray: channels 0 to 3 are copies of this hardened layout and share its six buses";) \
@@ -111,9 +121,13 @@ checks-scan-top: $(SCAN_TOP)/forktail_$(SCAN_TOP_STAGE).v $(SCAN_TOP_PARTITION)
 # routed parasitics, in both modes at both corners, one session each. Before
 # the top is routed, name a stage's netlist and leave out the top's parasitics,
 # for example FLAT_TOP_NETLIST=build/checks/flat/forktail_4_cts.v FLAT_TOP_SPEF=
+# Shift mode lists every failing hold endpoint in shift_hold.txt. It sets a D
+# pin of a scan flop aside only on a passing scan shift simulation of the same
+# chains, which checks-scan-top makes of the same layout beforehand.
 FLAT_TOP_RESULTS ?= $(CURDIR)/build/top/orfs/results/$(PLATFORM)/forktail/base
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
+FLAT_SCAN_EVIDENCE ?= $(if $(filter $(FLAT_TOP_RESULTS),$(SCAN_TOP_RESULTS)),$(SCAN_TOP))
 FLAT_THREADS ?= 4
 FLAT := $(CHECKS)/flat
 
@@ -131,16 +145,18 @@ flat_session = echo "checks-flat-timing: $(1) mode, $(2) corner"; \
 	LIBS="$(call asap7_libs,R,$(3)) $(call asap7_libs,L,$(3)) $(CHECKS_MACRO_LIBS)" \
 	NETLISTS="$(CHANNEL_RESULTS)/6_final.v $(FLAT_TOP_NETLIST)" TOP=forktail SPEF=$(FLAT_TOP_SPEF) \
 	PARTITION_SPEF=$(CHANNEL_RESULTS)/6_final.spef PREFIXES="u_channel0 u_channel1 u_channel2 u_channel3" \
-	REPORT=$(FLAT)/flat_timing.txt \
+	REPORT=$(FLAT)/flat_timing.txt HOLD_REPORT=$(FLAT)/shift_hold.txt SCAN_EVIDENCE=$(FLAT_SCAN_EVIDENCE) \
 	$(PNR) -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1 || status=1; \
-	grep -E "^flat_timing: (parasitics|exceptions|limitation|unconstrained|setup|hold|clock|[0-9]+ problems)|^(PASS|FAIL) " $(FLAT)/$(1)_$(2).log | \
+	grep -E "^flat_timing: (parasitics|exceptions|port reference|unconstrained|setup|hold|clock|scan chains|evidence|shift hold|set aside|[0-9]+ problems)|^(PASS|FAIL) " $(FLAT)/$(1)_$(2).log | \
 		grep -v " worst .* ps$$"; \
 	grep -qx "PASS flat_timing: $(1) $(2)" $(FLAT)/$(1)_$(2).log || status=1; \
-	grep -qE "^(PASS|FAIL) flat_timing" $(FLAT)/$(1)_$(2).log || tail -5 $(FLAT)/$(1)_$(2).log;
+	grep -qE "^(PASS|FAIL) flat_timing" $(FLAT)/$(1)_$(2).log || { tail -5 $(FLAT)/$(1)_$(2).log; \
+		echo "$(1)  $(2)  no verdict, the session ended early, see $(FLAT)/$(1)_$(2).log" >> $(FLAT)/flat_timing.txt; };
 
 checks-flat-timing: $(filter $(FLAT)/%,$(FLAT_TOP_NETLIST))
 	@mkdir -p $(FLAT)
-	@rm -f $(FLAT)/flat_timing.txt
+	@rm -f $(FLAT)/flat_timing.txt $(FLAT)/shift_hold.txt
+	@$(if $(FLAT_SCAN_EVIDENCE),,echo "checks-flat-timing: no scan shift evidence, because checks-scan-top reads $(SCAN_TOP_RESULTS)")
 	@status=0; \
 	$(call flat_session,func,slow,SS) \
 	$(call flat_session,func,fast,FF) \
@@ -148,4 +164,29 @@ checks-flat-timing: $(filter $(FLAT)/%,$(FLAT_TOP_NETLIST))
 	$(call flat_session,shift,fast,FF) \
 	echo "checks-flat-timing: table in $(FLAT)/flat_timing.txt"; \
 	cat $(FLAT)/flat_timing.txt; \
+	[ ! -s $(FLAT)/shift_hold.txt ] || echo "checks-flat-timing: failing shift hold endpoints in $(FLAT)/shift_hold.txt"; \
+	exit $$status
+
+# Pin order along the PHY edges and the scan chains of both routed levels, as RST
+# tables for the integration guide. PIN_ORDER_TOP_RUN and PIN_ORDER_CHANNEL_RUN
+# name the layouts' runs in them.
+PIN_ORDER_TOP_RESULTS ?= $(CURDIR)/build/top/orfs/results/$(PLATFORM)/forktail/base
+PIN_ORDER_CHANNEL_LEF ?= $(CURDIR)/build/channel/views/read_channel.lef
+PIN_ORDER_TOP_RUN ?= unnamed, from $(PIN_ORDER_TOP_RESULTS)
+PIN_ORDER_CHANNEL_RUN ?= unnamed, from $(CHANNEL_RESULTS)
+PIN_ORDER := $(CHECKS)/pin_order
+pin_order_command = $(strip make pin-order $(foreach variable,PIN_ORDER_TOP_RESULTS CHANNEL_RESULTS PIN_ORDER_CHANNEL_LEF \
+	PIN_ORDER_TOP_RUN PIN_ORDER_CHANNEL_RUN,$(if $(filter command line,$(origin $(variable))),$(variable)=$($(variable)))))
+
+pin_order_session = echo "pin-order: $(1)"; \
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(3)" DEF=$(2) RST=doc/pin_order_$(1).rst SCAN_RST=doc/pin_order_$(1)_scan.rst RUN='$(4)' \
+	COMMIT=$(shell git rev-parse --short HEAD) COMMAND="$(pin_order_command)" \
+	$(OPENROAD) -exit -no_splash scripts/pin_order.tcl > $(PIN_ORDER)/$(1).log 2>&1 || status=1; \
+	grep -E "^pin_order:|Error" $(PIN_ORDER)/$(1).log || tail -5 $(PIN_ORDER)/$(1).log;
+
+pin-order:
+	@mkdir -p $(PIN_ORDER)
+	@status=0; \
+	$(call pin_order_session,channel,$(CHANNEL_RESULTS)/6_final.def,,$(PIN_ORDER_CHANNEL_RUN)) \
+	$(call pin_order_session,top,$(PIN_ORDER_TOP_RESULTS)/6_final.def,$(CHECKS_MACRO_LEFS) $(PIN_ORDER_CHANNEL_LEF),$(PIN_ORDER_TOP_RUN)) \
 	exit $$status

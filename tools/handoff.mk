@@ -32,7 +32,7 @@ $(channel_view_files) &: $(CHANNEL_STAMPS)/final.done flow/read_channel/views.tc
 
 # Partition
 handoff-channel: $(addprefix $(HANDOFF_CHANNEL)/read_channel,.gds .lef _slow.lib _fast.lib _typical.lib \
-		.v .spef .func.sdc .shift.sdc)
+		.v .spef .func.sdc .shift.sdc .odb)
 	@echo "handoff: $(words $^) views of read_channel in $(HANDOFF_CHANNEL)"
 
 $(HANDOFF_CHANNEL)/read_channel.gds: $(CHANNEL_STAMPS)/final.done
@@ -43,6 +43,9 @@ $(HANDOFF_CHANNEL)/read_channel.v: $(CHANNEL_STAMPS)/final.done
 
 $(HANDOFF_CHANNEL)/read_channel.spef: $(CHANNEL_STAMPS)/final.done
 	$(call handoff_copy,$(CHANNEL_RESULTS)/6_final.spef)
+
+$(HANDOFF_CHANNEL)/read_channel.odb: $(CHANNEL_STAMPS)/final.done
+	$(call handoff_copy,$(CHANNEL_RESULTS)/6_final.odb)
 
 $(HANDOFF_CHANNEL)/read_channel.lef: $(CHANNEL)/views/read_channel.lef
 	$(call handoff_copy,$<)
@@ -56,7 +59,8 @@ $(HANDOFF_CHANNEL)/read_channel.func.sdc $(HANDOFF_CHANNEL)/read_channel.shift.s
 	$(call handoff_copy,$<)
 
 # Top
-handoff-top: $(addprefix $(HANDOFF_TOP)/forktail,.gds .lef .v .spef .func.sdc .shift.sdc)
+handoff-top: $(addprefix $(HANDOFF_TOP)/forktail,.gds .lef _slow.lib _fast.lib _typical.lib \
+		.v .spef .func.sdc .shift.sdc .odb)
 	@echo "handoff: $(words $^) views of forktail in $(HANDOFF_TOP)"
 
 $(HANDOFF_TOP)/forktail.gds: $(TOP_STAMPS)/final.done
@@ -67,6 +71,9 @@ $(HANDOFF_TOP)/forktail.v: $(TOP_STAMPS)/final.done
 
 $(HANDOFF_TOP)/forktail.spef: $(TOP_STAMPS)/final.done
 	$(call handoff_copy,$(TOP_RESULTS)/6_final.spef)
+
+$(HANDOFF_TOP)/forktail.odb: $(TOP_STAMPS)/final.done
+	$(call handoff_copy,$(TOP_RESULTS)/6_final.odb)
 
 $(HANDOFF_TOP)/forktail.func.sdc $(HANDOFF_TOP)/forktail.shift.sdc: \
 		$(HANDOFF_TOP)/forktail.%.sdc: constraints/forktail.%.sdc
@@ -81,3 +88,44 @@ $(HANDOFF_TOP)/forktail.lef: $(TOP_STAMPS)/final.done
 		|| { tail -20 $(HANDOFF)/logs/forktail_lef.log; exit 1; }
 	@test -s $@.new || { echo "handoff: no abstract written, see $(HANDOFF)/logs/forktail_lef.log"; exit 1; }
 	@mv $@.new $@
+
+# Timing views of the routed top, each corner in its own session, from the
+# functional constraints without the driving cells. The partitions come in
+# by their views of the same corner, and the register files by their typical one.
+HANDOFF_THREADS ?= 4
+handoff_corner_slow := SS
+handoff_corner_fast := FF
+handoff_corner_typical := TT
+
+$(foreach corner,slow fast typical,$(HANDOFF_TOP)/forktail_$(corner).lib): $(HANDOFF_TOP)/forktail_%.lib: \
+		$(TOP_STAMPS)/final.done flow/forktail/views.tcl $(TOP_SDC) $(CHANNEL_VIEWS)/read_channel_%.lib
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	@test -s $(TOP_RESULTS)/6_final.odb || { echo "handoff: $(TOP_RESULTS)/6_final.odb is missing or empty"; exit 1; }
+	grep -v '^set_driving_cell' $(TOP_SDC) > $(HANDOFF)/logs/forktail_$*.sdc
+	CORNER=$* LIBS="$(call asap7_libs,R,$(handoff_corner_$*)) $(call asap7_libs,L,$(handoff_corner_$*)) \
+		$(TOP_MACRO_LIBS) $(CHANNEL_VIEWS)/read_channel_$*.lib" \
+	DATABASE=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC=$(HANDOFF)/logs/forktail_$*.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) OUT=$@.new \
+	$(PNR) -threads $(HANDOFF_THREADS) -exit flow/forktail/views.tcl > $(HANDOFF)/logs/forktail_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/forktail_$*.log; exit 1; }
+	@test -s $@.new || { echo "handoff: no view written, see $(HANDOFF)/logs/forktail_$*.log"; exit 1; }
+	@grep "^views:" $(HANDOFF)/logs/forktail_$*.log
+	@mv $@.new $@
+
+# Outline picture of the routed top for the documents. Labels and highlights
+# are drawn only while the GUI is up, so OpenROAD runs it with -gui on the
+# offscreen platform. OUTLINE_RUN names the layout's run in the picture.
+OUTLINE_TOP_RESULTS ?= $(TOP_RESULTS)
+OUTLINE_CHANNEL_LEF ?= $(CHANNEL_LEF)
+OUTLINE_RUN ?= unnamed
+OUTLINE_PNG ?= doc/images/forktail_outline.png
+
+.PHONY: top-outline-image
+
+top-outline-image: flow/forktail/picture_outline.tcl
+	@mkdir -p $(HANDOFF)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(OUTLINE_CHANNEL_LEF)" \
+	PICTURE_DEF=$(OUTLINE_TOP_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/$(OUTLINE_PNG) PICTURE_RUN=$(OUTLINE_RUN) \
+		$(OPENROAD) -gui -exit -no_splash flow/forktail/picture_outline.tcl > $(HANDOFF)/logs/outline_picture.log 2>&1 \
+		|| { tail -5 $(HANDOFF)/logs/outline_picture.log; exit 1; }
+	@grep "^picture:" $(HANDOFF)/logs/outline_picture.log
