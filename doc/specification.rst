@@ -887,11 +887,18 @@ ends on the first stage of a synchronizer.
      - the top's own core registers
 
 The scan ports are declared in the RTL with their outputs tied low, and the
-chains are stitched by location after placement. The top passes each
-channel's ``scan_out`` to ``scan_out[6c+5:6c]``, and ``scan_out[27:24]`` are
-its own chains. In ``shift`` mode each timed port is budgeted at 4.0 ns in and
-out against ``scan_clk``, and the top's core clock mux hands the partitions
-``scan_clk`` on their ``core_clk`` pin.
+chains are stitched by location after a first global placement. The top passes
+each channel's ``scan_out`` to ``scan_out[6c+5:6c]``, and ``scan_out[27:24]``
+are its own chains. Each of the top's chains takes a quarter of its flops,
+west to east in the order of the chains' pins, and keeps the flops behind each
+clock gate together, so that it enters each gate's branch of the clock tree
+once. A chain runs in a serpentine over bands of eight rows from the end
+nearer its scan input, and it ends at the flop nearest its scan output. In
+``shift`` mode each timed port is budgeted at 4.0 ns in and out against
+``scan_clk``, and the top's core clock mux hands the partitions ``scan_clk``
+on their ``core_clk`` pin. The mux takes ``scan_clk`` straight from a buffer
+of its own, as it takes ``core_clk``, so that the top's registers are clocked
+at about the same time in both modes.
 
 
 Floorplan
@@ -1013,10 +1020,60 @@ partitions are 9.48 um wide, within the specification's 12 um. Their rows
 get tap cells (sign-off's wells check passes there in run top-006), and the
 placer may use them. No signal needs to
 cross them, since each partition's PHY pins face the die edge and its other
-pins face north. The crossbar and the grant arbiter sit
+pins face north. Only the scan wires of channels 0 and 1 run down the
+channel east of their partition to the south edge. The crossbar and the grant
+arbiter sit
 centrally just north of the partitions, so that the credit-and-grant cycle and
 the four 256-bit buses stay short. The verdict registers sit beside the queue
 logic. Signals use up to M7 and cross the partitions on M6 and M7.
+
+Each port stands on the edge that faces its neighbour, and each scan chain's
+ports stand on the edge nearest its partition or its flops. A partition has
+its scan ports in the middle of its north edge, and a PHY chain's output
+leaves it about 450 ps after the partition's clock pin at SS. The output
+therefore meets its 800 ps bound only at a nearby edge. The pin-side check of
+``make checks-targets`` holds every port to the edge given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``ch{c}_*``
+     - south, channel 3 on the notch's north edge
+     - below the partition pin that each reaches
+   * - ``sched_*``
+     - west
+     - upper half, lane by lane, then the responses
+   * - ``core_clk``
+     - west
+     - the middle, beside the core clock mux
+   * - ``core_rst_n``, ``test_mode``, ``scan_clk``, ``scan_en``
+     - west
+     - just below ``core_clk``
+   * - ``cons_*``
+     - north
+     - over the pin channels of their queue's register files
+   * - ``scan_in[11:0]``, ``scan_out[11:0]`` (channels 0 and 1)
+     - south
+     - in the routing channel east of their partition
+   * - ``scan_in[17:12]``, ``scan_out[17:12]`` (channel 2)
+     - the notch's west edge
+     - its top 7 um
+   * - ``scan_in[23:18]``, ``scan_out[23:18]`` (channel 3)
+     - east
+     - just above channel 3
+   * - ``scan_in[24]``, ``scan_out[24]``
+     - west
+     - just below the test ports
+   * - ``scan_in[26:25]``, ``scan_out[26:25]``
+     - north
+     - between queue groups 1 and 2 (chain 25) and groups 2 and 3 (chain 26)
+   * - ``scan_in[27]``, ``scan_out[27]``
+     - north
+     - midway between queue group 3 and the east edge
 
 Register files
 --------------

@@ -40,7 +40,15 @@ switch $design {
     }
     forktail {
         set top_layer M7
-        set pin_sides {ch3_* notch_north ch* south sched_* west core_* west scan_* west test_mode west cons_* north}
+
+        # Scan ports by chain, channel c's being chains 6c to 6c+5
+        set pin_sides {}
+        foreach {first last edge} {0 11 south 12 17 notch_west 18 23 east 24 24 west 25 27 north} {
+            for {set chain $first} {$chain <= $last} {incr chain} {
+                lappend pin_sides "scan_in\\\[$chain\\\]" $edge "scan_out\\\[$chain\\\]" $edge
+            }
+        }
+        lappend pin_sides ch3_* notch_north ch* south sched_* west core_* west scan_* west test_mode west cons_* north
     }
     default {
         verdict design 0 "no targets for $design"

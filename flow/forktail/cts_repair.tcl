@@ -26,19 +26,67 @@ foreach clock [all_clocks] {
     }
 }
 
+# Feed the core clock mux's scan input from a buffer of its own. The tree builder balanced that
+# input with the partitions' scan_clk pins (132 ps at FF, against 29 ps for core_clk), so shift
+# mode clocked the top's registers 100 ps late, and the PHY chains' scan outputs then needed more
+# hold delay than their 800 ps bound leaves.
+proc clock_source {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    [lindex [$net getBTerms] 0] getName
+}
+set mux_output [lindex [lmap iterm [$root_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+set mux [$mux_output getInst]
+foreach iterm [$mux getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getBTerms]] || [clock_source $net] ne "scan_clk"} {
+        continue
+    }
+    set port_net [[$block findBTerm scan_clk] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] scan_clk_mux_buffer]
+    set mux_net [odb::dbNet_create $block scan_clk_mux]
+    $mux_net setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $mux_net
+    $iterm disconnect
+    $iterm connect $mux_net
+    lassign [$mux getLocation] mux_x mux_y
+    $buffer setLocation $mux_x $mux_y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+
+    # Remove the tree buffers that fed only the mux
+    set removed 0
+    while {[llength [$net getBTerms]] == 0 && [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]] == 0} {
+        set driver [lindex [$net getITerms] 0]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set upstream [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $upstream
+    }
+    puts "cts_repair: scan_clk reaches [$mux getName]/[[$iterm getMTerm] getName] through its own buffer, $removed tree buffers removed"
+}
+
 # Read the constraints with the tree built, so that clocks propagate
 set ::clock_tree_built 1
 read_sdc $::env(FORKTAIL_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
-# Free scan_en and time the scan ports' hold against core_clk, whose tree the clock mux hands
-# the scan clock in shift mode, so that this repair mends shift mode's hold as well. Only this
-# session sees these lines; sign-off times each mode by its own constraints.
+# Free scan_en, so that the repair sees the scan paths. Only this session sees these lines and
+# the shift mode's below; sign-off times each mode by its own constraints.
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
-set_input_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports {scan_in[*]}]
-set_output_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports {scan_out[*]}]
 estimate_parasitics -placement
 
 # Collect the top's register clock pins
@@ -279,6 +327,23 @@ foreach inst $port_buffers {
 }
 puts "cts_repair: [llength $port_buffers] port buffers held"
 
+# Time the ports in shift mode too, so that hold keeps its margin in both modes. A port path gets
+# no pessimism removal between its reference pin and the capturing register, so the scan clock's
+# other way to the mux cost the scheduler inputs 8 ps that core_clk alone never showed (top-009).
+# The mux passes one clock at a time.
+unset_case_analysis [get_ports {test_mode scan_clk}]
+set_clock_groups -logically_exclusive -group [get_clocks core_clk] -group [get_clocks scan_clk]
+set shift_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {![string match *_rst_n [get_name $port]] && [get_name $port] ni {scan_en test_mode}} {
+        lappend shift_inputs $port
+    }
+}
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay -min 0 -add_delay {*}$scan_outside $shift_inputs
+set_output_delay -min 0 -add_delay {*}$scan_outside [all_outputs]
+puts "cts_repair: shift mode's hold on [llength $shift_inputs] inputs and [llength [all_outputs]] outputs, against scan_clk"
+
 # Repair setup and hold at the slow and fast corners
 puts "cts_repair: repairing setup and hold"
 repair_timing_helper
@@ -289,8 +354,12 @@ foreach inst $port_buffers {
 }
 estimate_parasitics -placement
 
-# Report what the repair left
-report_offsets "after repair" $register_pins $partition_pins $register_file_pins
+# Report what the repair left in both modes
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Return to func mode for the offsets and the stages after this one
+set_case_analysis 0 [get_ports {test_mode scan_clk}]
+unset_clock_groups -logically_exclusive -all
+report_offsets "after repair" $register_pins $partition_pins $register_file_pins

@@ -14,13 +14,12 @@ proc scan::centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Order flops in a serpentine over bands of eight rows
-proc scan::serpentine {flops} {
+# Order items {object x y} in a serpentine over bands of eight rows
+proc scan::serpentine {items} {
     set band 2.16
     set rows {}
-    foreach inst $flops {
-        lassign [centre $inst] x y
-        dict lappend rows [expr {int($y / $band)}] [list $inst $x]
+    foreach item $items {
+        dict lappend rows [expr {int([lindex $item 2] / $band)}] $item
     }
     set order {}
     set forward 1
@@ -78,6 +77,72 @@ foreach inst [$block getInsts] {
 }
 puts "scan_stitch: [llength $flops] core flops"
 
+# Place the cells roughly before the stitch. The flow skips its placement without ports once the
+# floorplan has fixed every pin, and the chains then followed the flops' names across the die.
+set unplaced 0
+foreach inst $flops {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+if {$unplaced > [llength $flops] / 2} {
+    puts "scan_stitch: $unplaced flops unplaced, placing the cells for the stitch"
+    global_placement -density $::env(PLACE_DENSITY)
+}
+
+proc scan::pin_place {name} {
+    variable dbu
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+proc scan::distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+proc scan::middle {flops} {
+    set x 0.0
+    set y 0.0
+    foreach inst $flops {
+        lassign [centre $inst] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+    }
+    list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+}
+
+# Order a group of flops in a serpentine that starts at its end nearer a point
+proc scan::path_from {point flops} {
+    set path [serpentine [lmap inst $flops {list $inst {*}[centre $inst]}]]
+    if {[distance [centre [lindex $path end]] $point] < [distance [centre [lindex $path 0]] $point]} {
+        set path [lreverse $path]
+    }
+    return $path
+}
+
+# Name the clock gate that a flop's clock comes through, or none
+proc scan::clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 # Find each synchronizer's first stage by name, and the second stage that it feeds
 set first_stages {}
 set follower {}
@@ -94,17 +159,55 @@ foreach inst $flops {
 }
 puts "scan_stitch: [dict size $first_stages] synchronizer first stages"
 
-# Give the flops to four chains by position, west to east
-set by_x [lsort -real -index 1 [lmap inst $flops {list $inst {*}[scan::centre $inst]}]]
-set share [expr {([llength $by_x] + $scan::chain_count - 1) / $scan::chain_count}]
+# Keep the flops behind each clock gate together, so that a chain enters each gate's branch of the
+# tree once. A hop between two branches meets the skew between them, and such hops made nearly all
+# the shift paths close to failing hold once the chains followed the flops' places.
+set groups {}
+foreach inst $flops {
+    set gate [scan::clock_gate $inst]
+    dict lappend groups [expr {$gate eq "" ? [$inst getName] : $gate}] $inst
+}
+set units [lmap members [dict values $groups] {list $members {*}[scan::middle $members]}]
+puts "scan_stitch: [dict size $groups] groups of flops by clock gate"
+
+# Give the groups to four chains by position, west to east in the order of the chains' pins,
+# a quarter of the flops each
+set pin_order {}
+for {set chain $scan::first_chain} {$chain < $scan::first_chain + $scan::chain_count} {incr chain} {
+    lappend pin_order [list $chain {*}[scan::pin_place "scan_in\[$chain\]"]]
+}
+set pin_order [lsort -real -index 1 $pin_order]
+set share [expr {double([llength $flops]) / $scan::chain_count}]
+set chain_units {}
+set taken 0
+foreach unit [lsort -real -index 1 $units] {
+    set index [expr {min($scan::chain_count - 1, int(($taken + [llength [lindex $unit 0]] / 2.0) / $share))}]
+    dict lappend chain_units [lindex $pin_order $index 0] $unit
+    incr taken [llength [lindex $unit 0]]
+}
+
 set seconds [dict values $follower]
 set chains {}
-for {set index 0} {$index < $scan::chain_count} {incr index} {
-    set members [lmap item [lrange $by_x [expr {$index * $share}] [expr {($index + 1) * $share - 1}]] {lindex $item 0}]
+foreach pin $pin_order {
+    set chain [lindex $pin 0]
+
+    # Run the serpentine over the groups from its end nearer the scan input, and through each
+    # group from the end nearer the flop before it
+    set start [scan::pin_place "scan_in\[$chain\]"]
+    set order [scan::serpentine [dict get $chain_units $chain]]
+    if {[scan::distance [scan::middle [lindex $order end]] $start] < [scan::distance [scan::middle [lindex $order 0]] $start]} {
+        set order [lreverse $order]
+    }
+    set path {}
+    set point $start
+    foreach members $order {
+        lappend path {*}[scan::path_from $point $members]
+        set point [scan::centre [lindex $path end]]
+    }
 
     # Keep every second stage right behind its first stage, so that no first stage feeds anything else
     set order {}
-    foreach inst [scan::serpentine $members] {
+    foreach inst $path {
         if {$inst in $seconds && ![dict exists $first_stages $inst]} {
             continue
         }
@@ -113,7 +216,24 @@ for {set index 0} {$index < $scan::chain_count} {incr index} {
             lappend order [dict get $follower $inst]
         }
     }
-    dict set chains [expr {$scan::first_chain + $index}] $order
+
+    # End the chain at its flop nearest the scan output, never a synchronizer stage
+    set end [scan::pin_place "scan_out\[$chain\]"]
+    set best ""
+    foreach inst $order {
+        if {[dict exists $first_stages $inst] || $inst in $seconds} {
+            continue
+        }
+        set distance [scan::distance [scan::centre $inst] $end]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    set at [lsearch -exact $order $best]
+    set order [concat [lreplace $order $at $at] [list $best]]
+    puts [format "scan_stitch: chain %d ends at %s, %.1f um from its scan output" $chain [$best getName] $best_distance]
+    dict set chains $chain $order
 }
 
 # Stitch QN to SI along each chain. The scan flops have only QN, so every stage inverts what it shifts.
