@@ -55,6 +55,10 @@ export POST_FLOORPLAN_TCL = $(FORKTAIL_ROOT)/flow/read_channel/scan_insert.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FORKTAIL_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY = 0.50
 export PRE_RESIZE_TCL = $(FORKTAIL_FLOW)/scan_enable_release.tcl
+# Global placement keeps no repair of its own, because its buffers would join no unit region
+# and stand outside them. The regions are dropped before legalization for the same reason.
+export GPL_KEEP_OVERFLOW = 0
+export PRE_DETAIL_PLACE_TCL = $(FORKTAIL_FLOW)/region_release.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TNS_END_PERCENT = 100
@@ -69,10 +73,6 @@ export FORKTAIL_CONSTRAINTS = $(SDC_FILE)
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FORKTAIL_FLOW)/route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-
-# Skip the repair on global-route parasitics. Its design repair added 131,128 buffers on this
-# top, 29% more area than the rows hold, for wires that no slew or capacitance limit flagged.
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed route
 export POST_DETAIL_ROUTE_TCL = $(FORKTAIL_FLOW)/route_keep.tcl

@@ -175,44 +175,181 @@ foreach inst [concat $queue_files $scoreboard_files] {
     create_blockage -region [list $x0 $y0 [expr {$x0 + $hold_band}] $y1] -max_density 40
 }
 
-# Guide the crossbar and the grant arbiter to the middle, just north of the channels
-proc guide_region {name pattern box} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set members {}
-    foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
-            lappend members $inst
+# Unit regions
+# Synthesis names every cell of a unit under its instance, so a region holds the unit's gates
+# with its registers. A region keeps other cells out during global placement and is dropped
+# before legalization, so the repair buffers of a unit can stand beside its nets.
+set halo $::env(MACRO_ROWS_HALO_X)
+set street [expr {2 * $row_height}]
+
+# Sum the free room of boxes, less the macros and their halos
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] \
+                                 [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
+    }
+}
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+    set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+    return [expr {$dx > 0 && $dy > 0 ? $dx * $dy : 0.0}]
+}
+proc free_room {boxes} {
+    set room 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set room [expr {$room + ($x1 - $x0) * ($y1 - $y0)}]
+        foreach macro $::macro_boxes {
+            set room [expr {$room - [overlap $box $macro]}]
         }
     }
-    if {[llength $members] == 0} {
-        puts "floorplan: no instance matches $pattern, so $name gets no region"
-        return
+    return $room
+}
+proc cells_area {cells} {
+    set area 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
+    return $area
+}
+proc unit_region {name members boxes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    }
     foreach inst $members {
         $region addInst $inst
     }
-    puts [format "floorplan: region %s (%.1f %.1f %.1f %.1f) holds %d cells" $name $x0 $y0 $x1 $y1 [llength $members]]
+    set area [cells_area $members]
+    set room [free_room $boxes]
+    puts [format "floorplan: region %-13s %5d cells, %6.1f um2 in %7.1f um2 of free room (%.0f%%)" \
+              $name [llength $members] $area $room [expr {100.0 * $area / max($room, 1.0)}]]
 }
 
-# The middle is the mean of the four channel centres, so that channel 3 beyond the notch is not left far out.
-set middle 0.0
-dict for {index box} $channel_box {
-    set middle [expr {$middle + ([lindex $box 0] + [lindex $box 2]) / 8.0}]
+# Give each top-level gate that synthesis left between units to the unit of its loads, or else
+# of its driver. Registers of the top stay free.
+proc unit_of {inst} {
+    if {[regexp {^(u_[a-z]+\d?)\.} [$inst getName] -> unit]} {
+        return $unit
+    }
+    return ""
 }
-set band_bottom [expr {$channel_top + 2 * $row_height}]
-set band_top [expr {$queue_y - 2 * $row_height}]
-set grant_top [expr {$band_bottom + 10.0}]
-# The crossbar region spans about two partitions, because its 2,048 input and output wires
-# overflowed the global route in a region of 60 um.
-set crossbar_half_width $partition_width
-guide_region grant_arbiter {u_grant.*} [list [expr {$middle - 15.0}] $band_bottom [expr {$middle + 15.0}] $grant_top]
-guide_region crossbar {u_crossbar.*} [list [expr {$middle - $crossbar_half_width}] $grant_top \
-                                            [expr {$middle + $crossbar_half_width}] $band_top]
+set gate_unit [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [unit_of $inst] ne ""} {
+        continue
+    }
+    set load_units {}
+    set driver_units {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set unit [unit_of [$other getInst]]
+            if {$unit eq "" || [$other getInst] eq $inst} {
+                continue
+            }
+            if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+                lappend load_units $unit
+            } elseif {[$iterm isInputSignal] && [$other isOutputSignal]} {
+                lappend driver_units $unit
+            }
+        }
+    }
+    set load_units [lsort -unique $load_units]
+    set driver_units [lsort -unique $driver_units]
+    if {[llength $load_units] == 1} {
+        dict lappend gate_unit [lindex $load_units 0] $inst
+    } elseif {[llength $load_units] == 0 && [llength $driver_units] == 1} {
+        dict lappend gate_unit [lindex $driver_units 0] $inst
+    }
+}
+puts "floorplan: [llength [concat {*}[dict values $gate_unit]]] top-level gates given to units"
+
+proc unit_cells {units} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] && [unit_of $inst] in $units} {
+            lappend cells $inst
+        }
+    }
+    foreach unit $units {
+        if {[dict exists $::gate_unit $unit]} {
+            lappend cells {*}[dict get $::gate_unit $unit]
+        }
+    }
+    return $cells
+}
+
+# Rows between the channels and the files, and the strips of the crossbar's input registers
+set band_bottom [expr {$channel_top + $halo}]
+set band_top [expr {$queue_y - $halo}]
+set input_strip [expr {12 * $row_height}]
+
+# Crossbar input registers: the cells that a channel's sector pins drive, in a strip beside those
+# pins. Channel 0's strip is the rows under the scoreboard files, and channel 3's lies above it.
+set input_cells {}
+foreach index {0 1 2 3} {
+    set inst [$block findInst u_channel$index]
+    set cells {}
+    foreach iterm [$inst getITerms] {
+        if {![string match sector_* [[$iterm getMTerm] getName]] || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            if {[string match u_crossbar.* [$cell getName]]} {
+                dict set cells [$cell getName] $cell
+            }
+        }
+    }
+    lassign [dict get $channel_box $index] x0 y0 x1 y1
+    if {$index == 0} {
+        set strip [list $x0 $band_bottom $x1 [expr {$scoreboard_y - $halo}]]
+    } else {
+        set strip [list $x0 [expr {$y1 + $halo}] $x1 [expr {$y1 + $halo + $input_strip}]]
+    }
+    unit_region crossbar_in$index [dict values $cells] [list $strip]
+    set input_cells [concat $input_cells [dict values $cells]]
+}
+
+# The grant arbiter takes every channel's credit and grants to every scoreboard, so it stands
+# half-way between the credit pins of channels 0 and 3, above the input strips.
+set credit_x {}
+foreach index {0 1 2 3} {
+    foreach iterm [[$block findInst u_channel$index] getITerms] {
+        if {[string match sector_credit* [[$iterm getMTerm] getName]]} {
+            lappend credit_x [um [[$iterm getBBox] xCenter]]
+        }
+    }
+}
+set middle [expr {([tcl::mathfunc::min {*}$credit_x] + [tcl::mathfunc::max {*}$credit_x]) / 2.0}]
+set grant_bottom [expr {$band_bottom + $input_strip + $street}]
+set grant_top [expr {$grant_bottom + 8.0}]
+unit_region grant_arbiter [unit_cells u_grant] [list [list [expr {$middle - 15.0}] $grant_bottom [expr {$middle + 15.0}] $grant_top]]
+
+# Crossbar selects and output registers above the arbiter. The region spans about two partitions,
+# because its 2,048 input and output wires overflowed the global route in a region of 60 um.
+set crossbar_cells {}
+foreach inst [unit_cells u_crossbar] {
+    if {$inst ni $input_cells} {
+        lappend crossbar_cells $inst
+    }
+}
+unit_region crossbar $crossbar_cells [list [list [expr {$middle - $partition_width}] [expr {$grant_top + $street}] \
+                                                [expr {$middle + $partition_width}] $band_top]]
 
 # Place the pins over the macros they serve
 source [file join [file dirname [info script]] pins.tcl]
