@@ -13,6 +13,12 @@ foreach lib $::env(LIBS) {
 # Bar flops without a scan twin, and scan flops
 set_dont_use $::env(DONT_USE)
 
+# Keep each unit's cells under its instance name where the layout bounds units by region
+# (KEEP_UNITS=1). Logic is still optimised across the borders, and the netlist stays flat.
+if {[info exists ::env(KEEP_UNITS)] && $::env(KEEP_UNITS)} {
+    set_keep_hierarchy -all -across
+}
+
 # Read the design
 puts "synth: reading $top"
 read_rtl -top $top {*}$::env(RTL_FILES)
@@ -44,5 +50,5 @@ foreach clock [all_clocks] {
 }
 
 # Write
-write_netlist $out/$top.v
+write_netlist -flat -paths $out/$top.v
 puts "synth: wrote $out/$top.v"

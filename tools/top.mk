@@ -37,11 +37,14 @@ TOP_CTS_BUFFERS := BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
 TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 50 \
 	-buf_list {$(foreach cell,$(TOP_CTS_BUFFERS),$(cell)_ASAP7_75t_L)}
 
+# The repair's own crosstalk buffering is turned off once after global placement
+TOP_NOISE := tools/top_noise.tcl
+
 # The platform sets DONT_USE_CELLS itself, so only make's command line can replace it
 top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 	OPENROAD_EXE=$(PNR) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(DONT_USE)' \
-	SYNTH_NETLIST_FILES=$(TOP_FLOW_NETLIST) CTS_ARGS='$(TOP_CTS_ARGS)' \
+	SYNTH_NETLIST_FILES=$(TOP_FLOW_NETLIST) CTS_ARGS='$(TOP_CTS_ARGS)' POST_GLOBAL_PLACE_TCL=$(CURDIR)/$(TOP_NOISE) \
 	CHANNEL_LEF=$(CHANNEL_LEF) CHANNEL_SLOW_LIB=$(CHANNEL_SLOW_LIB) \
 	CHANNEL_FAST_LIB=$(CHANNEL_FAST_LIB) CHANNEL_GDS=$(CHANNEL_GDS)
 
@@ -50,8 +53,8 @@ top_db_settings := DESIGN_NAME PLATFORM SDC_FILE ASAP7_USE_VT CORNER CORNERS SLO
 	ADDITIONAL_LEFS ADDITIONAL_LIBS
 top_floorplan_settings := DIE_AREA CORE_AREA MACRO_PLACEMENT_TCL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
 	PDN_TCL POST_FLOORPLAN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-top_place_gp_settings := POST_GLOBAL_PLACE_SKIP_IO_TCL PLACE_DENSITY
-top_place_settings := TNS_END_PERCENT PLACE_DENSITY PRE_RESIZE_TCL
+top_place_gp_settings := POST_GLOBAL_PLACE_SKIP_IO_TCL PLACE_DENSITY GPL_KEEP_OVERFLOW
+top_place_settings := TNS_END_PERCENT PLACE_DENSITY PRE_RESIZE_TCL PRE_DETAIL_PLACE_TCL
 top_cts_settings := PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL FORKTAIL_CONSTRAINTS \
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 top_grt_settings := PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MAX_ROUTING_LAYER
@@ -76,14 +79,14 @@ top-route: $(TOP_STAMPS)/route.done
 top-eco: $(TOP_STAMPS)/eco.done
 top-final: $(TOP_STAMPS)/final.done
 
-# Synthesis with the partitions as black boxes
+# Synthesis with the partitions as black boxes, each unit's cells named under its instance
 $(TOP_STAMPS)/synth.sum: FORCE
 	$(call content_stamp,$(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(CHANNEL_SLOW_LIB),$(TOP_SYNTH_LIBS) '$(DONT_USE)')
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum
 	@echo "synthesis: forktail, partitions as black boxes"
 	@mkdir -p $(TOP_BUILD)/synth
-	TOP=forktail OUT_DIR=$(TOP_BUILD)/synth RTL_FILES="$(TOP_RTL)" SDC=$(TOP_SDC) \
+	TOP=forktail OUT_DIR=$(TOP_BUILD)/synth RTL_FILES="$(TOP_RTL)" SDC=$(TOP_SDC) KEEP_UNITS=1 \
 	LIBS="$(TOP_SYNTH_LIBS) $(CHANNEL_SLOW_LIB) $(TOP_MACRO_LIBS)" DONT_USE='$(DONT_USE)' THREADS=$(TOP_THREADS) \
 	$(SYNTH) tools/synth.tcl > $(TOP_BUILD)/synth/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/synth/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-6]|PROOF-001|^cells|^registers|^area" $(TOP_BUILD)/synth/synth.log || true
@@ -113,7 +116,7 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sum $(TOP_STAMPS)/db.done
 
 # First placement, scan stitch and global placement
 $(TOP_STAMPS)/place_gp.sum: $(TOP_STAMPS)/floorplan.done FORCE
-	$(call content_stamp,$(TOP_STAMPS)/floorplan.sum $(call top_hooks,$(top_place_gp_settings)),$(call top_values,$(top_place_gp_settings)))
+	$(call content_stamp,$(TOP_STAMPS)/floorplan.sum $(call top_hooks,$(top_place_gp_settings)) $(TOP_NOISE),$(call top_values,$(top_place_gp_settings)))
 
 $(TOP_STAMPS)/place_gp.done: $(TOP_STAMPS)/place_gp.sum $(TOP_STAMPS)/floorplan.done
 	@echo "global placement: forktail"
