@@ -39,4 +39,6 @@ top-006  2026-12-20 sign-off       -88.8      -1,371     +3.7       1,485 / (ski
 top-007  2026-12-20 ECO            -84.7      -1,021     -3.4       (ECO)        0     (ECO)
 top-008  2026-12-20 placement      (stopped)                        (not run)
 top-009  2026-12-20 sign-off       -84.6      -1,931     +3.9       1,485 / (skip) 0     11,577
+top-010  2026-12-20 routed         -31.4      -200       +4.6       2,426 / (skip) 0     11,565
+top-011  2026-12-20 routed         -5.5       -6         +3.5       1,575 / (skip) 0     11,501
 ======== ========== ============== ========== ========== ========== ============ ===== ==========
