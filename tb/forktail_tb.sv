@@ -250,6 +250,10 @@ module forktail_tb;
   real memo_due [4];
   real memo_later [4];
 
+  // First word of each lane from a given time on, by domain (dqa, dqb, edc) and channel
+  real launch_watch_from = -1.0;
+  real first_launch [3][4] = '{default: '{default: -1.0}};
+
   // Sector spacing at one queue, by queue and channel
   bit spacing = 1'b1;
   real planned_later [4][4][$];
@@ -259,6 +263,8 @@ module forktail_tb;
   int held_returns = 0;
   real longest_hold = 0.0;
   real closest_gap = -1.0;
+  bit spacing_checked = 1'b1;
+  int spacing_breaks = 0;
 
   // Scheduler state
   request_item lane_pending [4][$];
@@ -283,6 +289,8 @@ module forktail_tb;
   bit clean_needed [4] = '{default: 1'b0};
   int config_tag = 0;
   read_attempt last_accepted [4];
+  int queue_pattern [4][$];
+  int pattern_step [4] = '{default: 0};
 
   // Consumer and response ports
   int consumer_percent [4] = '{default: 100};
@@ -317,6 +325,20 @@ module forktail_tb;
   int pops_total = 0;
   longint last_activity = 0;
   int responses_total = 0;
+
+  // Queue meet state, by channel
+  bit meet_calibrating = 1'b0;
+  bit meet_watch = 1'b0;
+  int meet_baseline [4] = '{default: -1};
+  int meet_late [4] = '{default: 0};
+  int first_late_channel = -1;
+  string first_late_story = "";
+  longint meet_stop_cycle [4] = '{default: -1};
+  int first_stop_channel = -1;
+  longint window_start = -1;
+  longint window_end = -1;
+  int window_pops [4] = '{default: 0};
+  int window_accepts [4] = '{default: 0};
 
   function automatic void fail(input string message);
     error_count++;
@@ -435,6 +457,10 @@ module forktail_tb;
       gap = later - later_half_seen[sector.queue][other];
       closest_gap = (closest_gap < 0.0 || gap < closest_gap) ? gap : closest_gap;
       if (gap < real'(SPACING_CYCLES) * core_period - 0.0005) begin
+        if (!spacing_checked) begin
+          spacing_breaks++;
+          continue;
+        end
         fail($sformatf("bench broke the queue spacing: queue %0d sectors of channels %0d and %0d %0.3f ns apart",
                        sector.queue, other, sector.channel, gap));
       end
@@ -802,6 +828,7 @@ module forktail_tb;
     end
     word = lane_words[lane][channel].pop_front();
     lane_planned[lane][channel] = larger(lane_planned[lane][channel], $realtime);
+    note_launch(lane, channel);
     if (trace_channel == channel && word.sector != null) begin
       $display("%0.3f ch%0d %s %h crc %h", $realtime, channel, choose(lane == 0, "dqa", "dqb"), word.data[15:0],
                word.sector.crc);
@@ -818,6 +845,17 @@ module forktail_tb;
       end
     end
     return word;
+  endfunction
+
+  function automatic void note_launch(input int domain, input int channel);
+    if (launch_watch_from >= 0.0 && $realtime >= launch_watch_from && first_launch[domain][channel] < 0.0) begin
+      first_launch[domain][channel] = $realtime;
+    end
+  endfunction
+
+  function automatic void watch_launches();
+    launch_watch_from = $realtime;
+    first_launch = '{default: '{default: -1.0}};
   endfunction
 
   // Latest time at which a half still queued in the device can leave
@@ -879,6 +917,7 @@ module forktail_tb;
         break;
       end
       void'(crc_words[channel].pop_front());
+      note_launch(2, channel);
       value[16*slots +: 16] = entry.value;
       valid[slots] = 1'b1;
       slots++;
@@ -1096,10 +1135,17 @@ module forktail_tb;
       if (!traffic_random.percent(traffic_rate[lane])) begin
         continue;
       end
-      queue = (traffic_queue[lane] >= 0) ? traffic_queue[lane] : random_queue(lane);
+      if (queue_pattern[lane].size() != 0) begin
+        queue = queue_pattern[lane][pattern_step[lane] % queue_pattern[lane].size()];
+      end else begin
+        queue = (traffic_queue[lane] >= 0) ? traffic_queue[lane] : random_queue(lane);
+      end
       inject = (inject_pattern[lane].size() != 0) ? inject_pattern[lane][0] : INJECT_BY_RATE;
       if (!queue_read(lane, queue, inject)) begin
         continue;
+      end
+      if (queue_pattern[lane].size() != 0) begin
+        pattern_step[lane]++;
       end
       if (inject_pattern[lane].size() != 0) begin
         void'(inject_pattern[lane].pop_front());
@@ -1187,6 +1233,9 @@ module forktail_tb;
     end
     attempt = model.accept(lane, item.tag, item.address, item.queue, item.retry, decide_bad_crc(lane, item), cycle);
     last_accepted[lane] = attempt;
+    if (cycle >= window_start && cycle < window_end) begin
+      window_accepts[lane]++;
+    end
     if (trace_channel == lane) begin
       $display("[%0d] lane %0d accepted read %0d tag %0d queue %0d retry %0d%s", cycle, lane, attempt.lane_serial,
                attempt.tag, attempt.queue, attempt.retry, choose(attempt.bad_crc, " bad CRC", ""));
@@ -1278,6 +1327,9 @@ module forktail_tb;
       return;
     end
     attempt = model.last_match;
+    if (meet_calibrating || meet_watch) begin
+      meet_pop(queue, attempt);
+    end
     if (log_pop_lanes && queue == log_pop_queue && attempt.accept_cycle >= log_pop_from) begin
       pop_lane_log.push_back(attempt.lane);
     end
@@ -1370,6 +1422,9 @@ module forktail_tb;
     cycle++;
     if (clocks_ready) begin
       monitor_ports();
+    end
+    if (meet_watch) begin
+      watch_meet();
     end
 
     // Take handshakes only once the first core reset has reached the ports. Until then a
@@ -1741,6 +1796,7 @@ module forktail_tb;
     repeat (length) @(negedge core_clk);
     core_rst_n = 1'b1;
     release_cycle = cycle;
+    watch_launches();
     for (int lane = 0; lane < 4; lane++) begin
       void'(queue_read(lane, lane, INJECT_GOOD));
     end
@@ -1773,15 +1829,44 @@ module forktail_tb;
     wait (phy_clock[domain][channel] == 1'b0);
   endtask
 
+  // Reads whose word on the given domain's lane left the device at the given time
+  function automatic int mark_dropped(input int domain, input int channel, input real launched);
+    phy_sector sector;
+    real launch;
+    int count;
+    string name;
+    name = choose(domain == 0, "dqa", choose(domain == 1, "dqb", "edc"));
+    count = 0;
+    foreach (model.attempts[index]) begin
+      if (model.attempts[index].lane != channel || !sector_of_attempt.exists(model.attempts[index].serial)) begin
+        continue;
+      end
+      sector = sector_of_attempt[model.attempts[index].serial];
+      launch = (domain == 0) ? sector.launch_a : (domain == 1) ? sector.launch_b : sector.launch_crc;
+      if (launch == launched) begin
+        model.sector_dropped(model.attempts[index]);
+        note($sformatf("channel %0d read %0d sent its %s word as the reset ended", channel,
+                       model.attempts[index].lane_serial, name));
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // With in_stream set the lane goes on offering reads until the reset ends, so that the release meets the
+  // channel's returning sectors
   task automatic phy_reset_pulse(input int channel, input int domain, input int length,
-                                 input bit whole_channel = 1'b1);
+                                 input bit whole_channel = 1'b1, input bit in_stream = 1'b0);
     string name;
     int status;
     int flush_status;
     int other;
+    real released;
     name = choose(domain == 0, "dqa", choose(domain == 1, "dqb", "edc"));
     other = (channel + 1) % 4;
-    traffic_left[channel] = 0;
+    if (!in_stream) begin
+      traffic_left[channel] = 0;
+    end
 
     // Assert at a falling edge
     wait_phy_edge(domain, channel);
@@ -1810,12 +1895,19 @@ module forktail_tb;
       1: dqb_rst_n[channel] = 1'b1;
       default: edc_rst_n[channel] = 1'b1;
     endcase
+    released = $realtime;
 
     // Offer a read right after the reset
     @(negedge core_clk);
+    traffic_left[channel] = 0;
     void'(queue_read(channel, channel, INJECT_GOOD));
     drive_requests();
     note($sformatf("channel %0d %s reset released, read offered", channel, name));
+
+    // Expect a poisoned pop or a response for the read whose word left at the release edge
+    if (in_stream && mark_dropped(domain, channel, released) == 0) begin
+      fail($sformatf("no %s word of a read reached channel %0d as its reset ended", name, channel));
+    end
     wait_flush_over(channel);
     expect_register(REGISTER_CHANNEL_STATUS + channel, 0, 'hE0, other);
     expect_register(REGISTER_FLUSH, 0, 1 << channel, other);
@@ -2196,6 +2288,186 @@ module forktail_tb;
     expect_register(REGISTER_ERROR, 0, 'h0F);
   endtask
 
+  // Two channels meeting at one queue
+
+  // Put a channel's recovered clocks at one phase before they start, with no skew between the halves
+  function automatic void place_channel_clocks(input int channel, input real phase);
+    for (int domain = 0; domain < 3; domain++) begin
+      clock_phase[domain][channel] = phase;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_skew[lane][channel] = 0.0;
+      fall_times[lane][channel].delete();
+      fall_times[lane][channel].push_back(clock_phase[lane][channel] + half_period(lane, channel, 0));
+      fall_edges[lane][channel] = 0;
+    end
+  endfunction
+
+  // Time each read from acceptance to pop. At full rate a channel cannot win back a read slot that it lost, so
+  // each later sector of the channel, and any sector behind one in its queue, pops later than lone reads did.
+  function automatic void meet_pop(input int queue, input read_attempt attempt);
+    int channel;
+    int latency;
+    int late;
+    real later;
+    channel = attempt.lane;
+    latency = int'(cycle - attempt.accept_cycle);
+    if (meet_calibrating) begin
+      if (meet_baseline[channel] < 0 || latency < meet_baseline[channel]) begin
+        meet_baseline[channel] = latency;
+      end
+      return;
+    end
+    if (cons_poison[queue]) begin
+      return;
+    end
+    if (cycle >= window_start && cycle < window_end) begin
+      window_pops[channel]++;
+    end
+    late = latency - meet_baseline[channel];
+    if (late <= meet_late[channel]) begin
+      return;
+    end
+    meet_late[channel] = late;
+    later = -1.0;
+    if (sector_of_attempt.exists(attempt.serial)) begin
+      later = larger(sector_of_attempt[attempt.serial].launch_a, sector_of_attempt[attempt.serial].launch_b);
+    end
+    if (first_late_channel < 0) begin
+      first_late_channel = channel;
+      first_late_story = $sformatf("channel %0d read %0d (queue %0d, at the pins at cycle %0d), popped at cycle %0d",
+                                   channel, attempt.lane_serial, queue, longint'(later / core_period + 0.5), cycle);
+    end
+    note($sformatf("queue meet: channel %0d pops %0d cycle%s late from read %0d (queue %0d, at the pins at %0d)",
+                   channel, late, choose(late == 1, "", "s"), attempt.lane_serial, queue,
+                   longint'(later / core_period + 0.5)));
+  endfunction
+
+  // A lane that stops taking reads in the run has a flushing channel. Its reads in flight may then end in any
+  // outcome, which the run counts at its end rather than failing on each.
+  function automatic void watch_meet();
+    for (int channel = 0; channel < 2; channel++) begin
+      if (sched_req_ready[channel] !== 1'b1 && meet_stop_cycle[channel] < 0) begin
+        meet_stop_cycle[channel] = cycle;
+        if (first_stop_channel < 0) begin
+          first_stop_channel = channel;
+        end
+        note($sformatf("queue meet: lane %0d stopped taking reads", channel));
+        model.disturb(channel);
+        traffic_left[0] = 0;
+        traffic_left[1] = 0;
+      end
+    end
+  endfunction
+
+  // Channels 0 and 1 read at full rate, and in each cycle their reads go to different queues. Channel 1's
+  // clocks stand half a cycle behind channel 0's, so that its sectors complete one core cycle later, and a
+  // sector of channel 1 asks for the queue of channel 0's next sector in the same cycle. The two queue orders
+  // meet again at every offset between the streams but whole rounds of four, so the lost slots add up.
+  task automatic run_queue_meet();
+    int window;
+    int status;
+    bit spaced;
+    string outcome;
+    window = 1000;
+    spaced = $test$plusargs("meet_spaced");
+    spacing = 1'b0;
+    spacing_checked = 1'b0;
+    note("queue meet: queue spacing and its check off for the run's traffic, so it may break the scheduler contract");
+
+    // Choose the queue orders
+    if (spaced) begin
+      for (int slot = 0; slot < 20; slot++) begin
+        queue_pattern[0].push_back(slot / 5);
+        queue_pattern[1].push_back((slot / 5 + 2) % 4);
+      end
+      note("queue meet: channel 0 reads queues 0 to 3 and channel 1 queues 2, 3, 0, 1, five reads to each in turn");
+    end else begin
+      queue_pattern[0] = '{0, 1, 2, 3};
+      queue_pattern[1] = '{1, 3, 0, 2};
+      note("queue meet: channel 0 reads queues 0, 1, 2, 3 and channel 1 queues 1, 3, 0, 2, in turn");
+    end
+    note($sformatf("queue meet: dq clocks of channel 0 at %0.2f ns and of channel 1 at %0.2f ns", clock_phase[0][0],
+                   clock_phase[0][1]));
+
+    // Time each channel alone
+    meet_calibrating = 1'b1;
+    for (int channel = 0; channel < 2; channel++) begin
+      crc_policy[channel] = CRC_POLICY_EARLY;
+      pattern_step[channel] = 0;
+      start_traffic(channel, 100, -1, 8);
+      wait_accepted(channel);
+      wait_settled(400);
+    end
+    meet_calibrating = 1'b0;
+    note($sformatf("queue meet: lone reads pop %0d cycles after acceptance on channel 0 and %0d on channel 1",
+                   meet_baseline[0], meet_baseline[1]));
+    if (meet_baseline[1] != meet_baseline[0] + 1) begin
+      fail($sformatf("channel 1 sectors pop %0d cycles after channel 0's, expected one cycle later",
+                     meet_baseline[1] - meet_baseline[0]));
+    end
+    drain("lone reads");
+    spacing_breaks = 0;
+    closest_gap = -1.0;
+
+    // Run both channels together
+    pattern_step[0] = 0;
+    pattern_step[1] = 0;
+    meet_watch = 1'b1;
+    @(negedge core_clk);
+    start_traffic(0, 100, -1, -1);
+    start_traffic(1, 100, -1, -1);
+    window_start = cycle + longint'(read_latency + 100);
+    window_end = window_start + longint'(window);
+    note($sformatf("queue meet: both channels at full rate, read rate counted over cycles %0d to %0d", window_start,
+                   window_end));
+    while (cycle < window_end && first_stop_channel < 0) begin
+      @(posedge core_clk);
+    end
+    stop_traffic();
+
+    // Report the first lost slot and flush
+    if (first_late_channel >= 0) begin
+      note($sformatf("queue meet: first lost read slot on %s", first_late_story));
+    end
+    if (first_stop_channel >= 0) begin
+      read_register(REGISTER_CHANNEL_STATUS + first_stop_channel, status, 3);
+      fail($sformatf("queue meet: channel %0d flushed, its lane stopped taking reads at %0d; CH_STATUS reads %02h%s",
+                     first_stop_channel, meet_stop_cycle[first_stop_channel], status, status_text(status)));
+    end
+    wait_cycles(400);
+    meet_watch = 1'b0;
+    drain("queue meet");
+
+    // Judge the run
+    note($sformatf("queue meet: %0d sectors came within 5 cycles of the other channel's last sector for their queue",
+                   spacing_breaks));
+    if (closest_gap >= 0.0) begin
+      note($sformatf("queue meet: closest sectors of the two channels at one queue %0.3f cycles apart",
+                     closest_gap / core_period));
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      if (first_stop_channel < 0) begin
+        note($sformatf("queue meet: channel %0d took %0d reads and popped %0d clean sectors in %0d cycles, %0d late",
+                       channel, window_accepts[channel], window_pops[channel], window, meet_late[channel]));
+        if (window_accepts[channel] != window || window_pops[channel] < window - window / 100) begin
+          fail($sformatf("queue meet: channel %0d lost its read rate", channel));
+        end
+      end
+      read_register(REGISTER_CHANNEL_STATUS + channel, status, 3);
+      if (status[4:0] != 5'd0) begin
+        fail($sformatf("queue meet: CH_STATUS of channel %0d reads %02h%s", channel, status, status_text(status)));
+      end
+    end
+    outcome = $sformatf("%0d poisoned pops, %0d reissues, %0d retry limits", model.poisoned_pops, model.reissues,
+                        model.limit_responses);
+    if (model.poisoned_pops != 0 || model.reissues != 0 || model.limit_responses != 0) begin
+      fail($sformatf("queue meet: reads ended outside outcome (a), %s", outcome));
+    end else begin
+      note($sformatf("queue meet: every read ended in one clean pop, %s", outcome));
+    end
+  endtask
+
   task automatic run_core_reset();
     for (int lane = 0; lane < 4; lane++) begin
       start_traffic(lane, 80, -1, -1);
@@ -2251,6 +2523,37 @@ module forktail_tb;
     end
     wait_cycles(200);
     drain("after old reads and a core reset");
+
+    // Return a sector on every lane as a core reset ends
+    note("core reset: every channel at full rate into its own queue, with sectors at the pins as the reset ends");
+    for (int lane = 0; lane < 4; lane++) begin
+      crc_policy[lane] = CRC_POLICY_NORMAL;
+      start_traffic(lane, 100, lane, -1);
+    end
+    wait_cycles(200);
+    core_reset_pulse(5);
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int domain = 0; domain < 3; domain++) begin
+        if (first_launch[domain][channel] < launch_watch_from ||
+            first_launch[domain][channel] >= launch_watch_from + ((domain == 2) ? 2.0 : 1.0) * core_period) begin
+          fail($sformatf("no %s word reached channel %0d in the first cycle after the core reset",
+                         choose(domain == 0, "dqa", choose(domain == 1, "dqb", "edc")), channel));
+        end
+      end
+    end
+    note("core reset: a word reached every lane in the first cycle after the reset");
+
+    // Expect the old sectors dropped without a flag or count
+    expect_register(REGISTER_ERROR, 0, 'hFF);
+    for (int channel = 0; channel < 4; channel++) begin
+      expect_register(REGISTER_CHANNEL_STATUS + channel, 0, 'hFF);
+      expect_register(REGISTER_DROPPED + channel, 0);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      start_traffic(lane, 80, -1, -1);
+    end
+    wait_cycles(200);
+    drain("after sectors at the end of a core reset");
   endtask
 
   task automatic run_phy_reset();
@@ -2273,6 +2576,26 @@ module forktail_tb;
     start_traffic(3, 85, -1, -1);
     wait_cycles(200);
     drain("PHY resets");
+
+    // Release each reset as a sector arrives
+    // The lane takes reads until its ready falls, about 10 cycles after the reset is asserted, and the release
+    // comes about 21 cycles plus the reset's length after it, so the 40-cycle device still sends a word at
+    // every edge of the lane in reset.
+    note("PHY resets: each domain of each channel alone at full rate, released as a sector arrives");
+    for (int lane = 0; lane < 4; lane++) begin
+      crc_policy[lane] = CRC_POLICY_NORMAL;
+      bad_percent[lane] = 5;
+      start_traffic(lane, 100, lane, -1);
+    end
+    wait_cycles(100);
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int domain = 0; domain < 3; domain++) begin
+        phy_reset_pulse(channel, domain, (domain == 2) ? 8 : 15, 1'b1, 1'b1);
+        start_traffic(channel, 100, channel, -1);
+        wait_cycles(100);
+      end
+    end
+    drain("PHY resets as sectors arrive");
   endtask
 
   // Hold a channel's dqb words 8 ns behind its dqa words at full rate, four times the skew that the PHY
@@ -2870,6 +3193,10 @@ module forktail_tb;
       core_period = 10.0;
     end
     set_clocks(test_name == "random", seed % 2);
+    if (test_name == "queue_meet") begin
+      place_channel_clocks(0, 0.25);
+      place_channel_clocks(1, 0.75);
+    end
     $display("forktail_tb: test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
     if (!spacing) begin
       $display("forktail_tb: queue spacing off, so the bench breaks the scheduler contract");
@@ -2887,6 +3214,7 @@ module forktail_tb;
       "random": run_random();
       "kill_burst": run_kill_burst();
       "crossing": run_crossing();
+      "queue_meet": run_queue_meet();
       "core_reset": run_core_reset();
       "phy_reset": run_phy_reset();
       "overflow": run_overflow();

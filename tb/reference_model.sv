@@ -117,6 +117,7 @@ package forktail_reference;
     bit check_uncertain;
     bit affected;
     bit expect_skid_flush;
+    bit sector_in_flush;
     bit responded;
     int response_kind;
     bit popped;
@@ -212,6 +213,7 @@ package forktail_reference;
       attempt.check_uncertain = 0;
       attempt.affected = flush_pending[lane];
       attempt.expect_skid_flush = 0;
+      attempt.sector_in_flush = 0;
       attempt.responded = 0;
       attempt.response_kind = -1;
       attempt.popped = 0;
@@ -230,6 +232,9 @@ package forktail_reference;
 
     // Expected poison of an attempt, or 2 when either value is allowed
     function int expected_poison(input read_attempt attempt);
+      if (attempt.sector_in_flush) begin
+        return 1;
+      end
       if (attempt.affected) begin
         return 2;
       end
@@ -268,6 +273,13 @@ package forktail_reference;
           attempts[index].expect_skid_flush = 1;
         end
       end
+    endfunction
+
+    // The sector of an attempt reaches its channel during a flush, which drops it, so the read must not end in
+    // a clean pop
+    function void sector_dropped(input read_attempt attempt);
+      attempt.affected = 1;
+      attempt.sector_in_flush = 1;
     endfunction
 
     function void flush_finished(input int channel);
@@ -381,6 +393,10 @@ package forktail_reference;
         if (attempt.responded) begin
           return $sformatf("queue %0d popped tag %0d unpoisoned after its read was answered with kind %0d", queue,
                            tag, attempt.response_kind);
+        end
+        if (attempt.sector_in_flush) begin
+          return $sformatf("queue %0d popped tag %0d (lane %0d read %0d) unpoisoned, but its sector came in a flush",
+                           queue, tag, attempt.lane, attempt.lane_serial);
         end
         if (data !== attempt.data) begin
           return $sformatf("queue %0d popped tag %0d (lane %0d read %0d) with wrong data: %h, expected %h", queue,
