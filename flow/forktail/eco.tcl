@@ -47,6 +47,22 @@ set before [net_signatures $block]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -skip_size_down -skip_cell_moves -skip_placing_again -skip_remap -verbose
+
+# Time the ports in shift mode too, as the repair after the tree does, and mend hold in both
+# modes on the extracted wires. Routing took up to 12 ps of the tree stage's 10 ps margin, so
+# a scan input into a queue's first chain flop missed shift hold at FF by 1.7 ps (top-012).
+unset_case_analysis [get_ports {test_mode scan_clk}]
+set_clock_groups -logically_exclusive -group [get_clocks core_clk] -group [get_clocks scan_clk]
+set shift_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {![string match *_rst_n [get_name $port]] && [get_name $port] ni {scan_en test_mode}} {
+        lappend shift_inputs $port
+    }
+}
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay -min 0 -add_delay {*}$scan_outside $shift_inputs
+set_output_delay -min 0 -add_delay {*}$scan_outside [all_outputs]
+repair_timing -hold -hold_margin 8 -verbose
 detailed_placement
 check_placement -verbose
 
