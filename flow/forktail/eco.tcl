@@ -63,9 +63,12 @@ set scan_outside [at_mean_arrival scan_clk]
 set_input_delay -min 0 -add_delay {*}$scan_outside $shift_inputs
 set_output_delay -min 0 -add_delay {*}$scan_outside [all_outputs]
 
-# Give the scan inputs 25 ps more hold to mend. With both corners in this session the mean
-# arrival picks a later reference register than sign-off does at FF alone, and scan_in[25]
-# read 8 ps here but -2.6 ps at sign-off (top-013). The scan inputs have microseconds of setup.
+# The functional constraints skip hold on the scan ports, which shift mode times, so that
+# exception is lifted here. Give the scan inputs 25 ps more hold to mend besides: with both
+# corners in this session the mean arrival picks a later reference register than sign-off does
+# at FF alone. The scan inputs have microseconds of setup in shift mode.
+unset_path_exceptions -hold -from [get_ports scan_in*]
+unset_path_exceptions -hold -to [get_ports scan_out*]
 set_input_delay -min -25 -add_delay {*}$scan_outside [get_ports scan_in*]
 repair_timing -hold -hold_margin 8 -verbose
 detailed_placement
