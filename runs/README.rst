@@ -41,6 +41,6 @@ top-008  2026-12-20 placement      (stopped)                        (not run)
 top-009  2026-12-20 sign-off       -84.6      -1,931     +3.9       1,485 / (skip) 0     11,577
 top-010  2026-12-20 routed         -31.4      -200       +4.6       2,426 / (skip) 0     11,565
 top-011  2026-12-20 routed         -5.5       -6         +3.5       1,575 / (skip) 0     11,501
-top-012  2026-12-20 slack checks   +41.6      0          -1.7       446 / 446    0     10,812
-top-013  2026-12-20 slack checks   +41.9      0          -2.6       (ECO)        0     (ECO)
+top-012  2026-12-20 slack checks   +41.6      0          +2.5       446 / 446    0     10,812
+top-013  2026-12-20 slack checks   +41.9      0          +11.4      (ECO)        0     (ECO)
 ======== ========== ============== ========== ========== ========== ============ ===== ==========

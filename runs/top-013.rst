@@ -13,6 +13,7 @@ Figure                               top-012        top-013
 Setup, core_clk, SS (flow)           +32.1 ps       +32.3 ps
 Hold, core_clk, FF (flow)            +3.0 ps        +7.5 ps
 Setup at SS, sign-off                +41.6 ps       +41.9 ps
+Hold in func mode at FF, sign-off    +2.5 ps        +11.4 ps
 Hold in shift mode at FF, sign-off   -1.7 ps        -2.6 ps
 ==================================== ============== ==============
 
