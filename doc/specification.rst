@@ -503,35 +503,37 @@ so each CRC gains 1 ns on its sector. A CRC 4 ns behind the half, with its
 worst phase. This leaves two edges of margin, so two verdict wire stages can
 be added without changing the PHY contract.
 
-The drift run, seed 1 (41,566 core cycles with every recovered clock at a
-drifting phase), measured these latencies. In that run the halves reached the
-pins up to 1.711 ns apart and the CRCs from 3.821 ns before to 3.869 ns after
-the later half. No sector was lost or misaligned.
+The drift run measured these latencies on the RTL of commit 211fef4, with
+every recovered clock at its own drifting phase (offsets up to 497 ppm and a
+walk of up to 471 ppm), on three seeds. No sector was lost or misaligned,
+and every verdict came in order. The run counts neither flushes nor phase
+slips. In seed 1 the halves reached the pins up to 1.788 ns apart and the
+CRCs from 3.901 ns before to 3.867 ns after the later half.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 18 18 18
+   :widths: 28 12 20 20 20
 
    * - Event, counted from R
      - Bound
-     - At R+4
-     - At R+6
-     - At R+7
-   * - Queue write (73,573 sectors)
+     - Seed 1 (41,533 cycles)
+     - Seed 2 (41,776 cycles)
+     - Seed 3 (41,789 cycles)
+   * - Queue write, all at R+4
      - R+7
-     - 73,573
-     -
-     -
-   * - Kill to ``poison`` bit (9,021 kills)
+     - 63,018 sectors
+     - 64,527 sectors
+     - 64,946 sectors
+   * - Kill to ``poison`` bit, at R+6 / R+7
      - R+9
-     -
-     - 9,001
-     - 20
-   * - Pass to ``checked`` bit (64,552 passes)
+     - 7,509 / 53
+     - 7,300 / 43
+     - 8,185 / 44
+   * - Pass to ``checked`` bit, at R+6 / R+7
      - none
-     -
-     - 64,438
-     - 114
+     - 55,071 / 385
+     - 56,719 / 465
+     - 56,297 / 420
 
 
 Elastic-buffer depth
@@ -1244,11 +1246,15 @@ depth would take the contention out of the run without a failure.
    * - ``test=core_reset``
      - two core resets in mid-traffic, reads offered from the first cycle
        after each, registers back at their reset values, the flush after
-       each reset at least 255 + 16 cycles long
+       each reset at least 255 + 16 cycles long, and a core reset at full
+       rate on all channels with a word on every lane in the first cycle
+       after it ends
      - pass
    * - ``test=phy_reset``
      - each PHY-domain reset alone in mid-traffic, one of them four cycles
-       long, reads offered from the first cycle after it ends
+       long, reads offered from the first cycle after it ends, and each of
+       the twelve PHY resets alone at full rate with a word at its release
+       edge
      - pass
    * - ``test=overflow``
      - a channel overflowing with one half held 8 ns behind the other, the
@@ -1265,32 +1271,43 @@ depth would take the contention out of the run without a failure.
        a flush at ``FLUSH_QUIET`` 64, the check toggled in traffic with CRC
        errors, ``RETRY_LIMIT`` at 1 and 0
      - pass
+   * - ``test=queue_meet`` (``make queue-meet``, not in the sign-off list)
+     - DR-30's case: channels 0 and 1 at full rate with their sectors for
+       one queue completing one core cycle apart, which the scheduler
+       contract's 5-cycle spacing excludes, and every read to end in one
+       clean pop with no flush
+     - fails, as DR-30 says: channel 1 loses read slots and overflows at
+       cycle 700. It passes with the queues 5 cycles apart
+       (``+meet_spaced``).
    * - Drift run (``make drift``)
      - 40,000 cycles and more with all recovered clocks at arbitrary and
        drifting phase and the full skew between halves, no sector lost or
        misaligned, queue write within R+7 and poison bit within R+9
-     - pass (the drift run, seed 1, see `Pipeline and latency`_)
+     - pass on the RTL of commit 211fef4 and later, seeds 1, 2 and 3 (see
+       `Pipeline and latency`_)
    * - Gray pointer report (``make checks-gray``)
      - each pointer bus at both corners, bit-to-bit skew within 100 ps and
        each bit under 800 ps
-     - pass on run top-009, the 24 buses flat in the routed top. Worst bit
+     - pass on run top-014, the 24 buses flat in the routed top. Worst bit
        236.2 ps and worst skew 36.3 ps at SS, 112.9 ps and 19.5 ps at FF
    * - Partition sign-off, whole run
      - every check of the sign-off command
-     - pass on run ch-011, setup +27.9 ps at SS and hold +12.5 ps at FF.
-       The equivalence proof left 4 to 10 of 16,177 compare points to
-       20,000 random cycles.
+     - pass on run ch-011, setup +27.9 ps at SS and hold +12.5 ps at FF,
+       and again with the top's RTL of commit 211fef4 around it in the
+       bench (commit 5b94ae4, recorded). The equivalence proof left 4 to 10
+       of 16,177 compare points to 20,000 random cycles.
    * - Scan shift (``make checks-scan``)
      - a shift through every chain at both levels
      - pass on the partition (5,284 flops on six chains, run ch-011) and on
-       the top (36,491 flops on 28 chains, run top-009)
+       the top (36,771 flops on 28 chains, run top-014)
    * - Four-state check (``make checks-four-state``)
      - no control output unknown after reset, on the top's RTL
      - pass
    * - Floorplan and target checks (``make checks-targets``)
      - utilization, aspect, channel widths, keep-outs, pin sides, macro
        orientation, routing layers, SLVT share, chains
-     - pass on runs ch-010 and top-009 (SLVT 0%, widest channel 9.50 um)
+     - pass on runs ch-010 and top-014 (SLVT 0%, widest channel 9.50 um,
+       every pin on its edge)
    * - Message and queue-pipeline models
      - ordering and replay rules, the DR-4 case
      - pass: 22,972,136 and 2,482,552 states
@@ -1308,9 +1325,13 @@ depth would take the contention out of the run without a failure.
    * - Flat timing (``make checks-flat-timing``)
      - setup and hold across the hierarchy at both corners in both modes,
        each partition by its own parasitics
-     - fails on run top-009: setup -126.5 ps at SS in func mode, and shift
-       hold between each partition's two clock trees, which one scan clock
-       drives in the flat view; func mode passes at FF
+     - func mode passes at both corners on run top-014 (setup +30.1 ps at
+       SS, hold +11.9 ps at FF). Shift mode passes at SS and fails at FF on
+       one path, ``scan_in[20]`` into channel 3's first chain flop in its
+       EDC buffer (-3.1 ps), which sign-off's block view of the partition
+       passes. The D pins of chain flops that fail shift hold (2 at SS, 58
+       at FF) are set aside with the chain simulation as evidence, since
+       ``scan_en`` holds them out of the capture.
 
 
 Planned sizes
