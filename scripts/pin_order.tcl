@@ -164,8 +164,9 @@ if {[llength $stray]} {
 }
 puts "pin_order: $phy_count PHY pins of $design on [llength $edges] south-facing edges"
 
-# Follow a net through buffers and inverters to the pins that it reaches, each
-# as a kind, an object and the count of inversions on the way modulo 2
+# Follow a net through buffers, hold buffers and inverters to the pins that it
+# reaches, each as a kind, an object and the count of inversions on the way
+# modulo 2
 proc reached {net} {
     set pins {}
     set pending [list [list $net 0]]
@@ -188,7 +189,7 @@ proc reached {net} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV)} $master -> kind]} {
+            if {[regexp {^(BUF|HB|INV)} $master -> kind]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [list [$output getNet] [expr {$kind eq "INV" ? !$parity : $parity}]]
@@ -235,7 +236,7 @@ foreach chain [lsort -integer $chains] {
             }
         }
         if {[llength $next] != 1} {
-            error "pin_order: chain $chain reaches [llength $next] scan pins after $flops flops"
+            error "pin_order: chain $chain reaches [llength $next] scan pins from net [$net getName] after $flops flops"
         }
         lassign [lindex $next 0] kind pin parity
         incr inversions $parity
@@ -317,9 +318,9 @@ puts "pin_order: wrote $::env(RST)"
 set out [open $::env(SCAN_RST) w]
 header $out "This list of the scan chains is"
 puts $out "Each chain is traced from ``scan_in`` along the scan inputs (SI) of its flops, through"
-puts $out "buffers and inverters, to ``scan_out`` of the same number. Every scan flop shifts out its"
-puts $out "inverted output, so the polarity tells whether a bit leaves the chain inverted, counting"
-puts $out "the flops and inverters of this level.\n"
+puts $out "buffers, hold buffers and inverters, to ``scan_out`` of the same number. Every scan flop"
+puts $out "shifts out its inverted output, so the polarity tells whether a bit leaves the chain"
+puts $out "inverted, counting the flops and inverters of this level.\n"
 set table {}
 foreach row $scan_rows {
     lassign $row chain flops through inverted
