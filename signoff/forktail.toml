@@ -120,8 +120,3 @@ reason = "scan flops and chains are added in the layout; the RTL ties scan_out l
 module = "deskew"
 text = ["quiet_cycles != 9'h1ff"]
 reason = "the flush ends in the cycle in which the quiet count reaches its target, 271 at most, so the count never reaches 511, where it would stop"
-
-[[coverage.exclude]]
-module = "retry_scoreboard"
-text = ["if (!fetch_pending) begin"]
-reason = "the walk enters WALK_DRAIN one edge after a cycle in which flushing is 1 and no prefetch can issue, so fetch_pending is always 0 there"
