@@ -529,3 +529,143 @@ message model give a sector to the wrong read.
      - Measured on the routed top after the change (see the run records).
      - routed top
      - see `signoff/pending`
+   * - DR-45
+     - Sign-off mutant 17 of the top. The first flop of the overflow
+       acknowledge synchronizer in channel 2's ``dqa`` writer loses its reset
+       (``sync_cell.v``, line 15), so it goes on sampling the core's
+       acknowledge while the writer is in reset.
+     - minor
+     - No change. The flop differs only in the first writer cycle after a
+       writer reset ends, and only while the core still acknowledges an
+       earlier overflow. A word dropped in that cycle then starts its report
+       from the pending flag about two cycles later instead of at once. Both
+       versions report it and set the same sticky flag, and only the cycle
+       at which the quiet count restarts moves.
+     - none
+     - survivor. The ports can differ only in the end of a flush already
+       under way, by about two cycles, when a PHY reset of three or four
+       cycles meets the acknowledge of an overflow, the buffer is still full
+       as the reset ends and no word follows.
+   * - DR-46
+     - Sign-off mutant 29 of the top. The reset value of the write select in
+       channel 3's EDC buffer gets a second bit (``elastic_buffer.v``, line
+       113), so every EDC word is also written 4 entries further on. That
+       copy overwrites an unread CRC only when more than 8 EDC words wait,
+       which no run reached.
+     - minor
+     - No change to the design. ``test=kill_burst`` holds the response port
+       while every other one of channel 3's first 22 reads fails. The
+       eleventh kill then waits at the head of the in-flight list, grants
+       stop, and the last ten sectors wait with their CRCs in ten EDC
+       entries. Every sector must meet its own CRC once the port is let go.
+     - ``test=kill_burst``
+     - pass. On the mutant in a scratch copy a held sector pops poisoned
+       with no CRC error.
+   * - DR-47
+     - Sign-off mutant 95 of the top. The response arbiter's pointer loads in
+       every cycle rather than only when a source is taken
+       (``response_arbiter.v``, line 126), so it returns to source 1 whenever
+       nothing waits. No run checked the rotation after an idle spell.
+     - minor
+     - No change to the design. ``test=config`` reads a register through
+       lane 1, waits 20 cycles and sends reads on lanes 0 and 2 in the same
+       cycle. Lane 2's data must leave first, because the rotation resumes
+       after source 5.
+     - ``test=config``
+     - pass. On the mutant in a scratch copy lane 0's data leaves first.
+   * - DR-48
+     - Sign-off mutant 105 of the top. Channel 3's scoreboard may issue a
+       prefetch in the first cycle of a flush (``retry_scoreboard.v``, line
+       88).
+     - minor
+     - No change. The extra prefetch lands while the walk waits for the last
+       prefetch, and the walk then marks that entry in the in-flight list
+       instead of as the first register-file entry. The same entries become
+       poisoned placeholders and reissues in the same order, and only their
+       cycles move, by one or two. The interface fixes no cycle for them.
+     - none
+     - survivor. The 12 runs and ``test=flush_grant`` pass on it in a scratch
+       copy.
+   * - DR-49
+     - Sign-off mutant 4 of the partition. Bit 1 of the reader hold's
+       decrement is inverted (``read_channel.v``, line 112).
+     - minor
+     - No change, because the mutant is equivalent. From its reset value of 8
+       the hold counts 8, 5, 6, 7, 4, 1, 2, 3, 0 rather than 8 down to 0.
+       Both reach 0 after eight cycles, and only the test for 0 leaves the
+       counter, so the readers leave reset at the same edge. From 0, where the
+       proof starts, the counter stays at 0 in both until a reset loads 8.
+     - none
+     - equivalent
+   * - DR-50
+     - Sign-off mutant 15 of the partition. The count of consecutive mismatch
+       kills (``crc16_checker.v``, line 147) falls from 4 to 0 in a cycle
+       with no verdict, or with a deadline or flush kill, where it should
+       hold. After a fourth kill with nothing behind it the cause then ends a
+       cycle sooner, and so does the flush.
+     - minor
+     - No change to the design. ``test=kill_burst`` ends channel 2's traffic
+       three times, with four bad CRCs and a good one, with four bad CRCs
+       alone and with five. Unless a pass follows the fourth kill, the count
+       stays a cause one cycle into the flush, so ready must stay low
+       exactly one cycle longer than with the pass.
+     - ``test=kill_burst``
+     - pass, 146, 147 and 147 cycles with seeds 1 to 8. On the mutant in a
+       scratch copy four kills alone give 146.
+   * - DR-51
+     - Sign-off mutant 21 of the partition. One slot of the tracker's head
+       entry reads another slot's scoreboard entry (``sector_tracker.v``,
+       line 145).
+     - minor
+     - No change. The entry reaches only ``verdict_entry``, which the top
+       does not use, because it retires verdicts in grant order. No port of
+       the block can differ, and a check would have to reach inside the top.
+     - none
+     - equivalent at the block's ports
+   * - DR-52
+     - Sign-off mutant 27 of the partition. The test for a free CRC slot reads
+       tracker slot 6 inverted (``sector_tracker.v``, line 58).
+     - minor
+     - No change. With the CRC point at an empty slot 6, a CRC that waits for
+       the sector granted in that cycle is taken at R+1 from the point
+       rather than at R, and the verdict still loads at R+3. With slot 6 live
+       at the point, its entry either awaits a CRC, which both versions take
+       at the point, or is a flush kill that the point passes while the flush
+       keeps every CRC out.
+     - none
+     - survivor. The ports differ only when a flush starts at the edge R of
+       such a grant. That read then ends in (b) rather than (a), which the
+       interface allows for a read at a flush, and the ports do not show R.
+   * - DR-53
+     - Sign-off mutant 103 of the partition. The ``dqa`` writer ignores a full
+       buffer (``elastic_buffer.v``, line 105). It still reports the
+       overflow, but writes the word over an unread one, and the word then
+       crosses and is counted as skipped.
+     - minor
+     - No change to the design. ``test=alignment`` sends 20 ``dqa`` words
+       with no partner to idle channel 3. The buffer fills before the half
+       watchdog flushes the channel, so some words are dropped at the writer.
+       ``CH_STATUS`` must show the overflow and the lost alignment, and
+       ``CH_DROPPED`` must count at least the 12 stored words and fewer than
+       the 20 sent.
+     - ``test=alignment``
+     - pass, 17 of 20 counted. On the mutant in a scratch copy
+       ``CH_DROPPED`` reads 20.
+   * - DR-54
+     - Sign-off mutant 106 of the partition. The readers and their
+       synchronizers are never reset (``read_channel.v``, line 103).
+     - minor
+     - No change. Every core reset starts a flush in which the readers follow
+       the write pointers, so their state is rebuilt within the 271 quiet
+       cycles. A pointer jump that the synchronizer passes on restarts the
+       quiet count only while the writer's reset status, which crosses later,
+       still holds the flush. The one effect at the ports is a writer that
+       samples its reader's old pointer in its first cycles after the reset.
+       If that pointer is the writer's full code (index 12 when nothing has
+       been written since) and a word arrives then, the word is dropped and a
+       false overflow is flagged.
+     - none
+     - survivor. In a scratch run the old pointer reached the EDC writers of
+       two channels three cycles after a reset, at no index that reads as
+       full. A test would need a pointer at index 12 and a word in that
+       cycle, on a lane whose phase lets the old pointer through.

@@ -41,6 +41,7 @@ module forktail_tb;
     int config_index;
     int config_value;
     bit config_done;
+    longint done_cycle;
     int tag;
     logic [31:0] address;
     int queue;
@@ -325,6 +326,7 @@ module forktail_tb;
   int pops_total = 0;
   longint last_activity = 0;
   int responses_total = 0;
+  longint reset_ready_delay = 0;
 
   // Queue meet state, by channel
   bit meet_calibrating = 1'b0;
@@ -1226,6 +1228,7 @@ module forktail_tb;
           default: ;
         endcase
         item.config_done = 1'b1;
+        item.done_cycle = cycle;
       end else begin
         config_waiting[lane].push_back(item);
       end
@@ -1363,6 +1366,7 @@ module forktail_tb;
     end
     item.config_value = int'(sched_rsp_addr);
     item.config_done = 1'b1;
+    item.done_cycle = cycle;
   endfunction
 
   function automatic void handle_response();
@@ -1819,6 +1823,7 @@ module forktail_tb;
       waited++;
     end
     note($sformatf("requests taken again %0d cycles after core reset ends", cycle - release_cycle));
+    reset_ready_delay = cycle - release_cycle;
     if (cycle - release_cycle < 271) begin
       fail($sformatf("flush after core reset ended after %0d cycles", cycle - release_cycle));
     end
@@ -2089,6 +2094,72 @@ module forktail_tb;
     wait_flush_over(1);
     wait_cycles(200);
     drain("four kills");
+    kill_run_tail(2);
+    crc_backlog(3);
+  endtask
+
+  // The count of mismatch kills is a flush cause until the flush clears it, one edge after the flush starts. A pass
+  // in the cycle after the fourth kill clears the count at once. With no verdict in that cycle, or a fifth kill, the
+  // cause lasts one cycle into the flush and restarts the quiet count, so the flush ends one cycle later. The reads
+  // are the channel's last, so that no word restarts the count after the cause.
+  task automatic kill_run_tail(input int channel);
+    int lengths [3];
+    string endings [3];
+    endings = '{"a pass", "nothing", "a fifth kill"};
+    crc_policy[channel] = CRC_POLICY_LEAD;
+    allow_kill_run = 1'b1;
+    for (int trial = 0; trial < 3; trial++) begin
+      // Start on an even edge, so that every trial meets the EDC clock at the same phase
+      wait_settled(400);
+      @(posedge core_clk);
+      if (edge_now() % 2 != 0) begin
+        @(posedge core_clk);
+      end
+      for (int index = 0; index < ((trial == 1) ? 4 : 5); index++) begin
+        inject_pattern[channel].push_back((index < 4 || trial == 2) ? INJECT_BAD : INJECT_GOOD);
+      end
+      start_traffic(channel, 100, channel, (trial == 1) ? 4 : 5);
+      wait_accepted(channel);
+      disturb_channel(channel, $sformatf("four kills in a row, then %s", endings[trial]), 1'b0);
+      wait_flush_over(channel);
+      lengths[trial] = flush_low_length[channel];
+    end
+    allow_kill_run = 1'b0;
+    crc_policy[channel] = CRC_POLICY_MIXED;
+    note($sformatf("kill burst: ready low for %0d cycles after four kills and a pass, %0d after four alone, %0d %s",
+                   lengths[0], lengths[1], lengths[2], "after five"));
+    for (int trial = 1; trial < 3; trial++) begin
+      if (lengths[trial] != lengths[0] + 1) begin
+        fail($sformatf("four kills followed by %s did not hold the flush one cycle longer than with a pass",
+                       endings[trial]));
+      end
+    end
+    write_register(REGISTER_CHANNEL_STATUS + channel, 0, (channel + 1) % 4);
+    drain("kill runs of four and five");
+  endtask
+
+  // Hold the response port while every other read of the first 22 fails, so that the reissue list fills and the
+  // eleventh kill waits at the head of the in-flight list. Grants stop once the 16 entries from it are used, and
+  // the last ten sectors wait in the channel with their CRCs, one to an EDC word, in ten of the EDC buffer's 12
+  // entries. Every sector must still meet its own CRC when the port is let go.
+  task automatic crc_backlog(input int channel);
+    note($sformatf("kill burst: ten sectors of channel %0d held behind a killed head with their CRCs", channel));
+    crc_policy[channel] = CRC_POLICY_LEAD;
+    defer_reissues = 1'b1;
+    response_hold = 1'b1;
+    for (int index = 0; index < 46; index++) begin
+      inject_pattern[channel].push_back((index < 22 && index % 2 == 0) ? INJECT_BAD : INJECT_GOOD);
+    end
+    start_traffic(channel, 100, channel, 46);
+    traffic_period[channel] = 2;
+    wait_accepted(channel);
+    wait_cycles(read_latency + 20);
+    response_hold = 1'b0;
+    wait_cycles(100);
+    defer_reissues = 1'b0;
+    crc_policy[channel] = CRC_POLICY_MIXED;
+    drain("CRCs held behind a killed head");
+    expect_register(REGISTER_CHANNEL_STATUS + channel, 0, 'h1F);
   endtask
 
   // Core edges
@@ -2554,6 +2625,21 @@ module forktail_tb;
     end
     wait_cycles(200);
     drain("after sectors at the end of a core reset");
+
+    // Reset idle channels
+    // With no word on the way, requests are taken 286 cycles after the pin rises, as after the first reset, also
+    // when the pulse is as short as the interface allows and the buffer pointers stand away from zero.
+    note("core reset: short resets with no word on the way");
+    for (int round = 0; round < 2; round++) begin
+      wait_settled(400);
+      core_reset_pulse(3);
+      if (reset_ready_delay < 285 || reset_ready_delay > 287) begin
+        fail($sformatf("requests taken %0d cycles after a core reset of idle channels, expected 286 give or take one",
+                       reset_ready_delay));
+      end
+    end
+    wait_cycles(100);
+    drain("after resets of idle channels");
   endtask
 
   task automatic run_phy_reset();
@@ -2596,6 +2682,87 @@ module forktail_tb;
       end
     end
     drain("PHY resets as sectors arrive");
+    run_flush_grant();
+  endtask
+
+  // Grants against a flush
+
+  // Two reads wait in the skid behind a full queue while their sectors arrive, so that two pops let them in and
+  // the channel is granted from its backlog in two consecutive cycles. The credit stops as soon as the channel
+  // flushes, so only a backlog can give a grant in the cycle before the top sees the flush. A dqb reset is
+  // asserted at the given offset from the first pop.
+  task automatic grant_before_flush(input int channel, input int queue, input int offset);
+    read_attempt held [2];
+    longint first_pop;
+    int other;
+    other = (channel + 1) % 4;
+
+    // Park two reads in the skid
+    for (int index = 0; index < 2; index++) begin
+      void'(queue_read(channel, queue, INJECT_GOOD));
+      wait_accepted(channel);
+      held[index] = last_accepted[channel];
+    end
+    wait_cycles(4);
+    if (sched_req_ready[channel] !== 1'b0) begin
+      fail($sformatf("lane %0d takes reads with two in its skid behind the full queue %0d", channel, queue));
+    end
+    wait_cycles(read_latency + 20);
+
+    // Pop twice and reset the writer around the grants
+    @(posedge core_clk);
+    first_pop = cycle + 4;
+    fork
+      begin
+        while (cycle < first_pop - 1) begin
+          @(posedge core_clk);
+        end
+        consumer_hold[queue] = 1'b0;
+        repeat (2) @(posedge core_clk);
+        consumer_hold[queue] = 1'b1;
+      end
+      begin
+        while (cycle < first_pop + offset) begin
+          @(posedge core_clk);
+        end
+        wait_phy_edge(1, channel);
+        dqb_rst_n[channel] = 1'b0;
+        disturb_channel(channel, $sformatf("dqb reset %0d cycles from the first pop", offset), 1'b0);
+        for (int index = 0; index < 2; index++) begin
+          held[index].affected = 1'b1;
+        end
+        repeat (12) begin
+          wait_phy_edge(1, channel);
+        end
+        dqb_rst_n[channel] = 1'b1;
+      end
+    join
+
+    // Expect no rejected verdict
+    wait_flush_over(channel);
+    expect_register(REGISTER_ERROR, 0, 'hFF, other);
+  endtask
+
+  task automatic run_flush_grant();
+    int channel;
+    int queue;
+    channel = 1;
+    queue = 1;
+    note($sformatf("flush grant: queue %0d held full, two reads of channel %0d in the skid, dqb resets near the grants",
+                   queue, channel));
+    crc_policy[channel] = CRC_POLICY_NORMAL;
+    defer_reissues = 1'b1;
+    consumer_hold[queue] = 1'b1;
+    start_traffic(channel, 100, queue, 67);
+    wait_accepted(channel);
+    wait_cycles(read_latency + 40);
+    for (int offset = -2; offset <= 3; offset++) begin
+      grant_before_flush(channel, queue, offset);
+    end
+    consumer_hold[queue] = 1'b0;
+    defer_reissues = 1'b0;
+    drain("grants against a flush");
+    expect_register(REGISTER_ERROR, 0, 'hFF);
   endtask
 
   // Hold a channel's dqb words 8 ns behind its dqa words at full rate, four times the skew that the PHY
@@ -2878,6 +3045,24 @@ module forktail_tb;
     expect_register(REGISTER_CHANNEL_STATUS + 3, 'h10, 'h1F, 1);
     expect_register(REGISTER_DROPPED + 3, words_sent[3] - sent, 'hFFFF, 1);
 
+    // Overflow an idle channel's dqa buffer with unpaired words
+    // The half watchdog flushes the channel only after the buffer has filled, so the last few words are dropped at
+    // the writer. Those never cross into the core, so CH_DROPPED stays below the count sent.
+    write_register(REGISTER_CHANNEL_STATUS + 3, 0, 1);
+    sent = words_sent[3];
+    for (int count = 0; count < 20; count++) begin
+      device_lone_half(0, 3);
+    end
+    disturb_channel(3, "twenty dqa words with no partner");
+    wait_flush_over(3);
+    expect_register(REGISTER_CHANNEL_STATUS + 3, 'h11, 'h1F, 1);
+    read_register(REGISTER_DROPPED + 3, value, 1);
+    note($sformatf("channel 3 counted %0d of %0d unpaired dqa words as dropped", value, words_sent[3] - sent));
+    if (value < 12 || value >= words_sent[3] - sent) begin
+      fail($sformatf("CH_DROPPED of channel 3 reads %0d after %0d dqa words overflowed its buffer", value,
+                     words_sent[3] - sent));
+    end
+
     // Leave out the CRC of a lone read
     write_register(REGISTER_CHANNEL_STATUS + 1, 0, 2);
     drop_crc[1] = 1;
@@ -2948,6 +3133,26 @@ module forktail_tb;
     write_register(REGISTER_FLUSH_QUIET, original, lane);
   endtask
 
+  // The response port resumes its rotation after the last source taken, however long it has been idle. Lane 1's
+  // read data leaves from source 5, so after a pause the reads of lanes 0 and 2, which reach their slots together,
+  // leave lane 2's first.
+  task automatic response_rotation();
+    request_item later;
+    request_item sooner;
+    int value;
+    read_register(REGISTER_RETRY_LIMIT, value, 1);
+    wait_cycles(20);
+    later = send_config(0, 1'b0, REGISTER_CONTROL, 0);
+    sooner = send_config(2, 1'b0, REGISTER_FLUSH_QUIET, 0);
+    wait_config(0, later);
+    wait_config(2, sooner);
+    note($sformatf("config: after a pause, lane 2's read data left at cycle %0d and lane 0's at %0d",
+                   sooner.done_cycle, later.done_cycle));
+    if (sooner.done_cycle >= later.done_cycle) begin
+      fail("the response port did not resume its rotation after lane 1's slot");
+    end
+  endtask
+
   task automatic run_config();
     int value;
     int sent_before [4];
@@ -2989,6 +3194,7 @@ module forktail_tb;
     for (int lane = 0; lane < 4; lane++) begin
       read_held_behind_write(lane);
     end
+    response_rotation();
     write_register('h05, 'h1234);
     expect_register('h05, 0);
     write_register(REGISTER_ERROR, 'hFF);
@@ -3217,6 +3423,7 @@ module forktail_tb;
       "queue_meet": run_queue_meet();
       "core_reset": run_core_reset();
       "phy_reset": run_phy_reset();
+      "flush_grant": run_flush_grant();
       "overflow": run_overflow();
       "alignment": run_alignment();
       "config": run_config();
