@@ -17,7 +17,8 @@ any RTL, by a reviewer who had no part in it and had the requirements, the
 specification and the proposal. Its faults are entered as DR-33 to DR-44. The
 review showed that no hold stage meets the queue-write bound, so the proposal's
 fall-back was built: the credit stops at the grant arbiter, and the
-scoreboards follow the grant register. Each fix below is now part of
+scoreboards follow the grant register. Mutants that survived sign-off's
+mutants check are entered as DR-45 to DR-54. Each fix below is now part of
 *Forktail-EDC specification* and *Forktail-EDC interface*.
 
 A finding is serious when it can lose or corrupt a sector, stop a queue, or
@@ -25,7 +26,7 @@ miss one of the specification's targets. It is minor when it costs area,
 margin or a clear statement. Tests named ``test=...`` are runs of the
 top-level testbench, which sign-off runs for both levels. The drift run is the
 40,000-cycle run with drifting recovered clocks, ch-011 is the routed
-partition's signed-off run, and top-009 is the routed top's latest whole
+partition's signed-off run, and top-014 is the routed top's latest whole
 sign-off run. The
 Murphi models pass, and each of DR-21 to DR-24 undone makes the
 message model give a sector to the wrong read.
@@ -389,11 +390,14 @@ message model give a sector to the wrong read.
        channels 5 core cycles apart at the pins, so that they never meet at
        the arbiter. A hold stage after the crossbar input register, which
        would let a queue write wait without costing the channel a read slot,
-       is not built; it would remove the rule.
-     - a directed run of the failing case, not yet written
-     - open. Every bench run keeps the rule and fails on a sector that
-       breaks it (with ``+no_spacing`` 9 of 12 runs fail on that check); the
-       directed run of the failing case is not written.
+       cannot keep every queue write by R+7 (DR-33 to DR-39), so it is not
+       built and the rule stays.
+     - ``test=queue_meet`` (``make queue-meet``), the failing case without
+       the rule; every bench run keeps the rule and fails on a sector that
+       breaks it
+     - open, a listed miss. ``test=queue_meet`` fails: channel 1 loses read
+       slots and overflows at cycle 700. It passes with the queues 5 cycles
+       apart (``+meet_spaced``).
    * - DR-31
      - A change of ``RETRY_LIMIT`` reaches kills already waiting in a reissue
        list, and whether a kill near the write was taken by the response port
@@ -489,10 +493,9 @@ message model give a sector to the wrong read.
        reissue carries two entries ORed together.
      - serious
      - The walk starts from the grant pointer plus the grant register.
-     - bench (12 runs); the same bench with the walk started from the pointer
-       alone also passes, so a directed run of a grant in the cycle before a
-       flush is still to be written
-     - pass, but not yet covered
+     - ``test=flush_grant``, also run at the end of ``test=phy_reset``
+     - pass. With the walk started from the pointer alone, in a scratch
+       copy, the run fails on a rejected verdict (``ERROR`` reads 02).
    * - DR-41
      - The next-entry registers must hold the entries at the grant pointer
        plus the grant register and one behind it, each with its own ready

@@ -19,15 +19,15 @@ and 20 register files.
 
 .. figure:: images/forktail_outline.png
 
-   The routed top of run top-009 without its wiring and grid above M4. The
+   The routed top of run top-014 without its wiring and grid above M4. The
    partitions (``u_channel0`` to ``u_channel3``), the queue register files
    (``q`` queue ``.`` file) and the scoreboard files (``sb`` channel) are
-   outlined. The grey rows are standard cells, black is filler, and the two
-   darker boxes are the fences of the crossbar and the grant arbiter. Made by
+   outlined. The grey rows are standard cells, black is filler, and the
+   darker boxes are the bounds of the crossbar and the grant arbiter. Made by
    ``make top-outline-image``.
 
 Figures in this guide name the layout run that made them: ch-011 for the
-partition and top-009 for the top. The layouts will be built again, and the
+partition and top-014 for the top. The layouts will be built again, and the
 parts marked *follows the latest run* are generated from the routed layout,
 so they change with it.
 
@@ -188,8 +188,8 @@ reset is asserted.
 registers shift. The layout is timed in these two modes only.
 
 The clock insertion inside the block is carried by the timing views. For
-balancing, the core clock reaches the registers 416 to 472 ps after the
-``core_clk`` pin at SS (238 to 290 ps at FF, run top-009), and each PHY clock
+balancing, the core clock reaches the registers 427 to 501 ps after the
+``core_clk`` pin at SS (241 to 315 ps at FF, run top-014), and each PHY clock
 reaches its lane registers at most 234 ps after its pin at SS (run ch-011).
 
 
@@ -244,14 +244,14 @@ To shift, assert every reset, set ``test_mode`` to 1, then set ``scan_en`` to
 1 and clock ``scan_clk`` at up to 100 MHz. Every scan flop shifts out its
 inverted output, so a bit leaves a chain inverted when the chain holds an odd
 number of flops and inverters. The tables give each chain's polarity. Run
-top-009 shifts a pattern through all 36,491 flops (``make checks-scan-top``).
+top-014 shifts a pattern through all 36,771 flops (``make checks-scan-top``).
 
-The chain lengths and pin places below *follow the latest run*. In run
-top-009 every scan pin is on the west edge. The layout now being built moves
-channel 3's scan pins to the east edge above the notch, channel 2's to the
-notch's west edge and the others next to their partitions or flops (see
-*Forktail-EDC specification*, Floorplan, Top), and the tables will show the new
-places once that run is routed.
+The chain lengths and pin places below *follow the latest run*. Each chain's
+ports stand on the edge nearest its partition or flops: channels 0 and 1's on
+the south edge east of their partition, channel 2's on the notch's west edge,
+channel 3's on the east edge above the notch, chain 24's on the west edge and
+chains 25 to 27's on the north edge (see *Forktail-EDC specification*,
+Floorplan, Top).
 
 .. include:: pin_order_top_scan.rst
 
@@ -327,8 +327,8 @@ allow for it. The top's own Liberty views carry the same estimate wherever a
 path passes a register file.
 
 The files need 50 ps of hold on their inputs, so their clock pins are clocked
-ahead of the registers that drive them. In run top-009 the lead is 86 ps at SS
-and 68 ps at FF, against targets of 100 to 120 ps and 50 to 60 ps.
+ahead of the registers that drive them. In run top-014 the lead is 98 ps at SS
+and 72 ps at FF, against targets of 100 to 120 ps and 50 to 60 ps.
 
 
 What the block relies on
@@ -392,9 +392,11 @@ The block is correct only while its neighbours keep to the contracts in
      - a shorter pulse may not be seen, and a mux switched while its clocks
        run can glitch the clock of every register behind it
 
-The 5-cycle spacing is the rule in force for runs ch-011 and top-009, and the
-testbench keeps to it. It may change with the grant path, so take its value
-from the interface document's Scheduler contract, which is the authority.
+The 5-cycle spacing is the rule in force for runs ch-011 and top-014, and the
+testbench keeps to it. A directed run of the case that it excludes
+(``make queue-meet``) shows a channel overflowing without it (*Forktail-EDC
+design review*, DR-30). Take its value from the interface document's
+Scheduler contract, which is the authority.
 Nothing outside these rules, including a first word sooner than 16 core cycles
 after acceptance, is verified.
 

@@ -1234,7 +1234,9 @@ depth would take the contention out of the run without a failure.
      - pass
    * - ``test=kill_burst``
      - kills inside a full-rate burst with throughput checked, reads that
-       fail on every attempt up to the retry limit, four kills in a row
+       fail on every attempt up to the retry limit, four kills in a row,
+       CRCs waiting in the EDC buffer while grants stop, and the flush's
+       length after four and five kills
      - pass
    * - ``test=crossing``
      - channels 3 and 0 alternating into one queue with CRCs at the end of
@@ -1254,7 +1256,8 @@ depth would take the contention out of the run without a failure.
      - each PHY-domain reset alone in mid-traffic, one of them four cycles
        long, reads offered from the first cycle after it ends, and each of
        the twelve PHY resets alone at full rate with a word at its release
-       edge
+       edge, and a ``dqb`` reset swept around two grants that leave a held
+       skid, the case of DR-40 (also run alone as ``test=flush_grant``)
      - pass
    * - ``test=overflow``
      - a channel overflowing with one half held 8 ns behind the other, the
