@@ -35,9 +35,10 @@ so they change with it.
 Status
 ======
 
-The partition is signed off on run ch-011. The top is not signed off: run
-top-009 is routed without router violations and misses the targets below,
-which you should allow for until a later run closes them.
+The partition is signed off on run ch-011. The top is not signed off. Run
+top-014 meets every timing target at sign-off, in both modes and at both
+corners, and misses the targets below, which you should allow for until a
+later run closes them.
 
 .. list-table::
    :header-rows: 1
@@ -45,19 +46,16 @@ which you should allow for until a later run closes them.
 
    * - Target
      - Bound
-     - Run top-009
-   * - Setup at SS, functional
-     - 0 ps or better
-     - -81.4 ps on 53 endpoints, the credit loop
-   * - Scan outputs at SS
-     - 800 ps
-     - -39.2 ps on 4 outputs
-   * - Hold at FF, shift mode
-     - 0 ps or better
-     - -1.2 ps on 4 scheduler inputs
+     - Run top-014
    * - Static IR drop
      - 1.5% (top's share)
-     - 2.66% on VDD, 2.14% on VSS
+     - 2.68% on VDD, 2.15% on VSS
+   * - Flat timing, shift mode at FF
+     - 0 ps or better
+     - -3.1 ps on ``scan_in[20]`` into channel 3
+   * - Register-file clock lead
+     - 100 to 120 ps (SS), 50 to 60 ps (FF)
+     - 98 ps and 72 ps
 
 
 Ports
@@ -283,8 +281,8 @@ the current of the partitions and the register files to them.
    * - Top
      - feed points on the M9 straps, listed below
      - 1.5% (10.5 mV)
-     - 2.66% on VDD (18.6 mV, at ``u_queue0.u_regfile3``) and 2.14% on VSS
-       (run top-009)
+     - 2.68% on VDD (18.7 mV, at ``u_queue0.u_regfile3``) and 2.15% on VSS
+       (run top-014)
 
 At the top the partitions' M5 straps are joined from the top's M6 straps
 every 8.64 um. The drop along an M5 strap between two of these joins is in
@@ -310,8 +308,8 @@ from your grid. You must feed the block at these points or more densely.
      - as for ``VDD`` (x 343.08 and up above the notch)
 
 The feed points *follow the latest run*, because the top's grid is being
-changed to close its IR drop. A copy draws 149.7 mW with the activity of the
-bench's full-rate workload (sign-off of run top-009), which
+changed to close its IR drop. A copy draws 150.4 mW with the activity of the
+bench's full-rate workload (sign-off of run top-014), which
 includes 7.4 mW for each partition (run ch-011) and 84 mW for the register
 files, so twelve copies draw about 1.8 W.
 

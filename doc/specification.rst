@@ -1318,13 +1318,12 @@ depth would take the contention out of the run without a failure.
      - sign-off's function group
      - pass at both levels: coverage, mutants, and the gate-level runs on the
        synthesized and routed netlists from every start (runs ch-011 and
-       top-009, after the bench took handshakes only once the first reset
-       reached the ports)
+       top-014)
    * - Top sign-off, whole run
      - every check of the sign-off command
-     - fails on run top-009: setup at SS (-81.4 ps), the scan outputs'
-       800 ps bound, shift hold at FF (-1.2 ps) and IR drop; see
-       ``signoff/pending``
+     - open on run top-014 (SIGNOFF OPEN, 28 checks pass): every timing
+       check passes, and IR drop (2.68% on VDD, 2.15% on VSS) and the
+       record stay open; see ``signoff/pending``
    * - Flat timing (``make checks-flat-timing``)
      - setup and hold across the hierarchy at both corners in both modes,
        each partition by its own parasitics

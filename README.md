@@ -10,57 +10,68 @@ returns its read to the scheduler for reissue. It is built as four hardened
 copies of the channel partition `read_channel` and a top level `forktail` with
 20 register files.
 
-![Routed top](doc/images/forktail_routed.png)
+![Routed top](doc/images/forktail_outline.png)
 
-*The routed top, 448 x 123 um with its south-east notch (run top-009): the
-three partitions along the south edge and channel 3 on the notch, the queue
-register files along the north edge under the consumer pins, the scoreboard
-files above channel 0, and the crossbar in the middle. The routed partition
-alone (run ch-010) is in `doc/images/read_channel_routed.png`.*
+*The routed top, 448 x 123 um with its south-east notch (run top-014), drawn
+without its wiring and grid above M4: the partitions along the south edge and
+channel 3 on the notch, the queue register files (q) along the north edge
+under the consumer pins, the scoreboard files (sb) above channel 0, and the
+crossbar and grant arbiter between them. The routed partition alone (run
+ch-010) is in `doc/images/read_channel_routed.png`.*
 
 The RTL is frozen (see the specification, RTL freeze), with the outlines that
 the utilizations give: the partition 99.36 x 49.68 um and the top an L of
-448 x 123 um with a 112 x 41 um notch.
+448 x 123 um with a 112 x 41 um notch. The top's RTL changed after the freeze
+for the reasons that the specification's RTL freeze section lists, all from
+the routed tops' setup reports and a review of the grant path.
 
-The partition is **signed off**: its whole sign-off run on the committed
-bench ends in SIGNOFF PASS (run ch-011). The top is **not signed off**. It is
-routed with no router violation, and its whole sign-off run (run top-009)
-leaves setup at SS, the scan outputs' 800 ps bound, shift-mode hold on four
-scheduler inputs and IR drop open, each listed with its figure and cause in
-`signoff/pending`. Its gate-level runs and the levels check pass in runs of
-those checks alone on the same layout, after the bench change.
+The partition is **signed off**: its whole sign-off run ends in SIGNOFF
+PASS with its outline goal (run ch-011, run again and recorded at commit
+5b94ae4 with the retimed top RTL around it in the bench). The top is **not
+signed off**. Its whole sign-off run on run top-014 (commit 2f3b6d7) ends in
+SIGNOFF OPEN (28 checks pass): every check passes except static IR drop, which is listed with
+its figure and cause in `signoff/pending`, and the record, which waits for a
+passing run. Setup, hold in both modes, the scan outputs' bound, LVS, DRC,
+power, the gate-level runs, coverage, mutants and the levels check pass. The
+project's own checks pass on the same layout except flat timing, which misses
+by 3.1 ps on one scan input in shift mode at FF, and the directed run of
+design review DR-30, which fails by design.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, `test=workload` | 128 bytes per cycle | 128.0 | bench, sign-off of top-009 |
-| Data latency, read to queue write | at most 7 cycles | 4 cycles in every case over 40,000 cycles | drift run seed 1 on the frozen RTL |
-| Kill latency, read to poison bit | at most 9 cycles | 7 cycles at worst | drift run seed 1 on the frozen RTL |
-| Partition setup, SS, functional | 0 ps or better | +27.9 ps | ch-011 |
+| Throughput, `test=workload` | 128 bytes per cycle | 128.0 | bench, whole sign-off of top-014 |
+| Top outline | at most 55,104.1 um2 | 448 x 123 um bounding box, 55,104 um2 | top-014, sign-off's goals |
+| Top power, full-rate workload | none | 150.4 mW, with 7.4 mW for each partition | top-014, sign-off |
+| Data latency, read to queue write | at most 7 cycles | 4 cycles in every case, 63,018 to 64,946 sectors a run | drift run, seeds 1 to 3, RTL of 211fef4 |
+| Kill latency, read to poison bit | at most 9 cycles | 7 cycles at worst | drift run, seeds 1 to 3, RTL of 211fef4 |
+| Partition setup, SS, functional | 0 ps or better | +27.9 ps | ch-011, recorded again at 5b94ae4 |
 | Partition hold, FF | 0 ps or better | +12.5 ps | ch-011 |
 | Partition utilization at floorplan | 56% | 56.0% | ch-011 |
-| Partition aspect | 2:1, long side on the PHY | 99.36 x 49.68 um | ch-011 |
+| Partition aspect and outline | 2:1, long side on the PHY, at most 4,936.3 um2 | 99.36 x 49.68 um, 4,936.2 um2 | ch-011 |
 | PHY clock insertion and skew in the partition | 350 ps, 80 ps | 234 ps and 45 ps at worst (SS) | ch-011 |
 | Partition static IR drop | 0.5% of the 2% | 0.24% | ch-011 |
-| Gray pointer buses (24), each bit and bit-to-bit skew | under 800 ps, within 100 ps | 236.2 ps and 36.3 ps at worst (SS), flat top | top-009, `make checks-gray` |
-| Top setup, SS | 0 ps or better | **-81.4 ps** on 53 endpoints, scan outputs **-39.2 ps** | top-009 |
-| Top hold, SS and FF | 0 ps or better | +17.2 ps (SS), +3.9 ps (FF) in func mode, **-1.2 ps** at FF in shift mode | top-009 |
-| Core clock insertion and skew through the hierarchy | 600 ps, 100 ps | 472 ps and 56 ps (SS) | top-009 |
-| Register-file clock lead | 100 to 120 ps (SS), 50 to 60 ps (FF) | **86 ps**, **68 ps** | top-009 |
-| Top static IR drop | 1.5% of the 2% | **2.66%** (VDD), **2.14%** (VSS) | top-009 |
-| Top routing layers, channels between partitions | M7, at most 12 um | M7, 9.50 um | top-009, `make checks-targets` |
-| SLVT share | at most 25% of cells | 0% at both levels | ch-011, top-009 |
-| Flat timing across the hierarchy | 0 ps or better, both modes and corners | **-126.5 ps** setup at SS (func); shift hold fails between each partition's two trees, which the flat view cannot separate | top-009, `make checks-flat-timing` |
-| Scan shift through every chain | every chain shifts its pattern | pass: 5,284 flops on 6 chains, and 36,491 on the top's 28 | ch-011, top-009 |
+| Gray pointer buses (24), each bit and bit-to-bit skew | under 800 ps, within 100 ps | 236.2 ps and 36.3 ps at worst (SS), flat top | top-014, `make checks-gray`, `doc/gray_report.rst` |
+| Top setup, SS | 0 ps or better | +41.9 ps, and the scan outputs +31.7 ps within their 800 ps bound | top-014, sign-off |
+| Top hold, SS and FF, both modes | 0 ps or better | +11.4 ps at worst | top-014, sign-off |
+| Core clock insertion and skew through the hierarchy | 600 ps, 100 ps | 501 ps and 74 ps (SS) | top-014 |
+| Register-file clock lead | 100 to 120 ps (SS), 50 to 60 ps (FF) | **98 ps**, **72 ps** | top-014 |
+| Top static IR drop | 1.5% of the 2% | **2.68%** (VDD), **2.15%** (VSS) | top-014, sign-off |
+| Top routing layers, channels between partitions | M7, at most 12 um | M7, 9.50 um | top-014, `make checks-targets` |
+| SLVT share | at most 25% of cells | 0% at both levels | ch-011, top-014 |
+| Flat timing across the hierarchy | 0 ps or better, both modes and corners | func passes at both corners; shift **-3.1 ps** at FF on `scan_in[20]` into channel 3 | top-014, `make checks-flat-timing` |
+| Scan shift through every chain | every chain shifts its pattern | pass: 5,284 flops on 6 chains, and 36,771 on the top's 28 | ch-011, top-014 |
 | Partition cells | 22,000 planned | 11,155 after synthesis | `runs/synthesis.rst` |
-| Top cells of its own | 18,000 planned | 43,665 after synthesis | `runs/synthesis.rst`, 89f8e6b |
+| Top cells of its own | 18,000 planned | 44,988 after synthesis | top-014, commit 3268d61 |
 
 Figures in bold miss their target. The register files have a typical-only
-Liberty view, so their timing is an estimate at every corner. The top's
-setup misses are mostly the credit loop: channel 3's unregistered credit
-crosses the grant arbiter to the scoreboards and queues within one cycle,
-over about 350 um (runs top-006 and top-007).
+Liberty view, so their timing is an estimate at every corner. DR-30 of the
+design review stays open as a listed miss: without the scheduler contract's
+5-cycle spacing, two full-rate channels that meet at one queue lose read
+slots until a buffer overflows (`make queue-meet` fails on purpose), and a
+hold stage that would remove the rule cannot keep every queue write within
+7 cycles.
 
 ## Using the repository
 
@@ -79,9 +90,12 @@ Other targets:
 | `make top-final` | the top to GDS, through its setup ECO |
 | `make place` | both levels through placement |
 | `make checks` | the project's own checks: Gray report, scan shift at both levels, four-state, targets, flat timing |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and both modes' SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, both modes' SDC and the final database of both levels in `build/handoff` |
 | `make signoff` | every level rebuilt and signed off whole, then the project's checks (outside CI) |
 | `make drift` | the 40,000-cycle run with drifting recovered clocks |
+| `make queue-meet` | the directed run of design review DR-30, which fails on this RTL by design |
+| `make pin-order` | the PHY-edge pin order and scan chains of both routed levels, as tables for `doc/integration.rst` |
+| `make top-outline-image` | the picture above, from the routed top |
 | `make model` | the two Murphi models (needs the `rumur` package) |
 
 The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`),
@@ -94,4 +108,6 @@ configured in `signoff/`; only its verdict SIGNOFF PASS counts as signed off.
 - `doc/specification.rst`: the design, its clocking, pipeline, flush, floorplan and power plan.
 - `doc/interface.rst`: ports, packets, registers and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review findings and what covers each.
+- `doc/integration.rst`: placing the twelve copies: pins, clocks, resets, scan, power feeds, contracts and hand-off views.
+- `doc/gray_report.rst`: Gray pointer delay and skew per bus (run top-014).
 - `runs/README.rst`: the layout runs and their records.
