@@ -1166,11 +1166,19 @@ at most 25% of cells.
      - Top
    * - Power with the activity of ``test=workload``
      - 7.4 mW (sign-off on run ch-011)
-     - 149.7 mW with the four partitions and the register files (sign-off
-       on run top-006)
+     - 150.4 mW with the four partitions and the register files (sign-off
+       on run top-014)
    * - Static IR drop
      - 0.24% (run ch-011), against 0.5%
-     - 2.66% on VDD and 2.14% on VSS (run top-009), against 1.5%
+     - 2.68% on VDD and 2.15% on VSS (run top-014), and 1.45% on both rails
+       with the grid over the register files (run top-015), against 1.5%
+
+Each queue file has its own grid: six M5 pairs over its M4 supply pins, M6
+straps over every third pin of their own rail, and three M7 pairs over the
+M5 straps, so that its current climbs full via stacks to the top's M8. Each
+scoreboard file gets a centred M7 pair, because straps of its own on M5 left
+router violations beside its pins. The M8 straps are placed so that a VDD
+and a VSS strap meet each feed point.
 
 
 Verification

@@ -44,4 +44,5 @@ top-011  2026-12-20 routed         -5.5       -6         +3.5       1,575 / (ski
 top-012  2026-12-20 slack checks   +41.6      0          +2.5       446 / 446    0     10,812
 top-013  2026-12-20 slack checks   +41.9      0          +11.4      (ECO)        0     (ECO)
 top-014  2026-12-20 sign-off       +41.9      0          +11.4      (ECO)        0     10,822
+top-015  2026-12-20 IR and slack   +21.6      0          +8.4       312 / 312    0     (grid)
 ======== ========== ============== ========== ========== ========== ============ ===== ==========

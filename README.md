@@ -35,7 +35,9 @@ passing run. Setup, hold in both modes, the scan outputs' bound, LVS, DRC,
 power, the gate-level runs, coverage, mutants and the levels check pass. The
 project's own checks pass on the same layout except flat timing, which misses
 by 3.1 ps on one scan input in shift mode at FF, and the directed run of
-design review DR-30, which fails by design.
+design review DR-30, which fails by design. The grid over the register files that follows the whole
+run (run top-015) brings the IR drop to 1.45% on both rails, with sign-off's
+IR, slack and routing checks passing; it has had no whole run yet.
 
 ## Targets and results
 
@@ -57,7 +59,7 @@ design review DR-30, which fails by design.
 | Top hold, SS and FF, both modes | 0 ps or better | +11.4 ps at worst | top-014, sign-off |
 | Core clock insertion and skew through the hierarchy | 600 ps, 100 ps | 501 ps and 74 ps (SS) | top-014 |
 | Register-file clock lead | 100 to 120 ps (SS), 50 to 60 ps (FF) | **98 ps**, **72 ps** | top-014 |
-| Top static IR drop | 1.5% of the 2% | **2.68%** (VDD), **2.15%** (VSS) | top-014, sign-off |
+| Top static IR drop | 1.5% of the 2% | **2.68%** (VDD), **2.15%** (VSS) in the whole run; 1.45% on both rails with the grid over the register files | top-014; top-015 (IR and slack checks only) |
 | Top routing layers, channels between partitions | M7, at most 12 um | M7, 9.50 um | top-014, `make checks-targets` |
 | SLVT share | at most 25% of cells | 0% at both levels | ch-011, top-014 |
 | Flat timing across the hierarchy | 0 ps or better, both modes and corners | func passes at both corners; shift **-3.1 ps** at FF on `scan_in[20]` into channel 3 | top-014, `make checks-flat-timing` |
