@@ -9,6 +9,12 @@ if [ "${1:-}" = "--dry-run" ]; then
     dry_run=1
 fi
 
+# RECORD=1 writes each level's figures to runs/signoff.csv when its whole run passes
+record=
+if [ "${RECORD:-0}" = 1 ]; then
+    record=1
+fi
+
 out=build/handoff/signoff
 top_results=build/top/orfs/results/asap7/forktail/base
 names=()
@@ -81,17 +87,18 @@ step() {
     fi
 }
 
-# Partition to GDS and its hand-off views, then its whole sign-off
+# Partition to GDS and its hand-off views, then its whole sign-off. Each level's run keeps the
+# default folder, build/signoff/NAME, where the top's check of its levels finds the partition's run.
 step channel make channel-final
 needs=channel step handoff_channel make handoff-channel
 needs=channel expect="SIGNOFF PASS" step signoff_channel \
-    signoff run signoff/read_channel.toml --out "$out/read_channel"
+    signoff run signoff/read_channel.toml ${record:+--record}
 
 # Top to GDS on the partition's views, then its whole sign-off
 needs=handoff_channel step top make top-final top-views
 needs=top step handoff_top make handoff-top
 needs=top expect="SIGNOFF PASS" step signoff_top \
-    signoff run signoff/forktail.toml --out "$out/forktail"
+    signoff run signoff/forktail.toml ${record:+--record}
 
 # Project checks
 needs=channel step checks_gray_channel make checks-gray

@@ -70,6 +70,38 @@ set_output_delay -min 0 -add_delay {*}$scan_outside [all_outputs]
 unset_path_exceptions -hold -from [get_ports scan_in*]
 unset_path_exceptions -hold -to [get_ports scan_out*]
 set_input_delay -min -25 -add_delay {*}$scan_outside [get_ports scan_in*]
+
+# Pad the scan inputs of each partition's PHY-side chains with a fixed delay. A partition's
+# timing views are written in functional mode, where the scan inputs of chains 0 to 2 are timed
+# against the recovered clock of their chain. In shift mode the partition clocks those flops from
+# its scan_clk pin through its own clock mux, which no view carries, so this repair sees these
+# paths with some 200 ps of hold to spare, while flat timing of top-014 found scan_in[20] into
+# channel 3's first EDC chain flop at -3.1 ps at FF. The core-side chains 3 to 5 take core_clk,
+# which the top's mux drives from scan_clk in shift mode, so their views hold in both modes and
+# the repair mends them. Three buffers stand beside each net's driver; the scan inputs have
+# microseconds of setup in shift mode.
+set padded 0
+foreach partition {u_channel0 u_channel1 u_channel2 u_channel3} {
+    foreach chain {0 1 2} {
+        set pin [get_pins "$partition/scan_in\[$chain\]"]
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "eco: the net into [get_full_name $pin] has no driving cell"
+        }
+        set box [[$driver getInst] getBBox]
+        set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+        for {set stage 0} {$stage < 3} {incr stage} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+                -buffer_name scan_in_hold -net_name scan_in_hold
+        }
+        incr padded
+    }
+}
+if {$padded != 12} {
+    error "eco: $padded partition scan inputs padded, and 12 were expected"
+}
+puts "eco: $padded partition scan inputs padded with three buffers each"
 repair_timing -hold -hold_margin 8 -verbose
 detailed_placement
 check_placement -verbose
