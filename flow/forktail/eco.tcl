@@ -10,6 +10,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FORKTAIL_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
+# Keep to the flow's cell list. Without it the hold repair took HB1xp67 cells, and one that
+# drove an output port's 10 fF reached a 0.52 ns slew at SS (top-016).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Extract the routed wires and time them, as the final report does. The timer reads the
 # extracted wires only from SPEF; without it the repair saw -13 ps where sign-off had -89 ps.
 define_process_corner -ext_model_index 0 X
