@@ -8,7 +8,7 @@ include tools/handoff.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: ci model place synth early check signoff-bench drift queue-meet handoff signoff
+.PHONY: ci model place synth early check signoff-bench drift drift-netlist queue-meet handoff signoff
 
 # Checks that every landing runs
 ci:
@@ -36,6 +36,10 @@ signoff-bench:
 # 40,000 cycles with every recovered clock at its own drifting phase
 drift:
 	bash scripts/drift_run.sh
+
+# The same run with the routed partition's netlist in all four channels
+drift-netlist:
+	DRIFT_NETLIST=$(CHANNEL_RESULTS)/6_final.v bash scripts/drift_run.sh
 
 # Two channels at full rate whose reads cross at shared queues, with the spacing rule off
 queue-meet:
