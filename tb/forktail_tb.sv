@@ -34,6 +34,7 @@ module forktail_tb;
   localparam real SPACING_GUARD_NS = 0.002;
   localparam int SPACING_SLACK_CYCLES = 16;
   localparam int STREAM_LENGTH = 12;
+  localparam int BUFFER_DEPTH = 12;
 
   class request_item;
     bit is_config;
@@ -240,6 +241,8 @@ module forktail_tb;
   phy_word duplicate_anchor [4];
   int bad_crcs_sent [4] = '{default: 0};
   int words_sent [4] = '{default: 0};
+  // EDC words since the last core reset ended, which match the writer's pointer when no word comes near the reset
+  int edc_words [4] = '{default: 0};
   phy_sector sector_of_attempt [int];
   int single_high_percent = 0;
 
@@ -801,12 +804,12 @@ module forktail_tb;
   endfunction
 
   // Send a CRC with no sector
-  function automatic void device_lone_crc(input int channel);
+  function automatic void device_lone_crc(input int channel, input real due = -1.0);
     phy_crc entry;
     entry = new();
     entry.sector = null;
     entry.value = 16'(phy_random.below(65536));
-    entry.due = $realtime;
+    entry.due = (due < 0.0) ? $realtime : due;
     crc_words[channel].push_back(entry);
   endfunction
 
@@ -972,6 +975,7 @@ module forktail_tb;
     end
     if (valid != 2'b00) begin
       words_sent[channel]++;
+      edc_words[channel]++;
     end
     edc_valid[channel] = valid;
     edc_crc[channel] = value;
@@ -1801,6 +1805,7 @@ module forktail_tb;
     core_rst_n = 1'b1;
     release_cycle = cycle;
     watch_launches();
+    edc_words = '{default: 0};
     for (int lane = 0; lane < 4; lane++) begin
       void'(queue_read(lane, lane, INJECT_GOOD));
     end
@@ -2640,6 +2645,78 @@ module forktail_tb;
     end
     wait_cycles(100);
     drain("after resets of idle channels");
+    reset_at_full_code();
+  endtask
+
+  // A core reset empties every buffer, so a word just after it cannot overflow one, even where the reader stood at
+  // the code that the cleared writer takes as full. Each round brings every EDC pointer to index 12 with lone reads,
+  // resets the core for 3 cycles and sends one CRC with no sector, which reaches each EDC lane 10 to 12 cycles after
+  // the release, as the writer samples the read pointer again. The two rounds start on edges of opposite parity, so
+  // each EDC clock meets the release in both phases.
+  task automatic reset_at_full_code();
+    real released;
+    real launch [4];
+    real late;
+    note("core reset: EDC pointers at the full code, a lone CRC on every EDC lane as the writers leave reset");
+    for (int lane = 0; lane < 4; lane++) begin
+      crc_policy[lane] = CRC_POLICY_NORMAL;
+    end
+    for (int round = 0; round < 2; round++) begin
+      // Move each EDC pointer to index 12
+      wait_settled(400);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (edc_words[lane] < BUFFER_DEPTH) begin
+          start_traffic(lane, 100, lane, BUFFER_DEPTH - edc_words[lane]);
+          traffic_period[lane] = 4;
+        end
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        wait_accepted(lane);
+      end
+      wait_settled(400);
+      for (int channel = 0; channel < 4; channel++) begin
+        if (edc_words[channel] != BUFFER_DEPTH) begin
+          fail($sformatf("bench sent %0d EDC words to channel %0d since the core reset, expected %0d",
+                         edc_words[channel], channel, BUFFER_DEPTH));
+        end
+      end
+
+      // Reset on an edge of the round's parity and send the CRCs
+      @(posedge core_clk);
+      if (edge_now() % 2 != round) begin
+        @(posedge core_clk);
+      end
+      fork
+        core_reset_pulse(3);
+        begin
+          @(posedge core_rst_n);
+          released = $realtime + core_period / 2.0;
+          for (int channel = 0; channel < 4; channel++) begin
+            launch[channel] = falling_edge_from(2, channel, released + 10.0 * core_period);
+            device_lone_crc(channel, launch[channel] - 0.5);
+          end
+        end
+      join
+      for (int channel = 0; channel < 4; channel++) begin
+        late = first_launch[2][channel] - launch[channel];
+        if (late < -0.01 || late > 0.01) begin
+          fail($sformatf("lone CRC of channel %0d left at %0.3f ns, planned for %0.3f ns", channel,
+                         first_launch[2][channel], launch[channel]));
+        end
+      end
+
+      // Expect no overflow
+      for (int channel = 0; channel < 4; channel++) begin
+        expect_register(REGISTER_CHANNEL_STATUS + channel, 0, 'hFF);
+      end
+      note($sformatf("core reset: round %0d checked, lone CRCs launched %0.3f %0.3f %0.3f %0.3f ns after the release",
+                     round, launch[0] - released, launch[1] - released, launch[2] - released,
+                     launch[3] - released));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      crc_policy[lane] = CRC_POLICY_MIXED;
+    end
+    drain("after resets with the EDC pointers at the full code");
   endtask
 
   task automatic run_phy_reset();
