@@ -26,8 +26,8 @@ miss one of the specification's targets. It is minor when it costs area,
 margin or a clear statement. Tests named ``test=...`` are runs of the
 top-level testbench, which sign-off runs for both levels. The drift run is the
 40,000-cycle run with drifting recovered clocks, ch-011 is the routed
-partition's signed-off run, and top-014 is the routed top's latest whole
-sign-off run. The
+partition's signed-off run, and top-017 is the routed top's signed-off
+run. The
 Murphi models pass, and each of DR-21 to DR-24 undone makes the
 message model give a sector to the wrong read.
 
@@ -531,7 +531,7 @@ message model give a sector to the wrong read.
      - minor
      - Measured on the routed top after the change (see the run records).
      - routed top
-     - see `signoff/pending`
+     - pass on run top-017, setup +43.3 ps at SS between registers
    * - DR-45
      - Sign-off mutant 17 of the top. The first flop of the overflow
        acknowledge synchronizer in channel 2's ``dqa`` writer loses its reset
@@ -588,7 +588,11 @@ message model give a sector to the wrong read.
        cycles move, by one or two. The interface fixes no cycle for them.
      - none
      - survivor. The 12 runs and ``test=flush_grant`` pass on it in a scratch
-       copy.
+       copy. The extra prefetch occurs three times in ``test=phy_reset`` and
+       once in ``test=overflow``, and a cycle-by-cycle comparison of every
+       port there shows the same ready, responses and pops in the same order
+       and content, with 36 and 30 of queue 3's placeholder pops one cycle
+       earlier.
    * - DR-49
      - Sign-off mutant 4 of the partition. Bit 1 of the reader hold's
        decrement is inverted (``read_channel.v``, line 112).
@@ -658,17 +662,16 @@ message model give a sector to the wrong read.
      - Sign-off mutant 106 of the partition. The readers and their
        synchronizers are never reset (``read_channel.v``, line 103).
      - minor
-     - No change. Every core reset starts a flush in which the readers follow
-       the write pointers, so their state is rebuilt within the 271 quiet
-       cycles. A pointer jump that the synchronizer passes on restarts the
-       quiet count only while the writer's reset status, which crosses later,
-       still holds the flush. The one effect at the ports is a writer that
-       samples its reader's old pointer in its first cycles after the reset.
-       If that pointer is the writer's full code (index 12 when nothing has
-       been written since) and a word arrives then, the word is dropped and a
-       false overflow is flagged.
-     - none
-     - survivor. In a scratch run the old pointer reached the EDC writers of
-       two channels three cycles after a reset, at no index that reads as
-       full. A test would need a pointer at index 12 and a word in that
-       cycle, on a lane whose phase lets the old pointer through.
+     - No change to the design. A core reset empties every buffer, so a
+       single word after it cannot overflow one. On the mutant a writer
+       leaving reset can sample its reader's old pointer, and when that
+       pointer stands at index 12, the code that a cleared writer takes as
+       full, a word in that cycle is dropped and a false overflow is
+       flagged. ``test=core_reset`` brings every EDC pointer to index 12
+       with lone reads, resets the core for 3 cycles and sends a lone CRC to
+       each EDC lane 10 to 12 cycles after the release, in two rounds on
+       core edges of opposite parity. ``CH_STATUS`` must read 0.
+     - ``test=core_reset``
+     - pass. On the mutant channels 0 and 1 read 04 after the first round
+       and channels 2 and 3 after the second, and sign-off's mutants check
+       catches it (``test=core_reset``).

@@ -19,7 +19,7 @@ and 20 register files.
 
 .. figure:: images/forktail_outline.png
 
-   The routed top of run top-014 without its wiring and grid above M4. The
+   The routed top of run top-017 without its wiring and grid above M4. The
    partitions (``u_channel0`` to ``u_channel3``), the queue register files
    (``q`` queue ``.`` file) and the scoreboard files (``sb`` channel) are
    outlined. The grey rows are standard cells, black is filler, and the
@@ -27,18 +27,17 @@ and 20 register files.
    ``make top-outline-image``.
 
 Figures in this guide name the layout run that made them: ch-011 for the
-partition and top-014 for the top. The layouts will be built again, and the
-parts marked *follows the latest run* are generated from the routed layout,
-so they change with it.
+partition and top-017 for the top, the layouts of release 1.0. The parts
+marked *follows the latest run* are generated from the routed layout, so
+they change with it.
 
 
 Status
 ======
 
-The partition is signed off on run ch-011. The top is not signed off. Run
-top-014 meets every timing target at sign-off, in both modes and at both
-corners, and misses the targets below, which you should allow for until a
-later run closes them.
+Both levels are signed off: the partition on run ch-011 and the top on run
+top-017, each with a whole sign-off run that ends in SIGNOFF PASS. The top
+misses one target of the specification, which you should allow for.
 
 .. list-table::
    :header-rows: 1
@@ -46,16 +45,10 @@ later run closes them.
 
    * - Target
      - Bound
-     - Run top-014
-   * - Static IR drop
-     - 1.5% (top's share)
-     - 2.68% on VDD, 2.15% on VSS
-   * - Flat timing, shift mode at FF
-     - 0 ps or better
-     - -3.1 ps on ``scan_in[20]`` into channel 3
+     - Run top-017
    * - Register-file clock lead
      - 100 to 120 ps (SS), 50 to 60 ps (FF)
-     - 98 ps and 72 ps
+     - 93.4 ps and 72.4 ps
 
 
 Ports
@@ -186,8 +179,8 @@ reset is asserted.
 registers shift. The layout is timed in these two modes only.
 
 The clock insertion inside the block is carried by the timing views. For
-balancing, the core clock reaches the registers 427 to 501 ps after the
-``core_clk`` pin at SS (241 to 315 ps at FF, run top-014), and each PHY clock
+balancing, the core clock reaches the registers 428 to 517 ps after the
+``core_clk`` pin at SS (242 to 329 ps at FF, run top-017), and each PHY clock
 reaches its lane registers at most 234 ps after its pin at SS (run ch-011).
 
 
@@ -242,7 +235,7 @@ To shift, assert every reset, set ``test_mode`` to 1, then set ``scan_en`` to
 1 and clock ``scan_clk`` at up to 100 MHz. Every scan flop shifts out its
 inverted output, so a bit leaves a chain inverted when the chain holds an odd
 number of flops and inverters. The tables give each chain's polarity. Run
-top-014 shifts a pattern through all 36,771 flops (``make checks-scan-top``).
+top-017 shifts a pattern through all 36,771 flops (``make checks-scan-top``).
 
 The chain lengths and pin places below *follow the latest run*. Each chain's
 ports stand on the edge nearest its partition or flops: channels 0 and 1's on
@@ -281,8 +274,8 @@ the current of the partitions and the register files to them.
    * - Top
      - feed points on the M9 straps, listed below
      - 1.5% (10.5 mV)
-     - 2.68% on VDD (18.7 mV, at ``u_queue0.u_regfile3``) and 2.15% on VSS
-       (run top-014)
+     - 1.46% on each rail (10.2 mV, beside ``u_queue2.u_regfile2``, run
+       top-017)
 
 At the top the partitions' M5 straps are joined from the top's M6 straps
 every 8.64 um. The drop along an M5 strap between two of these joins is in
@@ -307,9 +300,8 @@ from your grid. You must feed the block at these points or more densely.
      - 3.08 to 443.08, every 20 um
      - as for ``VDD`` (x 343.08 and up above the notch)
 
-The feed points *follow the latest run*, because the top's grid is being
-changed to close its IR drop. A copy draws 150.4 mW with the activity of the
-bench's full-rate workload (sign-off of run top-014), which
+A copy draws 149.7 mW with the activity of the bench's full-rate workload
+(sign-off of run top-017), which
 includes 7.4 mW for each partition (run ch-011) and 84 mW for the register
 files, so twelve copies draw about 1.8 W.
 
@@ -325,8 +317,8 @@ allow for it. The top's own Liberty views carry the same estimate wherever a
 path passes a register file.
 
 The files need 50 ps of hold on their inputs, so their clock pins are clocked
-ahead of the registers that drive them. In run top-014 the lead is 98 ps at SS
-and 72 ps at FF, against targets of 100 to 120 ps and 50 to 60 ps.
+ahead of the registers that drive them. In run top-017 the lead is 93.4 ps at
+SS and 72.4 ps at FF, against targets of 100 to 120 ps and 50 to 60 ps.
 
 
 What the block relies on
@@ -390,7 +382,7 @@ The block is correct only while its neighbours keep to the contracts in
      - a shorter pulse may not be seen, and a mux switched while its clocks
        run can glitch the clock of every register behind it
 
-The 5-cycle spacing is the rule in force for runs ch-011 and top-014, and the
+The 5-cycle spacing is the rule in force for runs ch-011 and top-017, and the
 testbench keeps to it. A directed run of the case that it excludes
 (``make queue-meet``) shows a channel overflowing without it (*Forktail-EDC
 design review*, DR-30). Take its value from the interface document's

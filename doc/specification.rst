@@ -1166,12 +1166,11 @@ at most 25% of cells.
      - Top
    * - Power with the activity of ``test=workload``
      - 7.4 mW (sign-off on run ch-011)
-     - 150.4 mW with the four partitions and the register files (sign-off
-       on run top-014)
+     - 149.7 mW with the four partitions and the register files (sign-off
+       on run top-017)
    * - Static IR drop
      - 0.24% (run ch-011), against 0.5%
-     - 2.68% on VDD and 2.15% on VSS (run top-014), and 1.45% on both rails
-       with the grid over the register files (run top-015), against 1.5%
+     - 1.46% on each rail (run top-017), against 1.5%
 
 Each queue file has its own grid: six M5 pairs over its M4 supply pins, M6
 straps over every third pin of their own rail, and three M7 pairs over the
@@ -1258,7 +1257,9 @@ depth would take the contention out of the run without a failure.
        after each, registers back at their reset values, the flush after
        each reset at least 255 + 16 cycles long, and a core reset at full
        rate on all channels with a word on every lane in the first cycle
-       after it ends
+       after it ends. Then, twice, every EDC pointer at index 12, a core
+       reset of 3 cycles and a lone CRC on every EDC lane 10 to 12 cycles
+       after it ends, with ``CH_STATUS`` clear afterwards
      - pass
    * - ``test=phy_reset``
      - each PHY-domain reset alone in mid-traffic, one of them four cycles
@@ -1294,12 +1295,14 @@ depth would take the contention out of the run without a failure.
      - 40,000 cycles and more with all recovered clocks at arbitrary and
        drifting phase and the full skew between halves, no sector lost or
        misaligned, queue write within R+7 and poison bit within R+9
-     - pass on the RTL of commit 211fef4 and later, seeds 1, 2 and 3 (see
-       `Pipeline and latency`_)
+     - pass on the RTL of commit 211fef4 and later, seeds 1, 2 and 3, and
+       on the same seeds with the routed partition netlist in all four
+       channels (``make drift-netlist``, commit 2005e19, with own models of
+       the scan flops and clock gates). See `Pipeline and latency`_
    * - Gray pointer report (``make checks-gray``)
      - each pointer bus at both corners, bit-to-bit skew within 100 ps and
        each bit under 800 ps
-     - pass on run top-014, the 24 buses flat in the routed top. Worst bit
+     - pass on run top-017, the 24 buses flat in the routed top. Worst bit
        236.2 ps and worst skew 36.3 ps at SS, 112.9 ps and 19.5 ps at FF
    * - Partition sign-off, whole run
      - every check of the sign-off command
@@ -1310,14 +1313,14 @@ depth would take the contention out of the run without a failure.
    * - Scan shift (``make checks-scan``)
      - a shift through every chain at both levels
      - pass on the partition (5,284 flops on six chains, run ch-011) and on
-       the top (36,771 flops on 28 chains, run top-014)
+       the top (36,771 flops on 28 chains, run top-017)
    * - Four-state check (``make checks-four-state``)
      - no control output unknown after reset, on the top's RTL
      - pass
    * - Floorplan and target checks (``make checks-targets``)
      - utilization, aspect, channel widths, keep-outs, pin sides, macro
        orientation, routing layers, SLVT share, chains
-     - pass on runs ch-010 and top-014 (SLVT 0%, widest channel 9.50 um,
+     - pass on runs ch-010 and top-017 (SLVT 0%, widest channel 9.50 um,
        every pin on its edge)
    * - Message and queue-pipeline models
      - ordering and replay rules, the DR-4 case
@@ -1326,22 +1329,23 @@ depth would take the contention out of the run without a failure.
      - sign-off's function group
      - pass at both levels: coverage, mutants, and the gate-level runs on the
        synthesized and routed netlists from every start (runs ch-011 and
-       top-014)
+       top-017)
    * - Top sign-off, whole run
      - every check of the sign-off command
-     - open on run top-014 (SIGNOFF OPEN, 28 checks pass): every timing
-       check passes, and IR drop (2.68% on VDD, 2.15% on VSS) and the
-       record stay open; see ``signoff/pending``
+     - pass on run top-017 (SIGNOFF PASS, 29 checks pass, recorded): setup
+       +30.3 ps at SS, hold +8.5 ps at FF, IR drop 1.46%
    * - Flat timing (``make checks-flat-timing``)
      - setup and hold across the hierarchy at both corners in both modes,
        each partition by its own parasitics
-     - func mode passes at both corners on run top-014 (setup +30.1 ps at
-       SS, hold +11.9 ps at FF). Shift mode passes at SS and fails at FF on
-       one path, ``scan_in[20]`` into channel 3's first chain flop in its
-       EDC buffer (-3.1 ps), which sign-off's block view of the partition
-       passes. The D pins of chain flops that fail shift hold (2 at SS, 58
-       at FF) are set aside with the chain simulation as evidence, since
-       ``scan_en`` holds them out of the capture.
+     - pass in both modes at both corners on run top-017. Func mode has
+       setup +27.4 ps at SS and hold +8.7 ps at FF, and shift mode's worst
+       counted hold is +3.1 ps at SS and +0.2 ps at FF. The scan inputs of
+       each partition's PHY-side chains carry three buffers at the top,
+       because the partition's views are written in func mode and cannot
+       time those chains in shift mode (-3.1 ps at FF on run top-014
+       without them). The D pins of chain flops that fail shift hold (1 at
+       SS, 53 at FF) are set aside with the chain simulation as evidence,
+       since ``scan_en`` holds them out of the capture.
 
 
 Planned sizes

@@ -45,4 +45,6 @@ top-012  2026-12-20 slack checks   +41.6      0          +2.5       446 / 446   
 top-013  2026-12-20 slack checks   +41.9      0          +11.4      (ECO)        0     (ECO)
 top-014  2026-12-20 sign-off       +41.9      0          +11.4      (ECO)        0     10,822
 top-015  2026-12-20 IR and slack   +21.6      0          +8.4       312 / 312    0     (grid)
+top-016  2026-12-21 sign-off       +21.6      0          +9.6       312 / 312    0     (stopped)
+top-017  2026-12-21 sign-off       +30.3      0          +8.5       312 / 312    0     10,611
 ======== ========== ============== ========== ========== ========== ============ ===== ==========

@@ -12,7 +12,7 @@ copies of the channel partition `read_channel` and a top level `forktail` with
 
 ![Routed top](doc/images/forktail_outline.png)
 
-*The routed top, 448 x 123 um with its south-east notch (run top-014), drawn
+*The routed top, 448 x 123 um with its south-east notch (run top-017), drawn
 without its wiring and grid above M4: the partitions along the south edge and
 channel 3 on the notch, the queue register files (q) along the north edge
 under the consumer pins, the scoreboard files (sb) above channel 0, and the
@@ -25,47 +25,63 @@ the utilizations give: the partition 99.36 x 49.68 um and the top an L of
 for the reasons that the specification's RTL freeze section lists, all from
 the routed tops' setup reports and a review of the grant path.
 
-The partition is **signed off**: its whole sign-off run ends in SIGNOFF
-PASS with its outline goal (run ch-011, run again and recorded at commit
-5b94ae4 with the retimed top RTL around it in the bench). The top is **not
-signed off**. Its whole sign-off run on run top-014 (commit 2f3b6d7) ends in
-SIGNOFF OPEN (28 checks pass): every check passes except static IR drop, which is listed with
-its figure and cause in `signoff/pending`, and the record, which waits for a
-passing run. Setup, hold in both modes, the scan outputs' bound, LVS, DRC,
-power, the gate-level runs, coverage, mutants and the levels check pass. The
-project's own checks pass on the same layout except flat timing, which misses
-by 3.1 ps on one scan input in shift mode at FF, and the directed run of
-design review DR-30, which fails by design. The grid over the register files that follows the whole
-run (run top-015) brings the IR drop to 1.45% on both rails, with sign-off's
-IR, slack and routing checks passing; it has had no whole run yet.
+Both levels are **signed off**. The whole sign-off run of each level ends in
+SIGNOFF PASS with its outline goal, and its figures are recorded in
+`runs/signoff.csv`: the partition in run ch-011 and the top in run top-017
+(commit d07a858). The release run of 1.0 below rebuilt the same layouts from a
+clean checkout and signed both off again. The project's own checks (flat
+timing across the hierarchy, scan shift, Gray pointers and the targets) pass
+on the same layouts.
+
+Still open, and listed below the table: design review DR-30, whose directed
+run fails by design and stays in `signoff/pending`; the register files' clock
+lead, outside its target at both corners; and three mutants that survive
+without a test, each argued in the design review (DR-45, DR-48 and DR-52).
+
+## Release 1.0
+
+Release 1.0 is commit 2005e19, tagged `v1.0`. `make signoff RECORD=1` on a
+clean checkout of that commit rebuilt both levels from the RTL and ran every
+step of the full sign-off (see the tools notes in `tools/`, Full sign-off).
+All 15 steps passed: the partition, its views and its whole sign-off run, the
+top, its views and its whole sign-off run, both levels' Gray, scan and target
+checks, the four-state check, flat timing and the drift run. Both whole runs
+end in SIGNOFF PASS and are recorded. The release gave the same netlists and
+layouts as runs ch-011 and top-017, so the figures in the table below are the
+release's (run record `runs/release-1.0.rst`).
+
+Signed off in 1.0: both levels, in func and shift mode at SS, TT and FF, with
+every check of the sign-off command. Open in 1.0: design review DR-30, the
+register files' clock lead, and four surviving mutants, of which DR-54's has a
+test since the release.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, `test=workload` | 128 bytes per cycle | 128.0 | bench, whole sign-off of top-014 |
-| Top outline | at most 55,104.1 um2 | 448 x 123 um bounding box, 55,104 um2 | top-014, sign-off's goals |
-| Top power, full-rate workload | none | 150.4 mW, with 7.4 mW for each partition | top-014, sign-off |
-| Data latency, read to queue write | at most 7 cycles | 4 cycles in every case, 63,018 to 64,946 sectors a run | drift run, seeds 1 to 3, RTL of 211fef4 |
-| Kill latency, read to poison bit | at most 9 cycles | 7 cycles at worst | drift run, seeds 1 to 3, RTL of 211fef4 |
+| Throughput, `test=workload` | 128 bytes per cycle | 128.0 | bench, whole sign-off of top-017 |
+| Top outline | at most 55,104.1 um2 | 448 x 123 um bounding box, 55,104 um2 | top-017, sign-off's goals |
+| Top power, full-rate workload | none | 149.7 mW, with 7.4 mW for each partition | top-017, sign-off |
+| Data latency, read to queue write | at most 7 cycles | 4 cycles in every case, 63,018 to 64,946 sectors a run | drift run, seeds 1 to 3, on the RTL (211fef4) and on the routed partition netlist in all four channels (2005e19) |
+| Kill latency, read to poison bit | at most 9 cycles | 7 cycles at worst | drift run, seeds 1 to 3, RTL and routed partition netlist |
 | Partition setup, SS, functional | 0 ps or better | +27.9 ps | ch-011, recorded again at 5b94ae4 |
 | Partition hold, FF | 0 ps or better | +12.5 ps | ch-011 |
 | Partition utilization at floorplan | 56% | 56.0% | ch-011 |
 | Partition aspect and outline | 2:1, long side on the PHY, at most 4,936.3 um2 | 99.36 x 49.68 um, 4,936.2 um2 | ch-011 |
 | PHY clock insertion and skew in the partition | 350 ps, 80 ps | 234 ps and 45 ps at worst (SS) | ch-011 |
 | Partition static IR drop | 0.5% of the 2% | 0.24% | ch-011 |
-| Gray pointer buses (24), each bit and bit-to-bit skew | under 800 ps, within 100 ps | 236.2 ps and 36.3 ps at worst (SS), flat top | top-014, `make checks-gray`, `doc/gray_report.rst` |
-| Top setup, SS | 0 ps or better | +41.9 ps, and the scan outputs +31.7 ps within their 800 ps bound | top-014, sign-off |
-| Top hold, SS and FF, both modes | 0 ps or better | +11.4 ps at worst | top-014, sign-off |
-| Core clock insertion and skew through the hierarchy | 600 ps, 100 ps | 501 ps and 74 ps (SS) | top-014 |
-| Register-file clock lead | 100 to 120 ps (SS), 50 to 60 ps (FF) | **98 ps**, **72 ps** | top-014 |
-| Top static IR drop | 1.5% of the 2% | **2.68%** (VDD), **2.15%** (VSS) in the whole run; 1.45% on both rails with the grid over the register files | top-014; top-015 (IR and slack checks only) |
-| Top routing layers, channels between partitions | M7, at most 12 um | M7, 9.50 um | top-014, `make checks-targets` |
-| SLVT share | at most 25% of cells | 0% at both levels | ch-011, top-014 |
-| Flat timing across the hierarchy | 0 ps or better, both modes and corners | func passes at both corners; shift **-3.1 ps** at FF on `scan_in[20]` into channel 3 | top-014, `make checks-flat-timing` |
-| Scan shift through every chain | every chain shifts its pattern | pass: 5,284 flops on 6 chains, and 36,771 on the top's 28 | ch-011, top-014 |
+| Gray pointer buses (24), each bit and bit-to-bit skew | under 800 ps, within 100 ps | 236.2 ps and 36.3 ps at worst (SS), flat top | top-017, `make checks-gray`, Gray pointer report |
+| Top setup, SS | 0 ps or better | +43.3 ps, and the scan outputs +30.3 ps within their 800 ps bound | top-017, sign-off |
+| Top hold, SS and FF, both modes | 0 ps or better | +8.5 ps at worst (shift, FF) | top-017, sign-off |
+| Core clock insertion and skew through the hierarchy | 600 ps, 100 ps | 517 ps and 89 ps (SS) | top-017, final report |
+| Register-file clock lead | 100 to 120 ps (SS), 50 to 60 ps (FF) | **93 ps**, **72 ps** | top-017, final report |
+| Top static IR drop | 1.5% of the 2% | 1.46% (10.2 mV) on the worse rail | top-017, sign-off |
+| Top routing layers, channels between partitions | M7, at most 12 um | M7, 9.50 um | top-017, `make checks-targets` |
+| SLVT share | at most 25% of cells | 0% at both levels | ch-011, top-017 |
+| Flat timing across the hierarchy | 0 ps or better, both modes and corners | pass in both modes at both corners; shift hold +0.2 ps at FF, inside channel 3 | top-017, `make checks-flat-timing` |
+| Scan shift through every chain | every chain shifts its pattern | pass: 5,284 flops on 6 chains, and 36,771 on the top's 28 | ch-011, top-017 |
 | Partition cells | 22,000 planned | 11,155 after synthesis | `runs/synthesis.rst` |
-| Top cells of its own | 18,000 planned | 44,988 after synthesis | top-014, commit 3268d61 |
+| Top cells of its own | 18,000 planned | 44,988 after synthesis | top-017 |
 
 Figures in bold miss their target. The register files have a typical-only
 Liberty view, so their timing is an estimate at every corner. DR-30 of the
@@ -95,6 +111,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, both modes' SDC and the final database of both levels in `build/handoff` |
 | `make signoff` | every level rebuilt and signed off whole, then the project's checks (outside CI) |
 | `make drift` | the 40,000-cycle run with drifting recovered clocks |
+| `make drift-netlist` | the same run with the routed partition netlist in all four channels, on own register and clock-gate models |
 | `make queue-meet` | the directed run of design review DR-30, which fails on this RTL by design |
 | `make pin-order` | the PHY-edge pin order and scan chains of both routed levels, as tables for `doc/integration.rst` |
 | `make top-outline-image` | the picture above, from the routed top |
