@@ -93,10 +93,12 @@ scheduler and consumer ports included, is budgeted at 4.0 ns in and out
 against ``scan_clk``.
 
 Signals use M1 to M7 inside the top, and its supply pins are its M9 straps.
-The abstract (``forktail.lef``) blocks every layer over the whole
-448 x 123 um bounding box, the notch included, so no chip wire can cross the
-block. Note that with this abstract nothing can be placed in the notch
-either. An abstract that leaves the notch open is not yet written.
+The abstract (``forktail.lef``) blocks every layer over the die's L outline,
+so no chip wire can cross the block, and leaves the 112 x 41 um notch open
+(x 336 to 448 um, y 0 to 41 um). Its ``SIZE`` is still the 448 x 123 um
+bounding box, because a LEF macro is a rectangle, so your placer must allow
+cells in the notch beside the block. Channel 3's PHY pins on the notch's north
+edge are reached from the notch.
 
 
 PHY-edge pin order
@@ -417,7 +419,8 @@ netlist and SPEF as well to simulate the block or to time it flat.
      - ``read_channel.lef``
      - ``forktail.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database
-       (``make channel-views``, and ``make handoff`` for the top)
+       (``make channel-views``, and ``make handoff`` for the top, whose
+       obstructions ``scripts/lef_outline.py`` then cuts to the die outline)
    * - Liberty
      - ``read_channel_slow.lib``, ``_typical``, ``_fast``
      - ``forktail_slow.lib``, ``_typical``, ``_fast``
