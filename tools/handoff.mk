@@ -79,14 +79,17 @@ $(HANDOFF_TOP)/forktail.func.sdc $(HANDOFF_TOP)/forktail.shift.sdc: \
 		$(HANDOFF_TOP)/forktail.%.sdc: constraints/forktail.%.sdc
 	$(call handoff_copy,$<)
 
-# Abstract of the routed top
-$(HANDOFF_TOP)/forktail.lef: $(TOP_STAMPS)/final.done
+# Abstract of the routed top. The abstract blocks the whole bounding box, so
+# its obstructions are cut to the die's L outline to leave the notch open.
+$(HANDOFF_TOP)/forktail.lef: $(TOP_STAMPS)/final.done scripts/lef_outline.py
 	@mkdir -p $(@D) $(HANDOFF)/logs
 	@test -s $(TOP_RESULTS)/6_final.odb || { echo "handoff: $(TOP_RESULTS)/6_final.odb is missing or empty"; exit 1; }
-	echo 'read_db $(TOP_RESULTS)/6_final.odb; write_abstract_lef -bloat_occupied_layers $@.new' > $(HANDOFF)/logs/forktail_lef.tcl
+	echo 'read_db $(TOP_RESULTS)/6_final.odb; write_abstract_lef -bloat_occupied_layers $@.abstract' > $(HANDOFF)/logs/forktail_lef.tcl
 	$(PNR) -exit $(HANDOFF)/logs/forktail_lef.tcl > $(HANDOFF)/logs/forktail_lef.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/logs/forktail_lef.log; exit 1; }
-	@test -s $@.new || { echo "handoff: no abstract written, see $(HANDOFF)/logs/forktail_lef.log"; exit 1; }
+	@test -s $@.abstract || { echo "handoff: no abstract written, see $(HANDOFF)/logs/forktail_lef.log"; exit 1; }
+	$(PYTHON) scripts/lef_outline.py $@.abstract $(TOP_RESULTS)/6_final.def $@.new
+	@rm $@.abstract
 	@mv $@.new $@
 
 # Timing views of the routed top, each corner in its own session, from the
