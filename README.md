@@ -128,5 +128,5 @@ configured in `signoff/`; only its verdict SIGNOFF PASS counts as signed off.
 - `doc/interface.rst`: ports, packets, registers and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: placing the twelve copies: pins, clocks, resets, scan, power feeds, contracts and hand-off views.
-- `doc/gray_report.rst`: Gray pointer delay and skew per bus (run top-014).
+- `doc/gray_report.rst`: Gray pointer delay and skew per bus (run top-017).
 - `runs/README.rst`: the layout runs and their records.
