@@ -161,10 +161,10 @@ message model give a sector to the wrong read.
        120 ps at SS), room for hold buffers is kept by the pin edges, and
        input setup at SS is checked with the offset.
      - Hold at FF in the top's sign-off, offset in the clock report
-     - hold passes at SS and FF in func mode (top-009). The offset came out
-       86 ps at SS and 68 ps at FF once routed, against the 100 to 120 and 50
-       to 60 ps planned. Three scoreboard-file inputs miss setup at SS by up
-       to 55 ps (top-006)
+     - hold passes at SS and FF in both modes, +8.5 ps at worst, and setup
+       at SS passes, +30.3 ps at worst (top-017). The offset is 93.4 ps at SS
+       and 72.4 ps at FF (top-017), outside its 100 to 120 and 50 to 60 ps,
+       and stays open.
    * - DR-12
      - The plan called ``cells`` a ceiling without the 1.5 times allowance of
        the size check. The listed units put the top near 27,000 to 30,000
@@ -208,7 +208,8 @@ message model give a sector to the wrong read.
      - Sign-off reads a run-time copy of each register file's view with its
        power groups removed, made by the build outside the repository.
      - Power and IR items of the top's sign-off run
-     - power passes; IR drop fails at 2.66% against 1.5% (top-009)
+     - power passes at 149.7 mW, and IR drop passes at 1.46% against 1.5%
+       (top-017)
    * - DR-16
      - The scoreboard register files must stand upright, and four stacked
        along the west edge need about 150 um where about 72 um is free above
@@ -238,10 +239,9 @@ message model give a sector to the wrong read.
      - The top's M6 crosses the partitions at a pitch of 10 um or less (about
        0.08%), and the top is fed at points 40 um apart along its M9 straps.
      - IR item of the top's sign-off run, M6 pitch in the floorplan check
-     - fails at the top: 2.66% on VDD against 1.5% (top-009), down from
-       3.37% with M8 and M9 straps 2 um wide every 10 um. The drop now sits at
-       the register files' own via stacks. The partition alone has 0.24%
-       (ch-011).
+     - passes at the top, 1.46% on the worse rail against 1.5% (top-017),
+       since each register file has its own grid of full via stacks. The
+       partition alone has 0.24% (ch-011).
    * - DR-19
      - A bit-serial CRC loop was kept as a chain by synthesis and missed the
        1 ns period by 1.9 ns, where a flat XOR matrix met 800 ps in one stage.
@@ -256,9 +256,8 @@ message model give a sector to the wrong read.
      - None. The requirements give no minimum, so the limits take the safe
        reading and the padding is budgeted.
      - Hold at FF in sign-off of both levels
-     - partition passes, hold +12.5 ps at FF (ch-011). The top passes func
-       hold at FF and misses shift hold at FF by 1.2 ps on four scheduler
-       inputs (top-009).
+     - partition passes, hold +12.5 ps at FF (ch-011). The top passes hold
+       at FF in both modes, +8.5 ps at worst in shift mode (top-017).
    * - DR-21
      - A read waiting in the skid behind a full queue is missed by the flush
        walk. Its sector arrives, finds no outstanding read and is dropped by

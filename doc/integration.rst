@@ -27,9 +27,9 @@ and 20 register files.
    ``make top-outline-image``.
 
 Figures in this guide name the layout run that made them: ch-011 for the
-partition and top-017 for the top, the layouts of release 1.0. The parts
-marked *follows the latest run* are generated from the routed layout, so
-they change with it.
+partition and top-017 for the top, the layouts of release 1.0 (commit
+2005e19). The parts marked *follows the latest run* are generated from the
+routed layout, so they change with it.
 
 
 Status

@@ -955,9 +955,9 @@ M5, and the supply pins are M5 straps.
 
 The clock trees of run ch-010 at SS, as the mean arrival at the registers and
 the spread about it, are these. The spread of the lane clocks is mostly the
-deliberate clock delay of their input registers. The core clock's
-insertion and skew through the hierarchy are measured at the top, which is not
-yet routed.
+deliberate clock delay of their input registers. Through the hierarchy, the
+routed top gives the core clock an insertion of 517 ps and a skew of 89 ps at
+SS (top-017).
 
 .. list-table::
    :header-rows: 1
@@ -1309,7 +1309,8 @@ depth would take the contention out of the run without a failure.
      - pass on run ch-011, setup +27.9 ps at SS and hold +12.5 ps at FF,
        and again with the top's RTL of commit 211fef4 around it in the
        bench (commit 5b94ae4, recorded). The equivalence proof left 4 to 10
-       of 16,177 compare points to 20,000 random cycles.
+       of 16,177 compare points to 20,000 random cycles. DRC is clean on the
+       36 of the die's 50 10 um windows that sign-off samples.
    * - Scan shift (``make checks-scan``)
      - a shift through every chain at both levels
      - pass on the partition (5,284 flops on six chains, run ch-011) and on
@@ -1333,7 +1334,8 @@ depth would take the contention out of the run without a failure.
    * - Top sign-off, whole run
      - every check of the sign-off command
      - pass on run top-017 (SIGNOFF PASS, 29 checks pass, recorded): setup
-       +30.3 ps at SS, hold +8.5 ps at FF, IR drop 1.46%
+       +30.3 ps at SS, hold +8.5 ps at FF, IR drop 1.46%. DRC is clean on the
+       117 of the die's 585 10 um windows that sign-off samples.
    * - Flat timing (``make checks-flat-timing``)
      - setup and hold across the hierarchy at both corners in both modes,
        each partition by its own parasitics

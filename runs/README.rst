@@ -16,35 +16,35 @@ without fillers. An ECO row gives the ECO stage's own timing on the extracted
 wires of the database it started from. The top's area is that of its own movable cells, without the
 partitions and register files.
 
-======== ========== ============== ========== ========== ========== ============ ===== ==========
-Run      Date       Stage reached  WNS (ps)   TNS (ps)   Hold (ps)  Overflow     DRC   Area (um2)
-======== ========== ============== ========== ========== ========== ============ ===== ==========
-ch-001   2026-12-20 clock tree     -19.5      -1,642     +8.6       (not run)          3,019
-ch-002   2026-12-20 global route   +4.8       0          +9.3       80 / 67            3,039
-ch-003   2026-12-20 global route   +26.5      0          +10.0      45 / 25            3,007
-ch-004   2026-12-20 global route   +28.7      0          +9.9       8 / 2              3,048
-ch-005   2026-12-20 global route   +11.0      0          +10.0      13 / 4             3,030
-ch-006   2026-12-20 sign-off       +13.1      0          +6.0       1 / 0        0     3,009
-ch-007   2026-12-20 global route   +5.6       0          +9.9       0 / 0              3,127
-ch-008   2026-12-20 sign-off       +20.9      0          +12.4      0 / 0        0     3,085
-ch-009   2026-12-20 routed         +34.4      0          +11.8      1 / 1        0     3,075
-ch-010   2026-12-20 sign-off       +30.6      0          +11.5      0 / 0        0     3,055
-top-001  2026-12-20 global route   -55.8      -427       +10.0      22,686 /           11,400
-top-002  2026-12-20 global route   -152.9     -3,786     +3.3       7,522 /            11,768
+======== ========== ============== ========== ========== ========== ============== ===== ==========
+Run      Date       Stage reached  WNS (ps)   TNS (ps)   Hold (ps)  Overflow       DRC   Area (um2)
+======== ========== ============== ========== ========== ========== ============== ===== ==========
+ch-001   2026-12-20 clock tree     -19.5      -1,642     +8.6       (not run)            3,019
+ch-002   2026-12-20 global route   +4.8       0          +9.3       80 / 67              3,039
+ch-003   2026-12-20 global route   +26.5      0          +10.0      45 / 25              3,007
+ch-004   2026-12-20 global route   +28.7      0          +9.9       8 / 2                3,048
+ch-005   2026-12-20 global route   +11.0      0          +10.0      13 / 4               3,030
+ch-006   2026-12-20 sign-off       +13.1      0          +6.0       1 / 0          0     3,009
+ch-007   2026-12-20 global route   +5.6       0          +9.9       0 / 0                3,127
+ch-008   2026-12-20 sign-off       +20.9      0          +12.4      0 / 0          0     3,085
+ch-009   2026-12-20 routed         +34.4      0          +11.8      1 / 1          0     3,075
+ch-010   2026-12-20 sign-off       +30.6      0          +11.5      0 / 0          0     3,055
+top-001  2026-12-20 global route   -55.8      -427       +10.0      22,686 /             11,400
+top-002  2026-12-20 global route   -152.9     -3,786     +3.3       7,522 /              11,768
 top-003  2026-12-20 detailed route -196.6     -2,650     +1.2       2,763 / (skip) 1,946 11,473
 top-004  2026-12-20 sign-off       -107.6     -1,832     -4.1       1,966 / (skip) 0     11,371
 top-005  2026-12-20 detailed route -206.1     -2,418     +10.0      2,482 / (skip) 256   11,502
-ch-011   2026-12-20 sign-off       +27.9      0          +12.5      0 / 0        0     3,076
+ch-011   2026-12-20 sign-off       +27.9      0          +12.5      0 / 0          0     3,076
 top-006  2026-12-20 sign-off       -88.8      -1,371     +3.7       1,485 / (skip) 0     11,577
-top-007  2026-12-20 ECO            -84.7      -1,021     -3.4       (ECO)        0     (ECO)
+top-007  2026-12-20 ECO            -84.7      -1,021     -3.4       (ECO)          0     (ECO)
 top-008  2026-12-20 placement      (stopped)                        (not run)
 top-009  2026-12-20 sign-off       -84.6      -1,931     +3.9       1,485 / (skip) 0     11,577
 top-010  2026-12-20 routed         -31.4      -200       +4.6       2,426 / (skip) 0     11,565
 top-011  2026-12-20 routed         -5.5       -6         +3.5       1,575 / (skip) 0     11,501
-top-012  2026-12-20 slack checks   +41.6      0          +2.5       446 / 446    0     10,812
-top-013  2026-12-20 slack checks   +41.9      0          +11.4      (ECO)        0     (ECO)
-top-014  2026-12-20 sign-off       +41.9      0          +11.4      (ECO)        0     10,822
-top-015  2026-12-20 IR and slack   +21.6      0          +8.4       312 / 312    0     (grid)
-top-016  2026-12-21 sign-off       +21.6      0          +9.6       312 / 312    0     (stopped)
-top-017  2026-12-21 sign-off       +30.3      0          +8.5       312 / 312    0     10,611
-======== ========== ============== ========== ========== ========== ============ ===== ==========
+top-012  2026-12-20 slack checks   +41.6      0          +2.5       446 / 446      0     10,812
+top-013  2026-12-20 slack checks   +41.9      0          +11.4      (ECO)          0     (ECO)
+top-014  2026-12-20 sign-off       +41.9      0          +11.4      (ECO)          0     10,822
+top-015  2026-12-20 IR and slack   +21.6      0          +8.4       312 / 312      0     (grid)
+top-016  2026-12-21 sign-off       +21.6      0          +9.6       312 / 312      0     (stopped)
+top-017  2026-12-21 sign-off       +30.3      0          +8.5       312 / 312      0     10,611
+======== ========== ============== ========== ========== ========== ============== ===== ==========

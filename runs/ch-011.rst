@@ -57,6 +57,7 @@ that keeps the scheduler's 5-cycle spacing, ended in SIGNOFF PASS with all
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS read_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-Its IR drop is 0.24% on each rail.
+Its IR drop is 0.24% on each rail, and DRC is clean on the 36 of the die's
+50 10 um windows that sign-off samples.
 
 Not run on this layout: the 40,000-cycle drift run, which simulates the RTL.

@@ -25,6 +25,10 @@ passed:
       drift                    PASS    351 s  exit 0, DRIFT PASS
     15 passed, 0 failed
 
+DRC in both sign-off runs is clean on the 10 um windows that sign-off
+samples, 36 of the partition's 50 and 117 of the top's 585. The other
+windows were not checked.
+
 The top's netlist and DEF are the same files, byte for byte, as those of run
 top-017 (commit d07a858), whose flow the release keeps, and the partition's
 netlist and DEF are those of run ch-011. The commits between them changed only the

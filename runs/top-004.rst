@@ -84,7 +84,7 @@ gate-level runs, and on a missing ``runs/signoff.csv`` row.
 Passed: lock, design, size, placement, structure, grid, crossings, bench
 (27 of 27), macros, coverage, equiv, parasitics, corners, routing (no
 router marker, no open, short or wire outside the die, nothing above M7),
-mutants, power, drc.
+mutants, power, drc (clean on the 10 um windows that sign-off samples).
 
 Failed:
 

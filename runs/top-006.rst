@@ -71,7 +71,8 @@ Sign-off
 (``signoff run signoff/forktail.toml``). The scan enable slew, every hold miss
 at SS and FF in func mode and the shift mode's output hold now pass, and so
 do the RTL match (the netlist is of current RTL), the bench (28 of 28),
-coverage, mutants, power, routing and DRC.
+coverage, mutants, power, routing and DRC (clean on the 10 um windows that
+sign-off samples).
 
 ============ ==================================================================
 Check        Lines from the report

@@ -26,7 +26,8 @@ ran beside top-006's and took 100 minutes, most of it in the timing audit.
 Every n-well now reaches a tap, so LVS passes (its only failure was the
 pending row of the wells, since removed), and 24 checks pass: among them the
 bench, coverage, mutants, equivalence, RTL match, crossings, electrical,
-clocks, sdc, constrained, exceptions, routing, power (149.7 mW) and DRC.
+clocks, sdc, constrained, exceptions, routing, power (149.7 mW) and DRC
+(clean on the 10 um windows that sign-off samples).
 
 ============ ==================================================================
 Check        Lines from the report

@@ -54,8 +54,9 @@ ir           drop/VDD 2.68% (18.7 mV at ``u_queue0.u_regfile3``), drop/VSS
              2.15% (15 mV at ``u_scoreboard1``), against 1.5%
 goals        2 of 2, the outline 55,104 um2 within its 55,104.1
 power        150.4 mW with the workload's activity
-others       lvs, drc, routing, gatesim (24 of 24), bench (28 of 28),
-             coverage, mutants, equiv, rtl, crossings, levels, clocks, sdc,
+others       lvs, drc (on the 10 um windows that sign-off samples),
+             routing, gatesim (24 of 24), bench (28 of 28), coverage,
+             mutants, equiv, rtl, crossings, levels, clocks, sdc,
              constrained and exceptions pass
 ============ ==================================================================
 

@@ -30,9 +30,9 @@ its 800 ps bound at SS, and paths between registers have +43.3 ps. The worst
 hold is in shift mode at FF, `sched_req_addr[80]` into a request skid. Skew over the
 top's registers is 84 ps and the latency 484.5 ps (sign-off, shift mode at
 SS). The worst IR drop is 10.2 mV at a clock buffer in the top row beside
-`u_queue2.u_regfile2` (223.4, 121.8 um). DRC ran sign-off's deck on 117 of
-the die's 585 windows with no violation. Mutants: 29 of 30 caught; survivor
-105 is argued in design review DR-48.
+`u_queue2.u_regfile2` (223.4, 121.8 um). DRC is clean on the 117 of the
+die's 585 10 um windows that sign-off samples. Mutants: 29 of 30 caught;
+survivor 105 is argued in design review DR-48.
 
 The project's checks on the same layout all pass:
 

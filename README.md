@@ -51,7 +51,9 @@ layouts as runs ch-011 and top-017, so the figures in the table below are the
 release's (run record `runs/release-1.0.rst`).
 
 Signed off in 1.0: both levels, in func and shift mode at SS, TT and FF, with
-every check of the sign-off command. Open in 1.0: design review DR-30, the
+every check of the sign-off command. Its DRC is clean on the 10 um windows
+that it samples, 36 of the partition's 50 and 117 of the top's 585, and the
+other windows were not checked. Open in 1.0: design review DR-30, the
 register files' clock lead, and four surviving mutants, of which DR-54's has a
 test since the release.
 
