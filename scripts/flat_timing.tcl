@@ -15,7 +15,7 @@ puts "flat_timing: $mode mode, $corner corner, top $::env(TOP), partitions [expr
 
 # Table fields, filled in as the figures come
 set row [dict create setup - setup_tns - setup_failing - hold - hold_tns - hold_failing - trees - \
-    classes - aside - counted - unconstrained - clock - registers - insertion - files - lead -]
+    classes - aside - aside_worst - counted - unconstrained - clock - registers - insertion - files - lead -]
 set problems {}
 
 # Record a failure and go on
@@ -29,15 +29,15 @@ proc problem {text} {
 proc finish {} {
     global mode corner report row problems
     set verdict [expr {[llength $problems] ? "FAIL" : "PASS"}]
-    set format "%-5s  %-6s  %8s  %9s  %6s  %8s  %9s  %6s  %6s  %-20s  %6s  %8s  %6s  %-8s  %7s  %-23s  %-21s  %7s  %s"
+    set format "%-5s  %-6s  %8s  %9s  %6s  %8s  %9s  %6s  %6s  %-20s  %6s  %11s  %8s  %6s  %-8s  %7s  %-23s  %-21s  %7s  %s"
     set header [expr {![file exists $report] || [file size $report] == 0}]
     set out [open $report a]
     if {$header} {
         puts $out [format $format mode corner setup "setup TNS" fail hold "hold TNS" fail trees shift/idle/off/other \
-            aside counted uncon clock sinks "insertion min/mean/max" "files min/mean/max" lead verdict]
+            aside "aside worst" counted uncon clock sinks "insertion min/mean/max" "files min/mean/max" lead verdict]
     }
     puts $out [format $format $mode $corner {*}[lmap key {setup setup_tns setup_failing hold hold_tns hold_failing \
-        trees classes aside counted unconstrained clock registers insertion files lead} {dict get $row $key}] $verdict]
+        trees classes aside aside_worst counted unconstrained clock registers insertion files lead} {dict get $row $key}] $verdict]
     close $out
     if {[llength $problems]} {
         puts "flat_timing: [llength $problems] problems: [join $problems {; }]"
@@ -729,6 +729,32 @@ proc scan_enabled {cell} {
     return 0
 }
 
+# Sort a shift-mode hold endpoint by what the chains do with it, giving its class and chain
+proc shift_class {pin} {
+    global scan_outputs chain_of registers
+    if {[$pin is_top_level_port]} {
+        set endpoint [get_full_name $pin]
+        if {[dict exists $scan_outputs $endpoint]} {
+            return [list shift [dict get $scan_outputs $endpoint]]
+        }
+        return {other -}
+    }
+    set cell [$pin instance]
+    set name [get_property $pin lib_pin_name]
+    if {[dict exists $chain_of $cell]} {
+        set chain [dict get $chain_of $cell]
+        if {$name eq "SI"} {
+            return [list shift $chain]
+        } elseif {$name eq "D" && [scan_enabled $cell]} {
+            return [list idle $chain]
+        }
+        return [list other $chain]
+    } elseif {[dict exists $registers $cell]} {
+        return {capture -}
+    }
+    return {other -}
+}
+
 if {$mode eq "shift"} {
     # Trace the chains from the top's inputs. A flop is on a chain when the chain drives its
     # SI pin, and the ports that the last flop of a chain reaches are its scan outputs.
@@ -831,32 +857,7 @@ if {$mode eq "shift"} {
     set classes [dict create shift 0 idle 0 capture 0 other 0]
     set sorted {}
     dict for {endpoint failure} $hold_failures {
-        set pin [dict get $failure pin]
-        set chain "-"
-        if {[$pin is_top_level_port]} {
-            set class other
-            if {[dict exists $scan_outputs $endpoint]} {
-                set class shift
-                set chain [dict get $scan_outputs $endpoint]
-            }
-        } else {
-            set cell [$pin instance]
-            set name [get_property $pin lib_pin_name]
-            if {[dict exists $chain_of $cell]} {
-                set chain [dict get $chain_of $cell]
-                if {$name eq "SI"} {
-                    set class shift
-                } elseif {$name eq "D" && [scan_enabled $cell]} {
-                    set class idle
-                } else {
-                    set class other
-                }
-            } elseif {[dict exists $registers $cell]} {
-                set class capture
-            } else {
-                set class other
-            }
-        }
+        lassign [shift_class [dict get $failure pin]] class chain
         dict incr classes $class
         lappend sorted [list [dict get $failure slack] $class $endpoint [dict get $failure start] $chain \
             [expr {[dict get $failure trees] eq "" ? "-" : [dict get $failure trees]}]]
@@ -896,11 +897,12 @@ if {$mode eq "shift"} {
     }
 
     # Give the reason for every endpoint set aside, or count the D pins too where no evidence holds
-    if {$aside} {
-        puts "flat_timing: set aside: $aside hold failures on the D pins of scan flops, named above and in $hold_report.\
- Each of these flops is on a chain, which drives its SI pin, and its SE pin is held at 1 in shift mode, so the flop\
- takes SI and never captures D while scan_en is 1. The evidence is the gate-level scan shift simulation of\
- checks-scan-top (scripts/scan_shift.sh) in $evidence, which shifted through all $simulated flops of these chains and passed."
+    if {$doubt eq ""} {
+        puts "flat_timing: set aside: $aside hold failures on the D pins of scan flops, named above and in $hold_report,\
+ and the passing D pins of chain flops too. Each of these flops is on a chain, which drives its SI pin, and its SE pin\
+ is held at 1 in shift mode, so the flop takes SI and never captures D while scan_en is 1. The evidence is the\
+ gate-level scan shift simulation of checks-scan-top (scripts/scan_shift.sh) in $evidence, which shifted through\
+ all $simulated flops of these chains and passed."
     }
     if {$unproven} {
         puts "flat_timing: $unproven hold failures on the D pins of scan flops count, because there is no evidence to set them aside"
@@ -910,21 +912,54 @@ if {$mode eq "shift"} {
  [dict get $classes capture] on registers off the chains, [dict get $classes other] others, $unproven on D pins with no evidence"
     }
 
-    # Find the worst hold slack among the endpoints that count
-    set kept {}
-    foreach item $sorted {
-        if {!$aside || [lindex $item 1] ne "idle"} {
-            dict set kept [lindex $item 2] 1
+    # Find the worst D-pin slack set aside and the worst slack that counts. Every D pin of a
+    # chain flop is set aside whatever its slack, and the timer can't filter by pin, so the
+    # slack window widens until an endpoint of another kind turns up in it.
+    set proven [expr {$doubt eq ""}]
+    set aside_worst {}
+    set counted_worst {}
+    set window 0
+    while {![llength $counted_worst] || ($proven && ![llength $aside_worst])} {
+        foreach path [find_timing_paths -path_delay min -sort_by_slack -slack_max $window \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            lassign [shift_class $pin] class chain
+            set item [list [get_property $path slack] $pin [get_full_name [get_property $path startpoint]] $class $chain]
+            if {$class eq "idle" && $proven} {
+                if {![llength $aside_worst]} {
+                    set aside_worst $item
+                }
+            } elseif {![llength $counted_worst]} {
+                set counted_worst $item
+            }
         }
-    }
-    dict set row counted -
-    foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count [expr {$aside + 1}] -endpoint_path_count 1] {
-        set endpoint [get_full_name [get_property $path endpoint]]
-        if {!$aside || [dict exists $kept $endpoint] || ![dict exists $hold_failures $endpoint]} {
-            dict set row counted [format %.1f [get_property $path slack]]
-            puts [format "flat_timing: hold  counted worst %8.1f ps at %s" [get_property $path slack] $endpoint]
+        if {$window >= 10000} {
             break
         }
+        set window [expr {$window ? $window * 4 : 10}]
+    }
+    dict set row aside_worst -
+    if {[llength $aside_worst]} {
+        lassign $aside_worst slack pin start
+        dict set row aside_worst [format %.1f $slack]
+        puts [format "flat_timing: hold  aside worst   %8.1f ps at %s from %s, a D pin of a chain flop" \
+            $slack [get_full_name $pin] $start]
+    } elseif {$proven} {
+        puts "flat_timing: hold  aside worst none, no D pin of a chain flop has a hold path"
+    }
+    dict set row counted -
+    if {[llength $counted_worst]} {
+        lassign $counted_worst slack pin start class chain
+        dict set row counted [format %.1f $slack]
+        if {[$pin is_top_level_port]} {
+            set kind "a port"
+        } else {
+            set kind "pin [get_property $pin lib_pin_name] of a [get_property [$pin instance] ref_name]"
+        }
+        puts [format "flat_timing: hold  counted worst %8.1f ps at %s from %s, %s, class %s, chain %s" \
+            $slack [get_full_name $pin] $start $kind $class $chain]
+    } else {
+        problem "no hold path in shift mode counts within a slack of $window ps"
     }
 }
 
@@ -1012,6 +1047,84 @@ if {[llength $file_values] && [llength $all_values]} {
         $clock [llength $file_values] $file_low $file_mean $file_high [expr {$mean - $file_mean}]]
 } else {
     puts "flat_timing: clock $clock reaches no register file"
+}
+
+# Measure each PHY clock from its top port at the registers it reaches through the hierarchy
+if {$mode eq "func"} {
+    set phy_report [setting PHY_REPORT]
+    set insertion_target [setting PHY_INSERTION_TARGET]
+    set skew_target [setting PHY_SKEW_TARGET]
+    set targets [expr {[string is double -strict $insertion_target] && [string is double -strict $skew_target]}]
+    if {!$targets} {
+        problem "PHY_INSERTION_TARGET '$insertion_target' and PHY_SKEW_TARGET '$skew_target' must both be numbers of ps"
+    }
+    set phy_rows {}
+    foreach prefix $prefixes {
+        foreach lane {dqa dqb edc} {
+            set phy_clock [pin_clock $prefix/${lane}_clk]
+            set sources [lmap source [get_property [get_clocks $phy_clock] sources] {get_full_name $source}]
+            set values {}
+            set unread 0
+            foreach pin [all_registers -clock $phy_clock -clock_pins] {
+                set master [get_property [get_cells -of_objects $pin] ref_name]
+                if {[string match fakeregfile_* $master] || [string match ICG* $master]} {
+                    continue
+                }
+                set value [insertion $pin]
+                if {$value eq ""} {
+                    incr unread
+                } else {
+                    lappend values $value
+                }
+            }
+
+            # Judge the clock, which fails with no register or an arrival that can't be read
+            set figures {- - -}
+            set skew -
+            set verdict FAIL
+            if {$sources ne $phy_clock || [llength [get_ports -quiet $phy_clock]] != 1} {
+                problem "$prefix/${lane}_clk carries $phy_clock, whose source is [join $sources {, }] and not a top port of that name"
+            } elseif {$unread} {
+                problem "$phy_clock: $unread register clock pins have no arrival"
+            } elseif {![llength $values]} {
+                problem "$phy_clock reaches no register"
+            } else {
+                set figures [spread $values]
+                lassign $figures low mean high
+                set skew [expr {$high - $low}]
+                if {$targets && $high <= $insertion_target && $skew <= $skew_target} {
+                    set verdict PASS
+                } elseif {$targets} {
+                    problem [format "%s insertion %.1f ps and skew %.1f ps, against %s ps and %s ps" \
+                        $phy_clock $high $skew $insertion_target $skew_target]
+                }
+                set figures [lmap figure $figures {format %.1f $figure}]
+                set skew [format %.1f $skew]
+            }
+            set line [format "%-6s  %-12s  %9d  %7s  %7s  %7s  %6s  %-7s  %s" $corner $phy_clock [llength $values] \
+                {*}$figures $skew $insertion_target/$skew_target $verdict]
+            lappend phy_rows $line
+            puts "flat_timing: clock $line"
+        }
+    }
+
+    # Append the rows to the PHY clock table
+    if {$phy_report eq ""} {
+        problem "PHY_REPORT names no file for the PHY clock table"
+    } elseif {[catch {
+        set header [expr {![file exists $phy_report] || [file size $phy_report] == 0}]
+        set out [open $phy_report a]
+        if {$header} {
+            puts $out "# min, mean and max: propagated arrival from the top's clock port at the clock pins of the registers\
+ it reaches, each midway between early and late. Insertion is max, skew is max minus min, target is insertion/skew, in ps."
+            puts $out [format "%-6s  %-12s  %9s  %7s  %7s  %7s  %6s  %-7s  %s" \
+                corner clock registers "min" "mean" "max" skew target verdict]
+        }
+        puts $out [join $phy_rows \n]
+        close $out
+    } message]} {
+        problem "the PHY clock rows can't be written to $phy_report: $message"
+    }
 }
 
 finish
