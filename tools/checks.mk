@@ -121,14 +121,18 @@ checks-scan-top: $(SCAN_TOP)/forktail_$(SCAN_TOP_STAGE).v $(SCAN_TOP_PARTITION)
 # routed parasitics, in both modes at both corners, one session each. Before
 # the top is routed, name a stage's netlist and leave out the top's parasitics,
 # for example FLAT_TOP_NETLIST=build/checks/flat/forktail_4_cts.v FLAT_TOP_SPEF=
-# Shift mode lists every failing hold endpoint in shift_hold.txt. It sets a D
-# pin of a scan flop aside only on a passing scan shift simulation of the same
-# chains, which checks-scan-top makes of the same layout beforehand.
+# Shift mode lists every failing hold endpoint in shift_hold.txt. It sets the
+# D pins of chain flops aside, passing or failing, only on a passing scan shift
+# simulation of the same chains, which checks-scan-top makes of the same layout
+# beforehand. Functional mode writes each PHY clock's insertion and skew from
+# its top port to phy_clocks.txt and fails a clock above either target (ps).
 FLAT_TOP_RESULTS ?= $(CURDIR)/build/top/orfs/results/$(PLATFORM)/forktail/base
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
 FLAT_SCAN_EVIDENCE ?= $(if $(filter $(FLAT_TOP_RESULTS),$(SCAN_TOP_RESULTS)),$(SCAN_TOP))
 FLAT_THREADS ?= 4
+FLAT_PHY_INSERTION ?= 350
+FLAT_PHY_SKEW ?= 80
 FLAT := $(CHECKS)/flat
 
 .PHONY: checks-flat-timing
@@ -146,6 +150,7 @@ flat_session = echo "checks-flat-timing: $(1) mode, $(2) corner"; \
 	NETLISTS="$(CHANNEL_RESULTS)/6_final.v $(FLAT_TOP_NETLIST)" TOP=forktail SPEF=$(FLAT_TOP_SPEF) \
 	PARTITION_SPEF=$(CHANNEL_RESULTS)/6_final.spef PREFIXES="u_channel0 u_channel1 u_channel2 u_channel3" \
 	REPORT=$(FLAT)/flat_timing.txt HOLD_REPORT=$(FLAT)/shift_hold.txt SCAN_EVIDENCE=$(FLAT_SCAN_EVIDENCE) \
+	PHY_REPORT=$(FLAT)/phy_clocks.txt PHY_INSERTION_TARGET=$(FLAT_PHY_INSERTION) PHY_SKEW_TARGET=$(FLAT_PHY_SKEW) \
 	$(PNR) -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1 || status=1; \
 	grep -E "^flat_timing: (parasitics|exceptions|port reference|unconstrained|setup|hold|clock|scan chains|evidence|shift hold|set aside|[0-9]+ problems)|^(PASS|FAIL) " $(FLAT)/$(1)_$(2).log | \
 		grep -v " worst .* ps$$"; \
@@ -155,7 +160,7 @@ flat_session = echo "checks-flat-timing: $(1) mode, $(2) corner"; \
 
 checks-flat-timing: $(filter $(FLAT)/%,$(FLAT_TOP_NETLIST))
 	@mkdir -p $(FLAT)
-	@rm -f $(FLAT)/flat_timing.txt $(FLAT)/shift_hold.txt
+	@rm -f $(FLAT)/flat_timing.txt $(FLAT)/shift_hold.txt $(FLAT)/phy_clocks.txt
 	@$(if $(FLAT_SCAN_EVIDENCE),,echo "checks-flat-timing: no scan shift evidence, because checks-scan-top reads $(SCAN_TOP_RESULTS)")
 	@status=0; \
 	$(call flat_session,func,slow,SS) \
@@ -165,6 +170,10 @@ checks-flat-timing: $(filter $(FLAT)/%,$(FLAT_TOP_NETLIST))
 	echo "checks-flat-timing: table in $(FLAT)/flat_timing.txt"; \
 	cat $(FLAT)/flat_timing.txt; \
 	[ ! -s $(FLAT)/shift_hold.txt ] || echo "checks-flat-timing: failing shift hold endpoints in $(FLAT)/shift_hold.txt"; \
+	echo "checks-flat-timing: PHY clocks in $(FLAT)/phy_clocks.txt"; \
+	cat $(FLAT)/phy_clocks.txt 2>/dev/null; \
+	rows=$$(grep -cE " (PASS|FAIL)$$" $(FLAT)/phy_clocks.txt 2>/dev/null); \
+	[ "$$rows" = 24 ] || { echo "checks-flat-timing: phy_clocks.txt holds $${rows:-no} rows, where 24 are needed"; status=1; }; \
 	exit $$status
 
 # Pin order along the PHY edges and the scan chains of both routed levels, as RST
