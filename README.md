@@ -115,6 +115,7 @@ Other targets:
 | `make drift` | the 40,000-cycle run with drifting recovered clocks |
 | `make drift-netlist` | the same run with the routed partition netlist in all four channels, on own register and clock-gate models |
 | `make queue-meet` | the directed run of design review DR-30, which fails on this RTL by design |
+| `make checks-hold-classes` | the routed top's hold buffers by the repair that placed them, the class of their start and end, and whether their endpoints meet hold without them, in `build/checks/hold_classes` |
 | `make pin-order` | the PHY-edge pin order and scan chains of both routed levels, as tables for `doc/integration.rst` |
 | `make top-outline-image` | the picture above, from the routed top |
 | `make model` | the two Murphi models (needs the `rumur` package) |
