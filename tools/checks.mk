@@ -199,3 +199,73 @@ pin-order:
 	$(call pin_order_session,channel,$(CHANNEL_RESULTS)/6_final.def,,$(PIN_ORDER_CHANNEL_RUN)) \
 	$(call pin_order_session,top,$(PIN_ORDER_TOP_RESULTS)/6_final.def,$(CHECKS_MACRO_LEFS) $(PIN_ORDER_CHANNEL_LEF),$(PIN_ORDER_TOP_RUN)) \
 	exit $$status
+
+# Hold buffers of the routed top, sorted by the repair that placed them, the
+# class of their worst start and end, and whether their endpoint still meets
+# hold without them. Each mode and corner is timed in its own session, four at
+# a time, from the routed netlist, its parasitics and the mode's SDC. HOLD_RESULTS
+# and HOLD_VIEWS can point it at another build, for example
+# HOLD_RESULTS=/path/top/orfs/results/asap7/forktail/base HOLD_VIEWS=/path/channel/views
+HOLD_RESULTS ?= $(CURDIR)/build/top/orfs/results/$(PLATFORM)/forktail/base
+HOLD_VIEWS ?= $(CURDIR)/build/channel/views
+HOLD_THREADS ?= 3
+HOLD := $(CHECKS)/hold_classes
+HOLD_LEFS = $(CELL_LEFS) $(CHECKS_MACRO_LEFS) $(HOLD_VIEWS)/read_channel.lef
+HOLD_INPUTS = $(addprefix $(HOLD_RESULTS)/,4_cts.odb 5_1_grt.odb 6_final.v 6_final.spef) $(TECH_LEF) $(HOLD_LEFS) \
+	$(HOLD_VIEWS)/read_channel_slow.lib $(HOLD_VIEWS)/read_channel_fast.lib $(CHECKS_MACRO_LIBS) $(SLOW_LIBS) $(FAST_LIBS) \
+	constraints/forktail.func.sdc constraints/forktail.shift.sdc
+
+.PHONY: checks-hold-classes
+
+hold_stage = echo 'read_db $(HOLD_RESULTS)/$(1).odb; write_verilog $(HOLD)/forktail_$(1).v.new' > $(HOLD)/write_netlist_$(1).tcl; \
+	{ $(PNR) -threads 1 -exit $(HOLD)/write_netlist_$(1).tcl > $(HOLD)/write_netlist_$(1).log 2>&1 && \
+		mv $(HOLD)/forktail_$(1).v.new $(HOLD)/forktail_$(1).v; } &
+
+hold_session = MODE=$(1) CORNER=$(2) TOP=forktail SDC=constraints/forktail.$(1).sdc \
+	LEFS="$(TECH_LEF) $(HOLD_LEFS)" \
+	LIBS="$(call asap7_libs,R,$(2)) $(call asap7_libs,L,$(2)) $(HOLD_VIEWS)/read_channel_$(3).lib $(CHECKS_MACRO_LIBS)" \
+	NETLIST=$(HOLD_RESULTS)/6_final.v SPEF=$(HOLD_RESULTS)/6_final.spef ENDPOINTS=$(HOLD)/endpoints.txt \
+	BUFFERS=$(HOLD)/buffers.txt WITH_JSON=$(HOLD)/$(1)_$(2)_with.json WITHOUT_JSON=$(HOLD)/$(1)_$(2)_without.json \
+	SLACKS=$(HOLD)/$(1)_$(2)_slacks.txt \
+	$(PNR) -threads $(HOLD_THREADS) -exit scripts/hold_classes.tcl > $(HOLD)/$(1)_$(2).log 2>&1 &
+
+hold_verdict = grep -E "^(hold_classes: problem:|PASS |FAIL )" $(HOLD)/$(1)_$(2).log; \
+	grep -qx "PASS hold_classes: $(1) $(2)" $(HOLD)/$(1)_$(2).log || status=1; \
+	grep -qE "^(PASS|FAIL) hold_classes" $(HOLD)/$(1)_$(2).log || tail -3 $(HOLD)/$(1)_$(2).log;
+
+checks-hold-classes:
+	@mkdir -p $(HOLD)
+	@rm -f $(HOLD)/*.json $(HOLD)/*_slacks.txt $(HOLD)/*.v $(HOLD)/*.v.new $(HOLD)/buffers.txt $(HOLD)/endpoints.txt $(HOLD)/trace.json $(HOLD)/hold_classes.txt $(HOLD)/hold_endpoints.txt
+	@echo "checks-hold-classes: layout $(HOLD_RESULTS), partition views $(HOLD_VIEWS)"
+	@for file in $(HOLD_INPUTS); do \
+		[ -r $$file ] || { echo "checks-hold-classes: missing input $$file"; echo "FAIL hold_classes"; exit 1; }; \
+	done
+	@echo "checks-hold-classes: writing the netlists after the tree and the global route"; \
+	$(call hold_stage,4_cts) \
+	$(call hold_stage,5_1_grt) \
+	wait; \
+	for stage in 4_cts 5_1_grt; do \
+		[ -s $(HOLD)/forktail_$$stage.v ] || { tail -3 $(HOLD)/write_netlist_$$stage.log; \
+			echo "checks-hold-classes: no netlist written from $(HOLD_RESULTS)/$$stage.odb"; echo "FAIL hold_classes"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/hold_classes.py trace --netlist $(HOLD_RESULTS)/6_final.v --lefs $(HOLD_LEFS) \
+		--stages $(HOLD)/forktail_4_cts.v $(HOLD)/forktail_5_1_grt.v \
+		--buffers $(HOLD)/buffers.txt --endpoints $(HOLD)/endpoints.txt --trace $(HOLD)/trace.json || { echo "FAIL hold_classes"; exit 1; }
+	@echo "checks-hold-classes: timing the endpoints in four sessions of $(HOLD_THREADS) threads"; \
+	status=0; \
+	$(call hold_session,func,SS,slow) \
+	$(call hold_session,func,FF,fast) \
+	$(call hold_session,shift,SS,slow) \
+	$(call hold_session,shift,FF,fast) \
+	wait; \
+	$(call hold_verdict,func,SS) \
+	$(call hold_verdict,func,FF) \
+	$(call hold_verdict,shift,SS) \
+	$(call hold_verdict,shift,FF) \
+	[ $$status = 0 ] || { echo "FAIL hold_classes"; exit 1; }
+	@$(PYTHON) scripts/hold_classes.py table --trace $(HOLD)/trace.json \
+		--with-paths $(foreach session,func_SS func_FF shift_SS shift_FF,$(HOLD)/$(session)_with.json) \
+		--without-paths $(foreach session,func_SS func_FF shift_SS shift_FF,$(HOLD)/$(session)_without.json) \
+		--slacks $(foreach session,func_SS func_FF shift_SS shift_FF,$(HOLD)/$(session)_slacks.txt) \
+		--table $(HOLD)/hold_classes.txt --list $(HOLD)/hold_endpoints.txt || { echo "FAIL hold_classes"; exit 1; }
+	@echo "PASS hold_classes"
