@@ -427,6 +427,10 @@ netlist and SPEF as well to simulate the block or to time it flat.
      - ``write_timing_model`` on the final database and its SPEF, one corner
        a session, from the functional SDC without its ``set_driving_cell``
        lines (``flow/read_channel/views.tcl`` and ``flow/forktail/views.tcl``)
+   * - DEF
+     - ``read_channel.def``
+     - ``forktail.def``
+     - the final stage's routed DEF, with placement, wiring and pins
    * - Netlist
      - ``read_channel.v``
      - ``forktail.v``
@@ -439,7 +443,8 @@ netlist and SPEF as well to simulate the block or to time it flat.
    * - SDC
      - ``read_channel.func.sdc``, ``.shift.sdc``
      - ``forktail.func.sdc``, ``.shift.sdc``
-     - the committed constraints
+     - the committed constraints, with each port budget's reference pin
+       written out (``scripts/handoff_sdc.tcl``)
    * - Database
      - ``read_channel.odb``
      - ``forktail.odb``
@@ -455,13 +460,25 @@ Note these limits of the views:
   the netlists, the SPEF and ``forktail.shift.sdc``.
 * The model leaves out path exceptions with ``-through`` or ``-to``, so it can
   be tighter than the block.
-* The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
-  you need as well to read them.
+* The SDC files leave the clocks ideal. Give ``set_propagated_clock
+  [all_clocks]`` after reading them, as for any routed layout.
 * The database is the router's own, with a schema revision (0.139) newer than
   OpenROAD 26Q2 reads (0.129).
 
 The rules were tried on copies of runs ch-011 and top-009, and wrote every
 view of both levels in about two minutes.
+
+The project counts each port budget from the register clock pin nearest the
+mean clock arrival, which ``at_mean_arrival`` of the sign-off installation
+picks once the tree is built. The hand-off SDCs carry that pick as plain
+text (``-clock core_clk -reference_pin [get_pins {...}]``), taken on the
+routed netlist and SPEF with SS and FF loaded together, so any SDC reader
+takes them as they are. Each pin belongs to the layout that the views come
+from, so an SDC from another build does not fit these views.
+``make handoff-check`` reads the hand-off views of each level back in
+OpenSTA and passes only when every name matches, every loaded net is
+annotated, and the worst setup and hold slack under the hand-off SDC are
+within 1 ps of the project's SDC in both modes at SS and FF.
 
 
 Partition pin order

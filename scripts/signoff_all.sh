@@ -97,6 +97,7 @@ needs=channel expect="SIGNOFF PASS" step signoff_channel \
 # Top to GDS on the partition's views, then its whole sign-off
 needs=handoff_channel step top make top-final top-views
 needs=top step handoff_top make handoff-top
+needs=top expect="PASS handoff_read" step handoff_read make handoff-check
 needs=top expect="SIGNOFF PASS" step signoff_top \
     signoff run signoff/forktail.toml ${record:+--record}
 

@@ -110,7 +110,8 @@ Other targets:
 | `make top-final` | the top to GDS, through its setup ECO |
 | `make place` | both levels through placement |
 | `make checks` | the project's own checks: Gray report, scan shift at both levels, four-state, targets, flat timing |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, both modes' SDC and the final database of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, routed DEF, both modes' SDC with its port references resolved, and the final database of both levels in `build/handoff` |
+| `make handoff-check` | the hand-off of both levels read back in OpenSTA, failing on any unmatched name, unannotated net or missing view, with each mode's worst slack under the hand-off SDC compared with the project's SDC |
 | `make signoff` | every level rebuilt and signed off whole, then the project's checks (outside CI) |
 | `make drift` | the 40,000-cycle run with drifting recovered clocks |
 | `make drift-netlist` | the same run with the routed partition netlist in all four channels, on own register and clock-gate models |
