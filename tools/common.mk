@@ -14,6 +14,7 @@ PNR := /usr/local/bin/laypnr
 SIM := poppy
 EQUIV := eqcheck
 OPENROAD := openroad
+STA := sta
 SIGNOFF := signoff
 PYTHON := python3
 

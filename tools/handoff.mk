@@ -11,13 +11,25 @@ HANDOFF := build/handoff
 HANDOFF_CHANNEL := $(HANDOFF)/read_channel
 HANDOFF_TOP := $(HANDOFF)/forktail
 
-.PHONY: handoff-channel handoff-top
+.PHONY: handoff-channel handoff-top handoff-check
 
 # Copy one view, failing on a missing or empty source
 define handoff_copy
 @mkdir -p $(@D)
 @test -s $(1) || { echo "handoff: $(1) is missing or empty"; exit 1; }
 cp $(1) $@.new
+@mv $@.new $@
+endef
+
+# Resolve the port references of one level's SDC in the timer, on the routed
+# netlist and SPEF with SS and FF loaded, and write it without sdc.tcl
+define handoff_sdc
+@mkdir -p $(@D) $(HANDOFF)/logs
+TOP=$(1) SDC=$< OUT=$@.new NETLIST=$(3)/6_final.v SPEF=$(3)/6_final.spef \
+	SLOW_LIBS="$(strip $(4))" FAST_LIBS="$(strip $(5))" \
+	$(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF)/logs/$(1)_$(2)_sdc.log 2>&1 \
+	|| { tail -20 $(HANDOFF)/logs/$(1)_$(2)_sdc.log; exit 1; }
+@grep "^handoff_sdc: wrote" $(HANDOFF)/logs/$(1)_$(2)_sdc.log
 @mv $@.new $@
 endef
 
@@ -32,7 +44,7 @@ $(channel_view_files) &: $(CHANNEL_STAMPS)/final.done flow/read_channel/views.tc
 
 # Partition
 handoff-channel: $(addprefix $(HANDOFF_CHANNEL)/read_channel,.gds .lef _slow.lib _fast.lib _typical.lib \
-		.v .spef .func.sdc .shift.sdc .odb)
+		.v .spef .func.sdc .shift.sdc .odb .def)
 	@echo "handoff: $(words $^) views of read_channel in $(HANDOFF_CHANNEL)"
 
 $(HANDOFF_CHANNEL)/read_channel.gds: $(CHANNEL_STAMPS)/final.done
@@ -47,6 +59,9 @@ $(HANDOFF_CHANNEL)/read_channel.spef: $(CHANNEL_STAMPS)/final.done
 $(HANDOFF_CHANNEL)/read_channel.odb: $(CHANNEL_STAMPS)/final.done
 	$(call handoff_copy,$(CHANNEL_RESULTS)/6_final.odb)
 
+$(HANDOFF_CHANNEL)/read_channel.def: $(CHANNEL_STAMPS)/final.done
+	$(call handoff_copy,$(CHANNEL_RESULTS)/6_final.def)
+
 $(HANDOFF_CHANNEL)/read_channel.lef: $(CHANNEL)/views/read_channel.lef
 	$(call handoff_copy,$<)
 
@@ -55,12 +70,12 @@ $(foreach corner,slow fast typical,$(HANDOFF_CHANNEL)/read_channel_$(corner).lib
 	$(call handoff_copy,$<)
 
 $(HANDOFF_CHANNEL)/read_channel.func.sdc $(HANDOFF_CHANNEL)/read_channel.shift.sdc: \
-		$(HANDOFF_CHANNEL)/read_channel.%.sdc: constraints/read_channel.%.sdc
-	$(call handoff_copy,$<)
+		$(HANDOFF_CHANNEL)/read_channel.%.sdc: constraints/read_channel.%.sdc scripts/handoff_sdc.tcl $(CHANNEL_STAMPS)/final.done
+	$(call handoff_sdc,read_channel,$*,$(CHANNEL_RESULTS),$(SLOW_LIBS),$(FAST_LIBS))
 
 # Top
 handoff-top: $(addprefix $(HANDOFF_TOP)/forktail,.gds .lef _slow.lib _fast.lib _typical.lib \
-		.v .spef .func.sdc .shift.sdc .odb)
+		.v .spef .func.sdc .shift.sdc .odb .def)
 	@echo "handoff: $(words $^) views of forktail in $(HANDOFF_TOP)"
 
 $(HANDOFF_TOP)/forktail.gds: $(TOP_STAMPS)/final.done
@@ -75,9 +90,14 @@ $(HANDOFF_TOP)/forktail.spef: $(TOP_STAMPS)/final.done
 $(HANDOFF_TOP)/forktail.odb: $(TOP_STAMPS)/final.done
 	$(call handoff_copy,$(TOP_RESULTS)/6_final.odb)
 
+$(HANDOFF_TOP)/forktail.def: $(TOP_STAMPS)/final.done
+	$(call handoff_copy,$(TOP_RESULTS)/6_final.def)
+
 $(HANDOFF_TOP)/forktail.func.sdc $(HANDOFF_TOP)/forktail.shift.sdc: \
-		$(HANDOFF_TOP)/forktail.%.sdc: constraints/forktail.%.sdc
-	$(call handoff_copy,$<)
+		$(HANDOFF_TOP)/forktail.%.sdc: constraints/forktail.%.sdc scripts/handoff_sdc.tcl $(TOP_STAMPS)/final.done \
+		$(CHANNEL_VIEWS)/read_channel_slow.lib $(CHANNEL_VIEWS)/read_channel_fast.lib
+	$(call handoff_sdc,forktail,$*,$(TOP_RESULTS),$(SLOW_LIBS) $(TOP_MACRO_LIBS) $(CHANNEL_VIEWS)/read_channel_slow.lib,\
+		$(FAST_LIBS) $(TOP_MACRO_LIBS) $(CHANNEL_VIEWS)/read_channel_fast.lib)
 
 # Abstract of the routed top. The abstract blocks the whole bounding box, so
 # its obstructions are cut to the die's L outline to leave the notch open.
@@ -114,6 +134,13 @@ $(foreach corner,slow fast typical,$(HANDOFF_TOP)/forktail_$(corner).lib): $(HAN
 	@test -s $@.new || { echo "handoff: no view written, see $(HANDOFF)/logs/forktail_$*.log"; exit 1; }
 	@grep "^views:" $(HANDOFF)/logs/forktail_$*.log
 	@mv $@.new $@
+
+# Read the hand-off back in the timer, each level and mode in its own session,
+# and compare the hand-off SDC's slack with the project SDC's
+handoff-check: handoff-channel handoff-top scripts/handoff_read.sh scripts/handoff_read.tcl
+	HANDOFF=$(HANDOFF) LOGS=$(HANDOFF)/logs STA=$(STA) THREADS=$(HANDOFF_THREADS) \
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+		bash scripts/handoff_read.sh
 
 # Outline picture of the routed top for the documents. Labels and highlights
 # are drawn only while the GUI is up, so OpenROAD runs it with -gui on the
