@@ -147,10 +147,11 @@ proc clear_of_macros {x y} {
 # Give each register file and partition a branch of its own from one buffer beside the root:
 # repeaters at most 60 um apart, the first beside the root and the last beside the clock pin.
 # The branch then takes delay cells at its start until the macro leads the registers as wanted
-# at the slow corner. A partition's own tree takes 102 ps from its pin. The register files want
-# 100 to 120 ps once routed for their 50 ps input hold, and their routed branches came out
-# 27 ps faster than this estimate while the last repeater stood 60 um from the pin (top-004),
-# so they are set 95 ps ahead here.
+# at the slow corner. A partition's own tree takes 102 ps from its pin. The register files need
+# at least 40 ps at FF for their 50 ps input hold and at most 100 ps at SS, where their read
+# data, 218 ps behind the clock at every corner, meets registers up to 70 ps later than the
+# mean (top-017). The routed leads came out 2 ps under this estimate (top-017), so the files
+# are set 87 ps ahead here for about 85 ps at SS and 51 ps at FF.
 set driver [lindex [lmap iterm [$root_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
 lassign [[$driver getInst] getLocation] root_x root_y
 set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] macro_clock_root]
@@ -170,7 +171,7 @@ set spacing 60.0
 set branches {}
 dict for {name pins} $macro_pins {
     set inst [$block findInst $name]
-    set lead [expr {[[$inst getMaster] getName] eq "read_channel" ? 105.0 : 95.0}]
+    set lead [expr {[[$inst getMaster] getName] eq "read_channel" ? 105.0 : 87.0}]
     set box [[$inst findITerm [lindex $pins 0]] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -238,9 +239,12 @@ while {$shortfall > 10.0 && $step < 12} {
 }
 
 # Add delay cells at the start of each branch until its macro leads by the wanted amount,
-# counting from the delay that the cells added so far gave
-set delay_cell BUFx2_ASAP7_75t_R
-set per_cell 35.0
+# counting from the delay that the cells added so far gave. The cells are LVT, like the tree's
+# buffers, so that a branch's delay scales from SS to FF as the registers' does. RVT cells
+# shrank 2.2 times to the tree's 1.6, so a partition that met its 105 ps lead at SS led by
+# 128 ps at FF, and 932 of its sector outputs missed hold into the crossbar by up to 32 ps (top-017).
+set delay_cell BUFx2_ASAP7_75t_L
+set per_cell 20.0
 for {set round 0} {$round < 5} {incr round} {
     lassign [mean_arrival $register_pins] register_late register_early
     set added 0
@@ -326,6 +330,15 @@ foreach inst $port_buffers {
     $inst setDoNotTouch 1
 }
 puts "cts_repair: [llength $port_buffers] port buffers held"
+
+# Read the constraints again now that the branches stand, on estimated wires, so that the port
+# budgets count from the register that sign-off would pick on the routed tree
+estimate_parasitics -placement
+read_sdc $::env(FORKTAIL_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
 
 # Time the ports in shift mode too, so that hold keeps its margin in both modes. A port path gets
 # no pessimism removal between its reference pin and the capturing register, so the scan clock's

@@ -20,6 +20,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_routed.spef
 read_spef $::env(RESULTS_DIR)/5_4_routed.spef
+
+# Read the constraints again on the extracted wires. The port budgets' reference register is
+# picked when the constraints are read, and picked before extraction it came 17 ps late at FF,
+# so the repair padded 447 consumer outputs that sign-off finds meeting hold by 9 ps or more
+# unaided (top-019).
+read_sdc $::env(FORKTAIL_CONSTRAINTS)
+set_propagated_clock [all_clocks]
 puts "eco: before the repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -106,6 +113,41 @@ if {$padded != 12} {
     error "eco: $padded partition scan inputs padded, and 12 were expected"
 }
 puts "eco: $padded partition scan inputs padded with three buffers each"
+
+# Give the registers that take the partitions' outputs 7 ps more hold uncertainty. Sign-off
+# extracts the routed top on its own and clocks these registers about 5 ps later against the
+# partitions' pins than this session does, so channel 0's sector data met hold by 2.3 ps at
+# sign-off where the repair had left 8.9 ps (top-019).
+proc register_loads {net depth} {
+    set clocks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+            lappend clocks [string map {[ \\[ ] \\]} "[$inst getName]/CLK"]
+        } elseif {[string match BUF* [$master getName]] && $depth < 8} {
+            lappend clocks {*}[register_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        }
+    }
+    return $clocks
+}
+set partition_loads {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "read_channel"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend partition_loads {*}[register_loads [$iterm getNet] 0]
+        }
+    }
+}
+set partition_loads [get_pins [lsort -unique $partition_loads]]
+set_clock_uncertainty -hold 17 $partition_loads
+puts "eco: [llength $partition_loads] registers behind the partitions' outputs take 17 ps of hold uncertainty"
 repair_timing -hold -hold_margin 8 -verbose
 detailed_placement
 check_placement -verbose
