@@ -110,6 +110,7 @@ step checks_four_state make checks-four-state
 needs=handoff_channel step checks_targets_channel make checks-targets
 needs=top step checks_targets_top make checks-targets TARGETS_DEF=$top_results/6_final.def
 needs=top step checks_flat_timing make checks-flat-timing
+needs=top expect="PASS hold_classes" step checks_hold_classes make checks-hold-classes
 expect="DRIFT PASS" step drift make drift
 
 if [ "$dry_run" -eq 1 ]; then
