@@ -47,4 +47,9 @@ top-014  2026-12-20 sign-off       +41.9      0          +11.4      (ECO)       
 top-015  2026-12-20 IR and slack   +21.6      0          +8.4       312 / 312      0     (grid)
 top-016  2026-12-21 sign-off       +21.6      0          +9.6       312 / 312      0     (stopped)
 top-017  2026-12-21 sign-off       +30.3      0          +8.5       312 / 312      0     10,611
+top-018  2026-12-21 slack, IR       +35.3      0          +10.0      (not read)     0     (not read)
+top-019  2026-12-21 slack, IR       +12.7      0          +2.3       745 / (skip)   0     10,120
+top-020  2026-12-21 ECO            -18.0      (not read) (not read) (not read)     0     (not read)
+top-021  2026-12-21 routed         -31.6      (not read) -5.1       (not read)     0     (not read)
+top-022  2026-12-21 slack, IR       +13.2      0          +9.2       (not read)     0     10,223
 ======== ========== ============== ========== ========== ========== ============== ===== ==========
