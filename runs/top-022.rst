@@ -62,5 +62,7 @@ register files' read data (26) and the files' write data (9), and the
 consumers' ready inputs (3). They come from the tree's repair on placement
 estimates and from the ECO's two-corner session, and they stay in the layout.
 
-The IR check of this layout and the other sign-off checks were not run on
-it; the next run changes the grid.
+Sign-off's IR check reads 1.37% on VDD and 1.42% on VSS (9.91 mV), at the
+scoreboard file ``u_scoreboard1`` itself, against the 1.40% that keeps 0.1%
+of the top's share free. The next run changes the grid over the scoreboard
+files. The other sign-off checks were not run on this layout.
