@@ -1107,14 +1107,39 @@ row about 34 um wide before spacing.
 The register files have a 50 ps hold time on 1,568 inputs (16 x 78 and 4 x 80,
 the write-mask pins tied high), and their Liberty view is typical only, so it
 applies at all corners and the figures that rest on it are estimates.
-Their clock pins get a separate branch, about 50 to 60 ps earlier at FF after
-derates than the registers that drive them (about 100 to 120 ps at SS), so that
-the tree meets hold. The offset is sized at FF, because an offset built at SS
-shrinks to about half at FF. Room for hold buffers is kept beside each pin
-edge in case the offset falls short. Input setup into the register files at SS
-is checked with the offset, which leaves about 850 ps after the 30 ps setup
-uncertainty. The skew target applies to registers, and the register files'
-offset is reported beside it.
+Their clock pins get a separate branch that leads the registers driving
+them, so that the tree meets hold on the files' inputs. The lead is the mean
+clock arrival at the top's registers less that at the files' clock pins, at
+each corner. Its window follows from the files' arcs (typical only, derated
+by 10%) and from the sign-off slack at their pins in run top-017:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Bound
+     - Cause
+     - Value
+   * - Lower, at FF
+     - 50 ps hold on the file inputs, driven from flops beside the file
+     - 40 ps: the lead of 72.8 ps less the 33.0 ps of input hold slack at
+       ``u_queue2.u_regfile1``, the tightest file
+   * - Upper, at SS
+     - read data 196 ps after the file's clock (218 ps less 10%), into
+       registers behind clock gates up to 70 ps later than the mean
+     - 100 ps: the lead of 99.6 ps plus the 0.1 ps of read hold slack at
+       ``u_scoreboard0``; ``u_scoreboard1``, whose in-flight entries are
+       clocked 107 ps after the mean, allows 62 ps
+
+With 10 ps kept at each bound, the lead must be at least 50 ps at FF and at
+most 90 ps at SS. The target is 50 to 60 ps at FF, as before, and at most
+90 ps at SS. The SS bound comes from the read data, because the files' delay
+does not scale with the corner while the tree's does. An earlier estimate put
+the lead at 100 to 120 ps at SS, about twice the FF figure, but a lead that
+large fails hold on the read data at SS, so it is no longer a target. Input setup into the register files at SS is checked with the
+lead, which leaves about 850 ps after the 30 ps setup uncertainty. The skew
+target applies to registers, and the register files' lead is reported beside
+it.
 
 
 Power
