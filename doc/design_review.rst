@@ -161,10 +161,12 @@ message model give a sector to the wrong read.
        120 ps at SS), room for hold buffers is kept by the pin edges, and
        input setup at SS is checked with the offset.
      - Hold at FF in the top's sign-off, offset in the clock report
-     - hold passes at SS and FF in both modes, +8.5 ps at worst, and setup
-       at SS passes, +30.3 ps at worst (top-017). The offset is 93.4 ps at SS
-       and 72.4 ps at FF (top-017), outside its 100 to 120 and 50 to 60 ps,
-       and stays open.
+     - hold passes at SS and FF in both modes, +9.2 ps at worst, and setup
+       at SS passes, +13.2 ps at worst (top-022). The offset is 73.7 ps at SS
+       and 53.7 ps at FF (top-022), inside the window that the specification
+       derives from the files' arcs and pin slack (at least 50 ps at FF, at
+       most 90 ps at SS). The earlier 100 to 120 ps at SS fails hold on the
+       files' read data.
    * - DR-12
      - The plan called ``cells`` a ceiling without the 1.5 times allowance of
        the size check. The listed units put the top near 27,000 to 30,000

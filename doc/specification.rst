@@ -956,8 +956,8 @@ M5, and the supply pins are M5 straps.
 The clock trees of run ch-010 at SS, as the mean arrival at the registers and
 the spread about it, are these. The spread of the lane clocks is mostly the
 deliberate clock delay of their input registers. Through the hierarchy, the
-routed top gives the core clock an insertion of 517 ps and a skew of 89 ps at
-SS (top-017).
+routed top gives the core clock an insertion of 455 ps and a skew of 53 ps at
+SS (top-022).
 
 .. list-table::
    :header-rows: 1

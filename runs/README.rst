@@ -3,7 +3,8 @@ Runs
 
 This table lists the layout runs of the channel partition (``read_channel``,
 runs ``ch-*``) and of the top (``forktail``, runs ``top-*``). A run named in
-the first column has a record of the same name in this folder.
+the first column has a record of the same name in this folder, and runs
+top-024 and top-025 share the record of top-023.
 
 Setup is the worst functional slack at the slow corner (SS) and hold the worst
 functional slack at the fast corner (FF). They come from sign-off where the
@@ -52,4 +53,7 @@ top-019  2026-12-21 slack, IR       +12.7      0          +2.3       745 / (skip
 top-020  2026-12-21 ECO            -18.0      (not read) (not read) (not read)     0     (not read)
 top-021  2026-12-21 routed         -31.6      (not read) -5.1       (not read)     0     (not read)
 top-022  2026-12-21 slack, IR       +13.2      0          +9.2       (not read)     0     10,223
+top-023  2026-12-21 slack, IR       +11.3      0          +7.0       (not read)     0     10,144
+top-024  2026-12-21 routed         (stopped)                        (not read)
+top-025  2026-12-21 routed         (not read)                       (not read)     78    (not read)
 ======== ========== ============== ========== ========== ========== ============== ===== ==========
