@@ -26,8 +26,8 @@ miss one of the specification's targets. It is minor when it costs area,
 margin or a clear statement. Tests named ``test=...`` are runs of the
 top-level testbench, which sign-off runs for both levels. The drift run is the
 40,000-cycle run with drifting recovered clocks, ch-011 is the routed
-partition's signed-off run, and top-017 is the routed top's signed-off
-run. The
+partition's signed-off run, and top-022 is the routed top's signed-off
+run (release 1.1; top-017 was release 1.0's). The
 Murphi models pass, and each of DR-21 to DR-24 undone makes the
 message model give a sector to the wrong read.
 
@@ -210,8 +210,8 @@ message model give a sector to the wrong read.
      - Sign-off reads a run-time copy of each register file's view with its
        power groups removed, made by the build outside the repository.
      - Power and IR items of the top's sign-off run
-     - power passes at 149.7 mW, and IR drop passes at 1.46% against 1.5%
-       (top-017)
+     - power passes at 148.1 mW, and IR drop passes at 1.42% against 1.5%
+       (top-022)
    * - DR-16
      - The scoreboard register files must stand upright, and four stacked
        along the west edge need about 150 um where about 72 um is free above
@@ -241,7 +241,7 @@ message model give a sector to the wrong read.
      - The top's M6 crosses the partitions at a pitch of 10 um or less (about
        0.08%), and the top is fed at points 40 um apart along its M9 straps.
      - IR item of the top's sign-off run, M6 pitch in the floorplan check
-     - passes at the top, 1.46% on the worse rail against 1.5% (top-017),
+     - passes at the top, 1.42% on the worse rail against 1.5% (top-022),
        since each register file has its own grid of full via stacks. The
        partition alone has 0.24% (ch-011).
    * - DR-19
@@ -259,7 +259,7 @@ message model give a sector to the wrong read.
        reading and the padding is budgeted.
      - Hold at FF in sign-off of both levels
      - partition passes, hold +12.5 ps at FF (ch-011). The top passes hold
-       at FF in both modes, +8.5 ps at worst in shift mode (top-017).
+       at FF in both modes, +9.2 ps at worst (top-022).
    * - DR-21
      - A read waiting in the skid behind a full queue is missed by the flush
        walk. Its sector arrives, finds no outstanding read and is dropped by
@@ -532,7 +532,7 @@ message model give a sector to the wrong read.
      - minor
      - Measured on the routed top after the change (see the run records).
      - routed top
-     - pass on run top-017, setup +43.3 ps at SS between registers
+     - pass on run top-022, setup +15.5 ps at SS between registers
    * - DR-45
      - Sign-off mutant 17 of the top. The first flop of the overflow
        acknowledge synchronizer in channel 2's ``dqa`` writer loses its reset

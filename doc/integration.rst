@@ -19,7 +19,7 @@ and 20 register files.
 
 .. figure:: images/forktail_outline.png
 
-   The routed top of run top-017 without its wiring and grid above M4. The
+   The routed top of run top-022 without its wiring and grid above M4. The
    partitions (``u_channel0`` to ``u_channel3``), the queue register files
    (``q`` queue ``.`` file) and the scoreboard files (``sb`` channel) are
    outlined. The grey rows are standard cells, black is filler, and the
@@ -27,8 +27,9 @@ and 20 register files.
    ``make top-outline-image``.
 
 Figures in this guide name the layout run that made them: ch-011 for the
-partition and top-017 for the top, the layouts of release 1.0 (commit
-2005e19). The parts marked *follows the latest run* are generated from the
+partition and top-022 for the top, the layouts of release 1.1 (commit
+0d9168a). Release 1.0 (commit 2005e19) had the top of run top-017. The parts
+marked *follows the latest run* are generated from the
 routed layout, so they change with it.
 
 
@@ -36,8 +37,9 @@ Status
 ======
 
 Both levels are signed off: the partition on run ch-011 and the top on run
-top-017, each with a whole sign-off run that ends in SIGNOFF PASS. The top
-misses one target of the specification, which you should allow for.
+top-022, each with a whole sign-off run that ends in SIGNOFF PASS. The top's
+static drop leaves less than the 0.1% of its share that should stay free for
+later changes, which you should allow for.
 
 .. list-table::
    :header-rows: 1
@@ -45,10 +47,10 @@ misses one target of the specification, which you should allow for.
 
    * - Target
      - Bound
-     - Run top-017
-   * - Register-file clock lead
-     - 100 to 120 ps (SS), 50 to 60 ps (FF)
-     - 93.4 ps and 72.4 ps
+     - Run top-022
+   * - Top static IR drop, with 0.1% of the share kept free
+     - 1.4% of the supply
+     - 1.42% on ``VSS`` (9.9 mV), at ``u_scoreboard1``
 
 
 Ports
@@ -181,9 +183,13 @@ reset is asserted.
 registers shift. The layout is timed in these two modes only.
 
 The clock insertion inside the block is carried by the timing views. For
-balancing, the core clock reaches the registers 428 to 517 ps after the
-``core_clk`` pin at SS (242 to 329 ps at FF, run top-017), and each PHY clock
-reaches its lane registers at most 234 ps after its pin at SS (run ch-011).
+balancing, the core clock reaches the registers 403 to 460 ps after the
+``core_clk`` pin at SS (241 to 288 ps at FF, run top-022). Each PHY clock
+reaches its lane registers 190 to 294 ps after its top pin at SS, with at most
+45 ps between them (106 to 163 ps at FF), against the specification's 350 ps
+and 80 ps (run top-022, ``make checks-flat-timing``, ``phy_clocks.txt``).
+From the partition's own pin the figures are at most 234 ps and 45 ps (run
+ch-011).
 
 
 Resets
@@ -237,7 +243,7 @@ To shift, assert every reset, set ``test_mode`` to 1, then set ``scan_en`` to
 1 and clock ``scan_clk`` at up to 100 MHz. Every scan flop shifts out its
 inverted output, so a bit leaves a chain inverted when the chain holds an odd
 number of flops and inverters. The tables give each chain's polarity. Run
-top-017 shifts a pattern through all 36,771 flops (``make checks-scan-top``).
+top-022 shifts a pattern through all 36,771 flops (``make checks-scan-top``).
 
 The chain lengths and pin places below *follow the latest run*. Each chain's
 ports stand on the edge nearest its partition or flops: channels 0 and 1's on
@@ -276,8 +282,8 @@ the current of the partitions and the register files to them.
    * - Top
      - feed points on the M9 straps, listed below
      - 1.5% (10.5 mV)
-     - 1.46% on each rail (10.2 mV, beside ``u_queue2.u_regfile2``, run
-       top-017)
+     - 1.37% on ``VDD`` and 1.42% on ``VSS`` (9.9 mV, at the scoreboard
+       file ``u_scoreboard1``, run top-022)
 
 At the top the partitions' M5 straps are joined from the top's M6 straps
 every 8.64 um. The drop along an M5 strap between two of these joins is in
@@ -302,8 +308,8 @@ from your grid. You must feed the block at these points or more densely.
      - 3.08 to 443.08, every 20 um
      - as for ``VDD`` (x 343.08 and up above the notch)
 
-A copy draws 149.7 mW with the activity of the bench's full-rate workload
-(sign-off of run top-017), which
+A copy draws 148.1 mW with the activity of the bench's full-rate workload
+(sign-off of run top-022), which
 includes 7.4 mW for each partition (run ch-011) and 84 mW for the register
 files, so twelve copies draw about 1.8 W.
 
@@ -319,8 +325,10 @@ allow for it. The top's own Liberty views carry the same estimate wherever a
 path passes a register file.
 
 The files need 50 ps of hold on their inputs, so their clock pins are clocked
-ahead of the registers that drive them. In run top-017 the lead is 93.4 ps at
-SS and 72.4 ps at FF, against targets of 100 to 120 ps and 50 to 60 ps.
+ahead of the registers that drive them. Their read data comes 218 ps after
+their clock at every corner, so the lead is bounded at SS too: at least 50 ps
+at FF and at most 90 ps at SS (*Forktail-EDC specification*, Register
+files). In run top-022 the lead is 73.7 ps at SS and 53.7 ps at FF.
 
 
 What the block relies on
@@ -384,7 +392,7 @@ The block is correct only while its neighbours keep to the contracts in
      - a shorter pulse may not be seen, and a mux switched while its clocks
        run can glitch the clock of every register behind it
 
-The 5-cycle spacing is the rule in force for runs ch-011 and top-017, and the
+The 5-cycle spacing is the rule in force for runs ch-011 and top-022, and the
 testbench keeps to it. A directed run of the case that it excludes
 (``make queue-meet``) shows a channel overflowing without it (*Forktail-EDC
 design review*, DR-30). Take its value from the interface document's
@@ -465,8 +473,9 @@ Note these limits of the views:
 * The database is the router's own, with a schema revision (0.139) newer than
   OpenROAD 26Q2 reads (0.129).
 
-The rules were tried on copies of runs ch-011 and top-009, and wrote every
-view of both levels in about two minutes.
+In the release run of 1.1 the rules wrote the partition's views in 242 s and
+the top's in 187 s, most of it in resolving the SDCs, and ``make
+handoff-check`` took 625 s.
 
 The project counts each port budget from the register clock pin nearest the
 mean clock arrival, which ``at_mean_arrival`` of the sign-off installation

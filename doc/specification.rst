@@ -1191,11 +1191,11 @@ at most 25% of cells.
      - Top
    * - Power with the activity of ``test=workload``
      - 7.4 mW (sign-off on run ch-011)
-     - 149.7 mW with the four partitions and the register files (sign-off
-       on run top-017)
+     - 148.1 mW with the four partitions and the register files (sign-off
+       on run top-022)
    * - Static IR drop
      - 0.24% (run ch-011), against 0.5%
-     - 1.46% on each rail (run top-017), against 1.5%
+     - 1.37% on ``VDD`` and 1.42% on ``VSS`` (run top-022), against 1.5%
 
 Each queue file has its own grid: six M5 pairs over its M4 supply pins, M6
 straps over every third pin of their own rail, and three M7 pairs over the
@@ -1327,7 +1327,7 @@ depth would take the contention out of the run without a failure.
    * - Gray pointer report (``make checks-gray``)
      - each pointer bus at both corners, bit-to-bit skew within 100 ps and
        each bit under 800 ps
-     - pass on run top-017, the 24 buses flat in the routed top. Worst bit
+     - pass on run top-022, the 24 buses flat in the routed top. Worst bit
        236.2 ps and worst skew 36.3 ps at SS, 112.9 ps and 19.5 ps at FF
    * - Partition sign-off, whole run
      - every check of the sign-off command
@@ -1339,14 +1339,14 @@ depth would take the contention out of the run without a failure.
    * - Scan shift (``make checks-scan``)
      - a shift through every chain at both levels
      - pass on the partition (5,284 flops on six chains, run ch-011) and on
-       the top (36,771 flops on 28 chains, run top-017)
+       the top (36,771 flops on 28 chains, run top-022)
    * - Four-state check (``make checks-four-state``)
      - no control output unknown after reset, on the top's RTL
      - pass
    * - Floorplan and target checks (``make checks-targets``)
      - utilization, aspect, channel widths, keep-outs, pin sides, macro
        orientation, routing layers, SLVT share, chains
-     - pass on runs ch-010 and top-017 (SLVT 0%, widest channel 9.50 um,
+     - pass on runs ch-010 and top-022 (SLVT 0%, widest channel 9.50 um,
        every pin on its edge)
    * - Message and queue-pipeline models
      - ordering and replay rules, the DR-4 case
@@ -1355,24 +1355,26 @@ depth would take the contention out of the run without a failure.
      - sign-off's function group
      - pass at both levels: coverage, mutants, and the gate-level runs on the
        synthesized and routed netlists from every start (runs ch-011 and
-       top-017)
+       top-022)
    * - Top sign-off, whole run
      - every check of the sign-off command
-     - pass on run top-017 (SIGNOFF PASS, 29 checks pass, recorded): setup
-       +30.3 ps at SS, hold +8.5 ps at FF, IR drop 1.46%. DRC is clean on the
-       117 of the die's 585 10 um windows that sign-off samples.
+     - pass on run top-022, in the release run of 1.1 (SIGNOFF PASS, 29
+       checks pass, recorded): setup +13.2 ps at SS, hold +9.2 ps at FF, IR
+       drop 1.42%. DRC is clean on the 117 of the die's 585 10 um windows
+       that sign-off samples.
    * - Flat timing (``make checks-flat-timing``)
      - setup and hold across the hierarchy at both corners in both modes,
        each partition by its own parasitics
-     - pass in both modes at both corners on run top-017. Func mode has
-       setup +27.4 ps at SS and hold +8.7 ps at FF, and shift mode's worst
-       counted hold is +3.1 ps at SS and +0.2 ps at FF. The scan inputs of
+     - pass in both modes at both corners on run top-022. Func mode has
+       setup +1.2 ps at SS and hold +11.5 ps at FF, and shift mode's worst
+       counted hold, on SI pins, is +42.4 ps at SS and +13.0 ps at FF. The scan inputs of
        each partition's PHY-side chains carry three buffers at the top,
        because the partition's views are written in func mode and cannot
        time those chains in shift mode (-3.1 ps at FF on run top-014
-       without them). The D pins of chain flops that fail shift hold (1 at
-       SS, 53 at FF) are set aside with the chain simulation as evidence,
-       since ``scan_en`` holds them out of the capture.
+       without them). The D pins of chain flops are set aside in shift mode,
+       whatever their slack (22 fail at FF, down to -16.7 ps), with the
+       chain simulation as evidence, since ``scan_en`` holds them out of
+       the capture.
 
 
 Planned sizes

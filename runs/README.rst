@@ -52,7 +52,7 @@ top-018  2026-12-21 slack, IR       +35.3      0          +10.0      (not read) 
 top-019  2026-12-21 slack, IR       +12.7      0          +2.3       745 / (skip)   0     10,120
 top-020  2026-12-21 ECO            -18.0      (not read) (not read) (not read)     0     (not read)
 top-021  2026-12-21 routed         -31.6      (not read) -5.1       (not read)     0     (not read)
-top-022  2026-12-21 slack, IR       +13.2      0          +9.2       (not read)     0     10,223
+top-022  2026-12-21 sign-off       +13.2      0          +9.2       (not read)     0     10,223
 top-023  2026-12-21 slack, IR       +11.3      0          +7.0       (not read)     0     10,144
 top-024  2026-12-21 routed         (stopped)                        (not read)
 top-025  2026-12-21 routed         (not read)                       (not read)     78    (not read)

@@ -1,18 +1,18 @@
 name,figure,value
 forktail,bench_bytes_per_cycle,128
-forktail,cell_area_um2,10611.2
+forktail,cell_area_um2,10222.8
 forktail,core_area_um2,53806.5
 forktail,die_area_um2,55104
 forktail,excepted_endpoints,164
 forktail,exceptions,13
-forktail,hold_slack_ns,0.008504
+forktail,hold_slack_ns,0.009229
 forktail,max_delays_ns,0.8
 forktail,period_ns,1
-forktail,power_mw,149.698
-forktail,setup_slack_ns,0.030254
+forktail,power_mw,148.144
+forktail,setup_slack_ns,0.013165
 forktail,synth_cells,44998
 forktail,timed_endpoints,71256
-forktail,wire_length_um,980746
+forktail,wire_length_um,961592
 read_channel,bench_bytes_per_cycle,128
 read_channel,cell_area_um2,3076.1
 read_channel,core_area_um2,4618.94
