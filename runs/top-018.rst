@@ -20,27 +20,27 @@ A buffer counts as needed where its endpoint misses hold without it in some
 session, as margin where the endpoint meets hold by 0 to 10 ps without it,
 and as not needed where it meets hold by 10 ps or more in all four.
 
-============= ======================= ============= ======= ====== ====== ====== =========
-Repair        Start                   End           Buffers Needed Margin Not    Worst
-============= ======================= ============= ======= ====== ====== ====== =========
-tree          partition output        flop D          1,602    908    305    389 func FF
-tree          scheduler input         flop D            690    688      1      1 shift SS
-tree          flop                    flop SI           115     36     59     20 func FF
-tree          register file output    flop D             57     21     15     21 shift SS
-tree          partition output        scan output        28     28      0      0 shift SS
-tree          others                                     41     15      0     26
-global route  register file output    flop D          2,160    169    313  1,678 shift SS
-global route  partition output        flop D          2,044  1,346    345    353 func FF
-global route  flop                    consumer output   495      0      0    495 func FF
-global route  scheduler input         flop D            145    145      0      0 shift SS
-global route  flop                    flop D            111      0     37     74 func FF
-global route  flop                    flop SI           103     43     36     24 func FF
-ECO           scheduler input         flop D            453    448      4      1 shift SS
-ECO           flop                    consumer output   364      0      0    364 func FF
-ECO           flop                    flop SI           192     25     45    122 func FF
-ECO           partition output        scan output        64     64      0      0 shift FF
-ECO           others                                     38     14      8     16
-============= ======================= ============= ======= ====== ====== ====== =========
+============ ==================== =============== ======= ====== ====== ===== ========
+Repair       Start                End             Buffers Needed Margin Not   Worst
+============ ==================== =============== ======= ====== ====== ===== ========
+tree         partition output     flop D            1,602    908    305   389 func FF
+tree         scheduler input      flop D              690    688      1     1 shift SS
+tree         flop                 flop SI             115     36     59    20 func FF
+tree         register file output flop D               57     21     15    21 shift SS
+tree         partition output     scan output          28     28      0     0 shift SS
+tree         others                                    41     15      0    26
+global route register file output flop D            2,160    169    313 1,678 shift SS
+global route partition output     flop D            2,044  1,346    345   353 func FF
+global route flop                 consumer output     495      0      0   495 func FF
+global route scheduler input      flop D              145    145      0     0 shift SS
+global route flop                 flop D              111      0     37    74 func FF
+global route flop                 flop SI             103     43     36    24 func FF
+ECO          scheduler input      flop D              453    448      4     1 shift SS
+ECO          flop                 consumer output     364      0      0   364 func FF
+ECO          flop                 flop SI             192     25     45   122 func FF
+ECO          partition output     scan output          64     64      0     0 shift FF
+ECO          others                                    38     14      8    16
+============ ==================== =============== ======= ====== ====== ===== ========
 
 Of 8,702 buffers, 3,950 are needed, 1,168 are margin and 3,584 are not
 needed. The census before each repair gives the causes.
