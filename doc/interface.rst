@@ -475,7 +475,7 @@ and ignore writes, and indices not listed read 0 and ignore writes.
        missing CRC. [4] lost alignment. [7:5] the ``dqa``, ``dqb`` and
        ``edc`` writers in reset.
      - 0
-     - read, and any write clears bits [4:0] and both counters of channel c
+     - read, and any write clears bits [4:0] and the three counters of channel c
    * - 0x0C + c
      - ``CH_CRC_ERRORS``
      - [15:0] CRC mismatches, saturating
@@ -486,6 +486,12 @@ and ignore writes, and indices not listed read 0 and ignore writes.
      - [15:0] words skipped by flushes, saturating
      - 0
      - read only
+   * - 0x14 + c
+     - ``CH_UNRECOVERED``
+     - [7:0] retry-limit responses of channel c taken by the scheduler,
+       saturating at 255
+     - 0
+     - read only, cleared with ``CH_STATUS``
 
 ``CONTROL.check_enable`` at 0 suppresses only kills for a CRC mismatch.
 Deadline kills and flush kills stay kills, and mismatches are still counted in
@@ -513,8 +519,29 @@ watchdog or four consecutive mismatch kills (see *Forktail-EDC
 specification*, Flush). Bits [7:5] follow each writer's reset, whether from its
 own pin or from the core reset as the writer sees it, through a synchronizer,
 so they change a few cycles after the pin. A write to ``CH_STATUS`` clears the
-sticky bits and both counters at the edge after the write leaves its skid, so
+sticky bits and all three counters at the edge after the write leaves its skid, so
 a read that leaves its skid at that edge can still see the old values.
+
+``CH_UNRECOVERED`` counts the reads of channel c that could not be recovered.
+It adds 1 at each edge at which the response port hands over a retry-limit
+response (kind 1) for channel c, that is at each edge with
+``sched_rsp_valid`` and ``sched_rsp_ready`` both 1 and ``sched_rsp_kind`` 1,
+and it stays at 255 once it gets there. Kind 0, 2 and 3 responses, and a
+retry-limit response that is offered but not taken, are not counted. Counting
+goes on during a flush, so the kills of a flush walk that reach the limit are
+counted like any other. A write to ``CH_STATUS`` of channel c clears the count
+at the same edge as that channel's other two counters. When a response is
+counted at that edge, the count is 1 after it, in the same way that an
+``ERROR`` flag keeps an event that meets its clear. The core reset clears the
+count at the edge at which the other core registers clear, and the responses
+that the reset drops are not counted, so the first read after the reset
+returns 0.
+
+A configuration read returns the count as it stands before the edge at which
+the read leaves its skid. A response taken at that same edge is therefore not
+in the value returned, and a read that leaves its skid one edge later returns
+it. Reads at indices 0x14 to 0x17 return the count in bits [7:0] and 0 in
+bits [15:8]. Writes to them are ignored.
 
 ``CH_DROPPED`` counts the words that reached a buffer and were then skipped by
 a flush, including the words already stored when the flush starts. Words

@@ -673,6 +673,12 @@ compared when the response port takes the kill from the head of the channel's
 reissue list, so a ``RETRY_LIMIT`` write also applies to kills that are still
 waiting in the list.
 
+Each retry-limit response that the scheduler takes is counted for its
+channel in ``CH_UNRECOVERED`` (release 1.2), so that software can poll how
+many reads a channel could not recover and decide when to retrain or retire
+it. *Forktail-EDC interface*, Register map, gives the count's clear,
+saturation and read timing.
+
 The response port carries one response a cycle for all four channels and the
 configuration reads together. Kills above that rate, summed over the channels,
 fill the reissue lists. A killed read then waits at the head of its in-flight
@@ -1468,3 +1474,48 @@ setup reports at SS (runs top-009 and top-010):
 
 The bench's twelve runs give the same pops and responses before and after the
 last two changes. The partition is unchanged.
+
+
+Functional ECO
+==============
+
+Release 1.2 adds one register, ``CH_UNRECOVERED`` (see `Retries`_), after the
+top of release 1.1 was signed off. It is made as a functional ECO on that
+routed top, so that the frozen RTL, testbench, constraints and scripts stay as
+they are and ``make`` still rebuilds release 1.1's databases byte for byte.
+The partition does not change.
+
+The change in the top's logic is small. ``config_registers`` gains an 8-bit
+saturating count for each channel (32 flops), fed by the response port's
+output registers and ``sched_rsp_ready``, and cleared by the registered
+``status_clear`` pulse that also clears the partition's two counters. The
+read data that each of the four lanes captures gains the count at indices
+0x14 to 0x17, which changes the next state of bits [7:0] of each lane's held
+read data (32 flops). Every other register keeps its next state.
+
+The ECO works in this order:
+
+#. Apply the RTL and testbench patches in ``eco/`` to a copy of the frozen
+   sources under ``build/``, and run the bench on the copy.
+#. Synthesize the patched RTL with the frozen synthesis settings. Its netlist
+   is the ECO's synthesized netlist, against which equivalence is proved.
+#. On release 1.1's routed top, disconnect the data inputs of the changed
+   registers, copy their fan-in cones from the new netlist, add the new flops
+   as scan flops on the nearest chain and on the nearest leaf of the core
+   clock tree, and remove the gates that no register reads any more.
+#. Place only the new cells, with every start cell locked in place, repair
+   the new paths with new cells only, and route incrementally.
+#. Fill, extract and stream out the GDS, and write the hand-off views from
+   the ECO's database.
+
+The ECO has its own sign-off configuration with the same limits and a frozen
+table whose start is release 1.1's routed top. It keeps the ports, pins, pin
+order, outline, start placement and clock tree. Its exceptions name only the
+cells that the change adds, removes or resizes. Its own goals are that no
+start cell moves, that removed cells lie only in the replaced cones, and that
+the counts of added cells and rerouted nets are reported.
+
+The top's static drop was 1.42% of its 1.5% share on release 1.1, so the new
+cells go beside the configuration logic, away from the scoreboard files where
+the drop peaks.
+
