@@ -372,7 +372,8 @@ The block carries the address only for the reissue, and does not require
 tags to be unique. A configuration packet travels through its lane's skid in
 order with the lane's reads. A write leaves the skid as soon as it reaches the
 head, and the register takes the new value at the edge at which it leaves, so
-each later packet of the same lane sees it. A write gets no response. A
+each later packet of the same lane sees it. The clear of a ``CH_STATUS``
+write alone lands one edge later (see `Register map`_). A write gets no response. A
 configuration read leaves the skid when its lane's configuration read slot is
 free, takes its data at the edge at which it leaves, and gets one response of
 kind 2. The slot is free again only after the response port has taken the
@@ -519,8 +520,12 @@ watchdog or four consecutive mismatch kills (see *Forktail-EDC
 specification*, Flush). Bits [7:5] follow each writer's reset, whether from its
 own pin or from the core reset as the writer sees it, through a synchronizer,
 so they change a few cycles after the pin. A write to ``CH_STATUS`` clears the
-sticky bits and all three counters at the edge after the write leaves its skid, so
-a read that leaves its skid at that edge can still see the old values.
+sticky bits and all three counters at the edge after the write leaves its skid.
+A read that leaves its skid at that edge, from any lane, sees the old values,
+and the first read to see them cleared leaves two edges after the write. At
+the clear's edge the clear wins for the sticky bits, ``CH_CRC_ERRORS`` and
+``CH_DROPPED``, so an event at that edge is lost. ``CH_UNRECOVERED`` keeps a
+count at that edge, as described below.
 
 ``CH_UNRECOVERED`` counts the reads of channel c that could not be recovered.
 It adds 1 at each edge at which the response port hands over a retry-limit
@@ -533,14 +538,24 @@ counted like any other. A write to ``CH_STATUS`` of channel c clears the count
 at the same edge as that channel's other two counters. When a response is
 counted at that edge, the count is 1 after it, in the same way that an
 ``ERROR`` flag keeps an event that meets its clear. The core reset clears the
-count at the edge at which the other core registers clear, and the responses
-that the reset drops are not counted, so the first read after the reset
-returns 0.
+count at the edge at which the other core registers clear, and wins over a
+count at that edge. The responses that the reset drops are not counted, so the
+first read after the reset returns 0.
+
+One write clears all three counters of a channel, so software reads the ones
+that it needs before it clears them. Responses counted after the read samples
+and before the clear are lost, which is one edge at least and more while the
+write waits in its skid, so a total summed over such reads is a lower bound.
+When ``FLUSH[c]`` falls, retry-limit responses of the flush can still wait in
+the channel's reissue list and at the response port. Each is counted when the
+scheduler takes it.
 
 A configuration read returns the count as it stands before the edge at which
 the read leaves its skid. A response taken at that same edge is therefore not
 in the value returned, and a read that leaves its skid one edge later returns
-it. Reads at indices 0x14 to 0x17 return the count in bits [7:0] and 0 in
+it. A read accepted at edge A into an empty skid, while its lane's read slot
+is free, leaves at A + 1, so it returns every response taken up to and
+including edge A. Reads at indices 0x14 to 0x17 return the count in bits [7:0] and 0 in
 bits [15:8]. Writes to them are ignored.
 
 ``CH_DROPPED`` counts the words that reached a buffer and were then skipped by
@@ -745,7 +760,9 @@ Configuration writes during traffic
 
 A write takes effect at the edge at which it leaves its skid. Between lanes,
 a packet that leaves its skid at the same edge as the write, or earlier, sees
-the old value, and one that leaves later sees the new one. If several lanes
+the old value, and one that leaves later sees the new one. A write to
+``CH_STATUS`` is the exception: its clear takes effect one edge later (see
+`Register map`_), also for later packets of the same lane. If several lanes
 write one register at the same edge, the highest lane's write is kept. For
 ``ERROR`` the bits of every such write are cleared.
 
