@@ -185,7 +185,7 @@
       "+test=phy_reset",
       "+test=overflow",
       "+test=alignment",
-      "+test=config",
+      "+test=config,unrecovered",
       "+test=test_mode"
     ]
   },
