@@ -94,7 +94,7 @@ checks-targets: $(TARGETS_SCAN_NETLIST) $(if $(filter $(CHANNEL_RESULTS)/6_final
 	MACRO_LEFS="$(CHECKS_MACRO_LEFS) $(CURDIR)/build/channel/views/read_channel.lef" \
 		$(OPENROAD) -exit -no_splash scripts/targets.tcl 2>&1 | grep -E "^(PASS|FAIL|targets|Error|\[ERROR)"; exit $${PIPESTATUS[0]}
 
-# Scan shift through the 28 chains of the top, with the routed partition's
+# Scan shift through every chain of the top, with the routed partition's
 # netlist under it. Chains are stitched after the first global placement, so
 # SCAN_TOP_STAGE can name 3_3_place_gp or any later stage.
 SCAN_TOP_STAGE ?= 6_final
@@ -206,18 +206,22 @@ pin-order:
 # a time, from the routed netlist, its parasitics and the mode's SDC. HOLD_RESULTS
 # and HOLD_VIEWS can point it at another build, for example
 # HOLD_RESULTS=/path/top/orfs/results/asap7/forktail/base HOLD_VIEWS=/path/channel/views
+# HOLD_STAGES names the folder of 4_cts.odb and 5_1_grt.odb when the layout
+# took those stages from another build, as an ECO on a routed top does.
 HOLD_RESULTS ?= $(CURDIR)/build/top/orfs/results/$(PLATFORM)/forktail/base
+HOLD_STAGES ?= $(HOLD_RESULTS)
 HOLD_VIEWS ?= $(CURDIR)/build/channel/views
 HOLD_THREADS ?= 3
 HOLD := $(CHECKS)/hold_classes
 HOLD_LEFS = $(CELL_LEFS) $(CHECKS_MACRO_LEFS) $(HOLD_VIEWS)/read_channel.lef
-HOLD_INPUTS = $(addprefix $(HOLD_RESULTS)/,4_cts.odb 5_1_grt.odb 6_final.v 6_final.spef) $(TECH_LEF) $(HOLD_LEFS) \
+HOLD_INPUTS = $(addprefix $(HOLD_STAGES)/,4_cts.odb 5_1_grt.odb) $(addprefix $(HOLD_RESULTS)/,6_final.v 6_final.spef) \
+	$(TECH_LEF) $(HOLD_LEFS) \
 	$(HOLD_VIEWS)/read_channel_slow.lib $(HOLD_VIEWS)/read_channel_fast.lib $(CHECKS_MACRO_LIBS) $(SLOW_LIBS) $(FAST_LIBS) \
 	constraints/forktail.func.sdc constraints/forktail.shift.sdc
 
 .PHONY: checks-hold-classes
 
-hold_stage = echo 'read_db $(HOLD_RESULTS)/$(1).odb; write_verilog $(HOLD)/forktail_$(1).v.new' > $(HOLD)/write_netlist_$(1).tcl; \
+hold_stage = echo 'read_db $(HOLD_STAGES)/$(1).odb; write_verilog $(HOLD)/forktail_$(1).v.new' > $(HOLD)/write_netlist_$(1).tcl; \
 	{ $(PNR) -threads 1 -exit $(HOLD)/write_netlist_$(1).tcl > $(HOLD)/write_netlist_$(1).log 2>&1 && \
 		mv $(HOLD)/forktail_$(1).v.new $(HOLD)/forktail_$(1).v; } &
 
@@ -237,6 +241,7 @@ checks-hold-classes:
 	@mkdir -p $(HOLD)
 	@rm -f $(HOLD)/*.json $(HOLD)/*_slacks.txt $(HOLD)/*.v $(HOLD)/*.v.new $(HOLD)/buffers.txt $(HOLD)/endpoints.txt $(HOLD)/trace.json $(HOLD)/hold_classes.txt $(HOLD)/hold_endpoints.txt
 	@echo "checks-hold-classes: layout $(HOLD_RESULTS), partition views $(HOLD_VIEWS)"
+	@$(if $(filter-out $(HOLD_RESULTS),$(HOLD_STAGES)),echo "checks-hold-classes: tree and global route stages from $(HOLD_STAGES)")
 	@for file in $(HOLD_INPUTS); do \
 		[ -r $$file ] || { echo "checks-hold-classes: missing input $$file"; echo "FAIL hold_classes"; exit 1; }; \
 	done
@@ -246,7 +251,7 @@ checks-hold-classes:
 	wait; \
 	for stage in 4_cts 5_1_grt; do \
 		[ -s $(HOLD)/forktail_$$stage.v ] || { tail -3 $(HOLD)/write_netlist_$$stage.log; \
-			echo "checks-hold-classes: no netlist written from $(HOLD_RESULTS)/$$stage.odb"; echo "FAIL hold_classes"; exit 1; }; \
+			echo "checks-hold-classes: no netlist written from $(HOLD_STAGES)/$$stage.odb"; echo "FAIL hold_classes"; exit 1; }; \
 	done
 	@$(PYTHON) scripts/hold_classes.py trace --netlist $(HOLD_RESULTS)/6_final.v --lefs $(HOLD_LEFS) \
 		--stages $(HOLD)/forktail_4_cts.v $(HOLD)/forktail_5_1_grt.v \
