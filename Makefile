@@ -5,6 +5,8 @@ include tools/channel.mk
 include tools/top.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/eco.mk
+include tools/eco_checks.mk
 
 .DEFAULT_GOAL := place
 

@@ -18,8 +18,12 @@ specification and the proposal. Its faults are entered as DR-33 to DR-44. The
 review showed that no hold stage meets the queue-write bound, so the proposal's
 fall-back was built: the credit stops at the grant arbiter, and the
 scoreboards follow the grant register. Mutants that survived sign-off's
-mutants check are entered as DR-45 to DR-54. Each fix below is now part of
-*Forktail-EDC specification* and *Forktail-EDC interface*.
+mutants check are entered as DR-45 to DR-54. The release 1.2 change, the
+``CH_UNRECOVERED`` count, was reviewed by reading before its patch was
+written, by a reviewer who had no part in it and had the requirements and the
+changed specification. Its faults are entered as DR-55 to DR-62. Each fix
+below is now part of *Forktail-EDC specification* and *Forktail-EDC
+interface*.
 
 A finding is serious when it can lose or corrupt a sector, stop a queue, or
 miss one of the specification's targets. It is minor when it costs area,
@@ -676,3 +680,96 @@ message model give a sector to the wrong read.
      - pass. On the mutant channels 0 and 1 read 04 after the first round
        and channels 2 and 3 after the second, and sign-off's mutants check
        catches it (``test=core_reset``).
+   * - DR-55
+     - A read of ``CH_UNRECOVERED`` followed by a ``CH_STATUS`` write loses
+       every retry-limit response counted from the read's edge to the clear,
+       at least one edge and longer while the write waits in its skid, and
+       software cannot tell.
+     - moderate
+     - The count keeps its clear through ``CH_STATUS``, as the change asks.
+       *Forktail-EDC interface*, Register map, now states the lost window and
+       that a total summed over read-and-clear rounds is a lower bound.
+     - ``test=config,unrecovered``
+     - pass: a read that leaves at the clear's edge returns the old count, and
+       one edge later 0. The lower bound itself is not tested.
+   * - DR-56
+     - A ``CH_STATUS`` write's clear lands one edge after the write leaves its
+       skid, while Request packets and Configuration writes during traffic
+       said that every later packet sees a write's effect. A read at that edge
+       returns the old count by one rule and 0 by the other.
+     - moderate
+     - Both general paragraphs name the exception, the Register map says that
+       a read at the clear's edge sees the old values and the first read that
+       sees them cleared leaves two edges after the write.
+     - ``test=config,unrecovered``
+     - pass: ``CH_UNRECOVERED``, ``CH_CRC_ERRORS`` and ``CH_DROPPED`` read at
+       the clear's edge, from the writing lane and others, return their old
+       values, and one edge later 0.
+   * - DR-57
+     - The ports did not show when a configuration read samples, so a count
+       one edge before or after the read could not be checked, and an RTL that
+       sampled one edge late would pass.
+     - moderate
+     - The Register map states that a read accepted at edge A into an empty
+       skid, with its lane's read slot free, leaves at A + 1 and returns every
+       response taken up to and including edge A.
+     - ``test=config,unrecovered``
+     - pass: reads accepted at edges A and A + 1 around a response taken at
+       A + 1 return 4 and 5, and the bench checks that each edge fell as
+       planned.
+   * - DR-58
+     - No run read indices 0x14 to 0x17, and no test would catch a wrong
+       saturation, clear priority or channel decode.
+     - moderate
+     - The patched testbench adds ``test=unrecovered``, run after the config
+       run as ``test=config,unrecovered``, and reads the count
+       after a core reset in mid-traffic. Sign-off's mutants check runs on the
+       patched RTL.
+     - ``test=config,unrecovered``, sign-off's mutants check on the patched RTL
+     - pass. Sign-off's mutants check on the patched RTL drew no mutant in the
+       new counter (29 of 30 and 19 of 20 caught, the survivors of release
+       1.1). Of 13 faults planted by hand in a scratch copy, 12 fail the
+       test. The one left makes the count ignore ``sched_rsp_valid``, which
+       the ports cannot show, because the output register loads a kind of 0
+       at every edge at which it is free.
+   * - DR-59
+     - A retry-limit response taken at the core reset's own edge meets the
+       reset there, and "a count beats a clear" said it would read 1.
+     - minor
+     - The Register map states that the core reset wins over a count at its
+       edge, so the first read after the reset returns 0.
+     - ``test=config,unrecovered``
+     - pass: 0 on every lane after a core reset in traffic. A response at the
+       reset's own edge is not placed exactly, so the priority rests on the
+       RTL's reset branch.
+   * - DR-60
+     - ``FLUSH[c]`` can fall while retry-limit responses of that flush still
+       wait in the reissue list, output register and spare, so a read just
+       after it can miss up to 10 of them.
+     - minor
+     - The Register map states it: each such response is counted when the
+       scheduler takes it.
+     - ``test=config,unrecovered``
+     - not tested: the flush runs compare the count with the model only at
+       quiet points, after the port has drained.
+   * - DR-61
+     - One ``CH_STATUS`` write clears the sticky flags and all three counters,
+       so a clear made for one use wipes what another needs.
+     - minor
+     - The Register map tells software to read what it needs before a clear.
+       The clear is the one that the change asks for.
+     - ``test=config,unrecovered`` checks that the write clears all three counters
+       and bits [4:0]
+     - pass: the write clears all three counters and bits [4:0], and other
+       channels keep their counts.
+   * - DR-62
+     - Only ``CH_UNRECOVERED`` had a rule for an event at the clear's edge;
+       for ``CH_CRC_ERRORS`` and ``CH_DROPPED`` the outcome was open.
+     - minor
+     - The Register map states that the clear wins for the sticky bits and
+       the partition's two counters, so an event at that edge is lost, and
+       that ``CH_UNRECOVERED`` keeps a count there as 1.
+     - ``test=config,unrecovered``
+     - pass for ``CH_UNRECOVERED`` (a count at the clear's edge leaves 1, one
+       edge earlier 0). An event on ``CH_CRC_ERRORS`` or ``CH_DROPPED`` at the
+       clear's edge is not placed by any run.

@@ -1314,6 +1314,19 @@ depth would take the contention out of the run without a failure.
        a flush at ``FLUSH_QUIET`` 64, the check toggled in traffic with CRC
        errors, ``RETRY_LIMIT`` at 1 and 0
      - pass
+   * - ``test=config,unrecovered`` (release 1.2, patched bench)
+     - the config run, then ``CH_UNRECOVERED``: 0 after reset, writes
+       ignored, kind-0 and kind-2 responses not counted, a retry-limit
+       response held off by ``sched_rsp_ready`` counted only when taken,
+       reads accepted at edges A and A + 1 around a response taken at A + 1
+       (4 and 5), saturation at 254, 255 and after six more, a response at
+       the clear's edge (1) and one edge before it (0), the three counters
+       read at the clear's edge (old values) and one edge later (0), flush
+       walks at ``RETRY_LIMIT`` 0, and 0 from each lane after a core reset
+       in mid-traffic. The ``random``, ``kill_burst`` and config runs
+       compare all four counts with the reference model at quiet points
+     - pass on the patched RTL. On the frozen RTL every part fails, for
+       example "register 17 reads 0000, expected 00fe"
    * - ``test=queue_meet`` (``make queue-meet``, not in the sign-off list)
      - DR-30's case: channels 0 and 1 at full rate with their sectors for
        one queue completing one core cycle apart, which the scheduler
@@ -1503,10 +1516,30 @@ The ECO works in this order:
    registers, copy their fan-in cones from the new netlist, add the new flops
    as scan flops on the nearest chain and on the nearest leaf of the core
    clock tree, and remove the gates that no register reads any more.
-#. Place only the new cells, with every start cell locked in place, repair
-   the new paths with new cells only, and route incrementally.
+#. Give each start net that feeds a new cone a buffer of its own, placed
+   where the removed cone took the net (or beside its driver), so that the
+   start net keeps its load and slew.
+#. Place only the new cells, with every start cell locked in place, and
+   route the changed nets incrementally.
+#. Repair the new paths with new cells only: on the global routes for setup
+   alone, then on extracted wires for setup, hold and slew, routing again
+   after each round.
+#. Where the new wires still slow a start path or take a start net past a
+   slew limit, open that path's start nets to buffering and its start gates
+   to sizing, and repair once more. A gate that takes a new size is listed
+   as resized, and every other start cell keeps its place and size.
 #. Fill, extract and stream out the GDS, and write the hand-off views from
    the ECO's database.
+
+The counter's logic is arranged so that ``sched_rsp_ready``, which arrives
+late from the scheduler, only selects between next values that are computed
+ahead of it. With the straight form, the count registers missed setup by
+about 350 ps in run eco-002.
+
+The detailed router also draws again some start nets whose pins did not
+change, as it clears violations around the new wires. Those nets gain or
+lose a little load, and a start path with a few picoseconds of slack can
+then miss. That is why the last repair step may size start gates.
 
 The ECO has its own sign-off configuration with the same limits and a frozen
 table whose start is release 1.1's routed top. It keeps the ports, pins, pin

@@ -35,23 +35,38 @@
                      default: value = 16'd0;
                  endcase
              end
-@@ -162,4 +172,22 @@
+@@ -162,4 +172,37 @@
          end
      end
  
-+    // Count retry-limit responses taken by the scheduler. A count at the clear's edge leaves 1.
-+    wire unrecovered_taken = response_valid & response_ready & (response_kind == KIND_RETRY_LIMIT);
++    // Count retry-limit responses taken by the scheduler. The next values are ready before
++    // sched_rsp_ready arrives, late in the cycle, so that it only picks one of them. A count
++    // at the clear's edge leaves 1.
++    wire [3:0]  unrecovered_offered;
++    wire [31:0] unrecovered_step;
++
++    genvar counter;
++    generate
++        for (counter = 0; counter < 4; counter = counter + 1) begin : counters
++            wire [7:0] count = unrecovered[8*counter +: 8];
++
++            assign unrecovered_offered[counter] = response_valid & (response_kind == KIND_RETRY_LIMIT)
++                                                  & (response_channel == counter);
++            assign unrecovered_step[8*counter +: 8] = status_clear[counter] ? 8'd1
++                                                      : (count == 8'hff) ? count
++                                                      : count + 8'd1;
++        end
++    endgenerate
 +
 +    always @(posedge clk) begin
 +        if (reset) begin
 +            unrecovered <= 32'd0;
 +        end else begin
 +            for (channel_index = 0; channel_index < 4; channel_index = channel_index + 1) begin
-+                if (status_clear[channel_index]) begin
-+                    unrecovered[8*channel_index +: 8] <= {7'd0, unrecovered_taken & (response_channel == channel_index)};
-+                end else if (unrecovered_taken & (response_channel == channel_index)
-+                             & (unrecovered[8*channel_index +: 8] != 8'hff)) begin
-+                    unrecovered[8*channel_index +: 8] <= unrecovered[8*channel_index +: 8] + 8'd1;
++                if (unrecovered_offered[channel_index] & response_ready) begin
++                    unrecovered[8*channel_index +: 8] <= unrecovered_step[8*channel_index +: 8];
++                end else if (status_clear[channel_index]) begin
++                    unrecovered[8*channel_index +: 8] <= 8'd0;
 +                end
 +            end
 +        end

@@ -3,12 +3,18 @@
 
 set -u
 netlist=${DRIFT_NETLIST:+$(realpath -m "$DRIFT_NETLIST")}
+rtl=${DRIFT_RTL:+$(realpath -m "$DRIFT_RTL")}
+bench=${DRIFT_BENCH:+$(realpath -m "$DRIFT_BENCH")}
+build=${DRIFT_BUILD:+$(realpath -m "$DRIFT_BUILD")}
 cd "$(dirname "$0")/.."
 root=$PWD
 
-# Take the RTL and bench from DRIFT_TREE, another checkout, when it is set
+# Take the RTL and bench from DRIFT_TREE, another checkout, when it is set.
+# DRIFT_RTL and DRIFT_BENCH name other folders for them, such as a patched copy,
+# and DRIFT_BUILD another build folder.
 tree=${DRIFT_TREE:-$root}
-build=$root/build/drift
+rtl=${rtl:-$tree/rtl}
+bench=${bench:-$tree/tb}
 threads=2
 start=$SECONDS
 
@@ -18,10 +24,11 @@ start=$SECONDS
 # +verilator+rand+reset+2 on the command line.
 build_options=()
 if [ -n "$netlist" ]; then
-    build=$root/build/drift_netlist
+    build=${build:-$root/build/drift_netlist}
     threads=4
     build_options=(--x-initial unique --x-assign unique -Wno-SPECIFYIGN)
 fi
+build=${build:-$root/build/drift}
 
 # Take the seed and length from the arguments
 seed=1
@@ -39,10 +46,13 @@ import json, sys
 for name in json.load(open(sys.argv[1]))["files"]:
     print(name)
 ' "$tree/designs/forktail.json")
-sources=("$tree"/tb/models/*.v "${design_files[@]/#/$tree/}" "$tree/tb/forktail_tb.sv" "$root/tests/drift/drift_tb.sv")
+sources=("$bench"/models/*.v "${design_files[@]/#rtl\//$rtl/}" "$bench/forktail_tb.sv" "$root/tests/drift/drift_tb.sv")
 
 # Build the bench
 echo "drift: building from $tree in $build"
+if [ "$rtl" != "$tree/rtl" ] || [ "$bench" != "$tree/tb" ]; then
+    echo "drift: RTL from $rtl, bench from $bench"
+fi
 mkdir -p "$build"
 if [ -z "$netlist" ]; then
     echo "drift: partitions from RTL"
@@ -59,7 +69,7 @@ else
 
     # Write the netlist's missing cell models and the sector register taps
     cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-    if ! python3 - "$netlist" "$build" "$cells" "$tree"/tb/models/*.v "$root/tests/drift/sequential_cells.v" <<'EOF'
+    if ! python3 - "$netlist" "$build" "$cells" "$bench"/models/*.v "$root/tests/drift/sequential_cells.v" <<'EOF'
 import glob, os, re, sys
 
 netlist, build, cells = sys.argv[1:4]
@@ -138,13 +148,13 @@ EOF
     fi
 
     # List the own models ahead of the kit's, because the simulator keeps the first module of a name
-    sources=("$tree"/tb/models/*.v "$root/tests/drift/sequential_cells.v" "$cells"/asap7sc7p5t_*.v
-             "$build/threshold_cells.v" "${design_files[@]/#/$tree/}" "$netlist" "$build/deskew_taps.sv"
-             "$tree/tb/forktail_tb.sv" "$root/tests/drift/drift_tb.sv")
+    sources=("$bench"/models/*.v "$root/tests/drift/sequential_cells.v" "$cells"/asap7sc7p5t_*.v
+             "$build/threshold_cells.v" "${design_files[@]/#rtl\//$rtl/}" "$netlist" "$build/deskew_taps.sv"
+             "$bench/forktail_tb.sv" "$root/tests/drift/drift_tb.sv")
 fi
 
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-        -Wno-MODDUP -Wno-TIMESCALEMOD "${build_options[@]}" --top-module drift_tb -j "$threads" -I"$tree/tb" \
+        -Wno-MODDUP -Wno-TIMESCALEMOD "${build_options[@]}" --top-module drift_tb -j "$threads" -I"$bench" \
         --Mdir "$build/obj" -o drift_tb "${sources[@]}" > "$build/build.log" 2>&1; then
     tail -30 "$build/build.log"
     echo "drift: build failed after $((SECONDS - start)) s, see $build/build.log"

@@ -63,6 +63,7 @@ done
 # Count the scan flops. Under a top, follow every chain through the netlists
 # and hand the bench each chain's length and polarity.
 plusargs=()
+defines=()
 if [ -z "$partition" ]; then
     flops=$(grep -cE '^\s*SDF\w+ ' "$netlist")
     echo "scan_shift: $netlist holds $flops scan flops"
@@ -280,10 +281,14 @@ EOF
     flops=$(( $(grep -cE '^\s*SDF\w+ ' "$netlist") + instances * $(grep -cE '^\s*SDF\w+ ' "$partition") ))
     echo "scan_shift: $netlist holds $flops scan flops with its $instances instances of $module"
     plusargs+=("+chains=$out/chains.txt")
+
+    # Size the bench's scan ports to the traced chains
+    echo "\`define SCAN_CHAINS $(wc -l < "$out/chains.txt")" > "$out/scan_chains.v"
+    defines=("$out/scan_chains.v")
 fi
 
 # Run the bench
-printf '%s\n' "$out/cells.v" "$out/clock_gates.v" "${models[@]}" "${netlists[@]}" "$bench" > "$out/files.f"
+printf '%s\n' "$out/cells.v" "$out/clock_gates.v" "${models[@]}" "${netlists[@]}" "${defines[@]}" "$bench" > "$out/files.f"
 echo "scan_shift: simulating, log in $out/sim.log"
 $simulate -f "$out/files.f" --top "$(basename "$bench" .v)" +flops=$flops "${plusargs[@]}" > "$out/sim.log" 2>&1
 status=$?

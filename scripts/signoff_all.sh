@@ -113,6 +113,25 @@ needs=top step checks_flat_timing make checks-flat-timing
 needs=top expect="PASS hold_classes" step checks_hold_classes make checks-hold-classes
 expect="DRIFT PASS" step drift make drift
 
+# Release 1.2 ECO on the routed top, then its whole sign-off. Its run keeps the
+# default folder as well, build/signoff/forktail_eco.
+needs=top step eco make eco-final
+
+# Hand-off views of the ECO's top beside the partition's, read back in the timer
+needs=eco expect="PASS handoff_read" step handoff_eco make eco-handoff
+
+needs=eco expect="SIGNOFF PASS" step signoff_eco \
+    signoff run signoff/forktail_eco.toml ${record:+--record}
+
+# Project checks of the ECO, each writing under build/checks_eco
+needs=eco step eco_checks_scan_top make eco-checks-scan-top
+step eco_checks_four_state make eco-checks-four-state
+needs=eco step eco_checks_targets make eco-checks-targets
+needs=eco step eco_checks_flat_timing make eco-checks-flat-timing
+needs=eco step eco_checks_gray make eco-checks-gray
+needs=eco expect="PASS hold_classes" step eco_checks_hold_classes make eco-checks-hold-classes
+expect="DRIFT PASS" step eco_drift make eco-drift
+
 if [ "$dry_run" -eq 1 ]; then
     echo "signoff: dry run, ${#names[@]} steps listed and none run"
     exit 0

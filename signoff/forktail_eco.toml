@@ -1,6 +1,6 @@
 # Forktail top level, release 1.2 functional ECO
 
-include = "signoff/forktail.limits.toml"
+include = ["signoff/forktail.limits.toml", "signoff/forktail_eco.frozen.toml"]
 design = "designs/forktail_eco.json"
 
 # The flat layout holds four partitions beside the top's own 50,000 cells
@@ -16,13 +16,6 @@ eco_build = "build/eco"
 synth = "$eco_build/synth/forktail.v"
 def = "$eco_build/orfs/results/asap7/forktail/eco/6_final.def"
 gds = "$eco_build/orfs/results/asap7/forktail/eco/6_final.gds"
-
-# Release 1.1's routed top is the start. Only the change's own cells may differ.
-[frozen]
-start = "$top_build/orfs/results/asap7/forktail/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*"]
-reason = "cells named eco_ are added by the ECO: the copied cones, the 32 count flops and their repair buffers"
 
 # The ECO's own targets
 [[goal]]

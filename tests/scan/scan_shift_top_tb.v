@@ -3,7 +3,8 @@
 
 module scan_shift_top_tb;
 
-    localparam CHAINS = 28;
+    // The chain count is the one traced in the netlist, defined by scan_shift.sh
+    localparam CHAINS = `SCAN_CHAINS;
     localparam PATTERN_BITS = 128;
     localparam MARGIN = 16;
 

@@ -63,7 +63,7 @@ them back in OpenSTA (`make handoff-check`).
 
 ## Release 1.0
 
-Release 1.0 is commit 2005e19, tagged `v1.0`. `make signoff RECORD=1` on a
+Release 1.0 is commit 2005e19. `make signoff RECORD=1` on a
 clean checkout of that commit rebuilt both levels from the RTL and ran every
 step of the full sign-off (see the tools notes in `tools/`, Full sign-off).
 All 15 steps passed: the partition, its views and its whole sign-off run, the
@@ -140,6 +140,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, routed DEF, both modes' SDC with its port references resolved, and the final database of both levels in `build/handoff` |
 | `make handoff-check` | the hand-off of both levels read back in OpenSTA, failing on any unmatched name, unannotated net or missing view, with each mode's worst slack under the hand-off SDC compared with the project's SDC |
 | `make signoff` | every level rebuilt and signed off whole, then the project's checks (outside CI) |
+| `make eco-checks` | the project's checks on the release 1.2 ECO's routed top and patched sources, in `build/checks_eco` |
 | `make drift` | the 40,000-cycle run with drifting recovered clocks |
 | `make drift-netlist` | the same run with the routed partition netlist in all four channels, on own register and clock-gate models |
 | `make queue-meet` | the directed run of design review DR-30, which fails on this RTL by design |
