@@ -25,6 +25,7 @@ namespace eval eco {
     variable isolation {}
     variable tap_places {}
     variable fixed {}
+    variable dead {}
 }
 
 # Record every net's pins with their shapes, so that a net whose pins change is routed again
@@ -77,15 +78,17 @@ proc eco::loads {net} {
     return $loads
 }
 
-# Nets that carry the same signal behind buffers, the net itself first
+# Nets that carry the same signal behind buffers, the net itself first. A buffer of the
+# replaced cones goes with them, so the nets behind it are left out.
 proc eco::buffered_copies {net depth} {
+    variable dead
     set copies [list $net]
     if {$depth > 12} {
         return $copies
     }
     foreach iterm [loads $net] {
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[string match BUF* [[$inst getMaster] getName]] && ![dict exists $dead [$inst getName]]} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
                 lappend copies {*}[buffered_copies $output [expr {$depth + 1}]]
@@ -306,6 +309,7 @@ puts "eco: [dict size $dead] gates of the old cones to remove"
 
 # Build the new registers and cones
 set eco::start_nets $before
+set eco::dead $dead
 source $::env(ECO_EDITS)
 puts "eco: [dict size $eco::isolation] start nets give their new loads a buffer of their own"
 puts "eco: [llength $eco::registers] registers and [llength $eco::gates] gates added"
@@ -329,6 +333,16 @@ foreach name [lsort [dict keys $dead]] {
     }
 }
 puts "eco: [llength $removed] cells removed"
+
+# Stop on a new input that lost its driver with the old cones
+foreach inst $eco::added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getFirstOutput] eq "NULL" && ![llength [$net getBTerms]]} {
+            error "eco: [$inst getName]/[[$iterm getMTerm] getName] has no driver on [$net getName]"
+        }
+    }
+}
 
 # Place each new cell at the mean of the pins that it joins, taking only the driver of a start
 # net, over some rounds so that cells of the new cones pull each other in
