@@ -57,6 +57,11 @@ channel_pid=$!
 start_step function_top signoff run signoff/forktail.toml --only $function_checks --out build/ci/signoff_function_top
 top_pid=$!
 
+# The release 1.2 ECO's patched bench on its patched RTL
+step eco_sources make eco-sources
+start_step bench_eco signoff run signoff/forktail_eco.toml --only lock,design,bench --out build/ci/signoff_bench_eco
+eco_pid=$!
+
 # The partition through global placement, its floorplan check and equivalence
 step place_channel make channel-place
 step check_channel make channel-check
@@ -72,6 +77,7 @@ step early_top signoff run signoff/forktail.toml --early build/top/synth/forktai
 
 wait_step function_channel $channel_pid $begin
 wait_step function_top $top_pid $begin
+wait_step bench_eco $eco_pid $begin
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
