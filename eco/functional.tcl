@@ -196,6 +196,12 @@ proc eco::master {name} {
     return $master
 }
 
+# Escape the brackets of a netlist name as the database keeps them. An unescaped name reads
+# as a bus bit in the DEF, and sign-off's extraction then misses the cell's pins.
+proc eco::database_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 # Add a new register as the scan twin of its synthesized flop, with its output net
 proc eco::add_register {name cell} {
     variable block
@@ -204,7 +210,7 @@ proc eco::add_register {name cell} {
     if {![regsub {^DFF([HL])QN(x[0-9])_} $cell {SDF\1\2_} twin]} {
         error "eco: no scan twin for $cell of $name"
     }
-    set inst [odb::dbInst_create $block [master $twin] $name]
+    set inst [odb::dbInst_create $block [master $twin] [database_name $name]]
     [$inst findITerm QN] connect [new_net "eco_net_q[llength $registers]"]
     lappend added $inst
     lappend registers $inst
@@ -214,7 +220,7 @@ proc eco::add_gate {name cell source} {
     variable block
     variable added
     variable gates
-    set inst [odb::dbInst_create $block [master $cell] $name]
+    set inst [odb::dbInst_create $block [master $cell] [database_name $name]]
     lappend added $inst
     lappend gates $inst
 }

@@ -123,9 +123,9 @@ hold stage that would remove the rule cannot keep every queue write within
 ## Using the repository
 
 The test command is `make ci`. It runs sign-off's bench, coverage and mutant
-checks on both levels, takes the partition through placement with its
-floorplan check and equivalence proof, and checks both levels' constraints
-before routing. The bench's twelve runs pass at both levels, and so do
+checks on both levels, runs the release 1.2 ECO's patched bench on its
+patched RTL, takes the partition through placement with its floorplan check
+and equivalence proof, and checks both levels' constraints before routing. The bench's twelve runs pass at both levels, and so do
 coverage (at least 90% of lines and branches, with each exclusion's reason in
 `signoff/`) and mutants.
 
