@@ -19,3 +19,11 @@ proc eco_repair::routed {rounds setup_margin hold_margin route_args} {
 proc eco_repair::extract {} {
     extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 }
+
+# The same rounds with start gates open to sizing: only threshold swaps, which keep each
+# cell's width and place, and buffers on the opened nets
+proc eco_repair::routed_in_place {rounds setup_margin hold_margin route_args} {
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+        -repair_args {-skip_last_gasp -sequence {vt_swap buffer}} -route_args $route_args
+}
