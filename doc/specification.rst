@@ -1526,8 +1526,9 @@ The ECO works in this order:
    after each round.
 #. Where the new wires still slow a start path or take a start net past a
    slew limit, open that path's start nets to buffering and its start gates
-   to sizing, and repair once more. A gate that takes a new size is listed
-   as resized, and every other start cell keeps its place and size.
+   to a change of threshold flavour, and repair once more. Such a swap keeps
+   the gate's width and place. The gate is listed as resized, and every
+   other start cell keeps its place and size.
 #. Fill, extract and stream out the GDS, and write the hand-off views from
    the ECO's database.
 
@@ -1539,7 +1540,9 @@ about 350 ps in run eco-002.
 The detailed router also draws again some start nets whose pins did not
 change, as it clears violations around the new wires. Those nets gain or
 lose a little load, and a start path with a few picoseconds of slack can
-then miss. That is why the last repair step may size start gates.
+then miss. That is why the last repair step may swap the threshold of start
+gates. A gate sized up would no longer fit its place, and the legalizer moved
+two such gates in run eco-010.
 
 The ECO has its own sign-off configuration with the same limits and a frozen
 table whose start is release 1.1's routed top. It keeps the ports, pins, pin

@@ -630,7 +630,7 @@ report_check_types -max_slew -max_capacitance -violators
 set limits_report [sta::redirect_string_end]
 puts $limits_report
 
-# Open a start net to buffering, and its start gate to sizing
+# Open a start net to buffering, and its start gate to a threshold swap
 proc eco::open_net {pin crowded_name sized_name} {
     variable block
     upvar $crowded_name crowded
@@ -651,8 +651,9 @@ proc eco::open_net {pin crowded_name sized_name} {
 }
 
 # Start paths that the new routes crowd can still miss setup by a few ps, and start nets that
-# the new routes take past a slew or load limit. Let the repair buffer those start nets too,
-# with every start cell still as it was and where it was.
+# the new routes take past a slew or load limit. Let the repair buffer those start nets and
+# swap the threshold of their gates, which keeps every start cell's width and place. A wider
+# gate would have to move.
 set crowded {}
 set sized {}
 foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
@@ -666,9 +667,9 @@ foreach line [split $limits_report "\n"] {
     }
 }
 puts "eco: [dict size $crowded] start nets on paths that miss setup or past a limit are open to buffering"
-puts "eco: [dict size $sized] start gates on those paths are open to sizing"
+puts "eco: [dict size $sized] start gates on those paths are open to threshold swaps"
 if {[dict size $crowded]} {
-    eco_repair::routed 3 5 8 $route_args
+    eco_repair::routed_in_place 3 5 8 $route_args
     puts "eco: the repair of the crowded start paths added [eco::name_repairs $start_cells] cells"
 }
 eco::release_start $statuses

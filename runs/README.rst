@@ -6,6 +6,12 @@ runs ``ch-*``) and of the top (``forktail``, runs ``top-*``). A run named in
 the first column has a record of the same name in this folder, and runs
 top-024 and top-025 share the record of top-023.
 
+The runs ``eco-*`` are the release 1.2 functional ECO on top-022's routed
+database. Runs eco-002 to eco-005 share the record of eco-001, and eco-007
+that of eco-006. An ECO run's setup and hold are the flow's own extraction at
+the end of the ECO script, or sign-off's slack check where the row says so,
+and its area is the top's own cells after the change.
+
 Setup is the worst functional slack at the slow corner (SS) and hold the worst
 functional slack at the fast corner (FF). They come from sign-off where the
 run reached it, else from the last stage's own timing at each corner. For a
@@ -56,4 +62,15 @@ top-022  2026-12-21 sign-off       +13.2      0          +9.2       (not read)  
 top-023  2026-12-21 slack, IR       +11.3      0          +7.0       (not read)     0     10,144
 top-024  2026-12-21 routed         (stopped)                        (not read)
 top-025  2026-12-21 routed         (not read)                       (not read)     78    (not read)
+eco-001  2026-12-21 routed         (invalid)                        (ECO)          0     (not read)
+eco-002  2026-12-21 routed         -352       (not read) (not read) (ECO)                (not read)
+eco-003  2026-12-21 slack checks   +7.3       0          +8.8       (ECO)                (not read)
+eco-004  2026-12-21 routed         -19.3      (not read) (not read) (ECO)                (not read)
+eco-005  2026-12-21 routed         (stopped)                        (ECO)
+eco-006  2026-12-21 routed         -8.3       -15        +5.9       (ECO)          0     (not read)
+eco-007  2026-12-21 routed         -7.8       -8         +5.9       (ECO)          0     (not read)
+eco-008  2026-12-21 slack checks   +13.2      0          +8.3       (ECO)          0     (not read)
+eco-009  2026-12-21 slack checks   +10.7      0          +8.6       (ECO)          0     (not read)
+eco-010  2026-12-21 slack checks   +10.7      0          +8.6       (ECO)          0     (not read)
+eco-011  2026-12-21 slack checks   +10.7      0          +8.6       (ECO)          0     (not read)
 ======== ========== ============== ========== ========== ========== ============== ===== ==========
