@@ -1553,5 +1553,16 @@ the counts of added cells and rerouted nets are reported.
 
 The top's static drop was 1.42% of its 1.5% share on release 1.1, so the new
 cells go beside the configuration logic, away from the scoreboard files where
-the drop peaks.
+the drop peaks. After the change the worst drop is 9.92 mV on VSS at
+``u_scoreboard1``'s register file, 1.42% of the supply, against 9.91 mV in
+release 1.1, and 9.64 mV (1.38%) on VDD against 9.62 mV (1.37%), run eco-011.
+The drop rose by 0.01 mV and 0.02 mV, and the rise was not traced to cells.
+
+The change adds 1,007 cells and removes 394 (run eco-011): 32 count flops,
+657 gates of the new cones, 202 isolation buffers and 116 cells of the
+repair, against 270 gates of the replaced cones and the 124 slew buffers and
+rebuffered cells on them. The repair took 17 of the 219 isolation buffers
+and 5 of the cones' 662 gates out again where the timing did not need them. Nine start gates change from RVT to LVT, and no
+start cell moves. The ECO's whole sign-off run passes with setup +10.7 ps at
+SS and hold +8.6 ps at FF, against +13.2 ps and +9.2 ps for release 1.1.
 

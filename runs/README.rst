@@ -72,5 +72,5 @@ eco-007  2026-12-21 routed         -7.8       -8         +5.9       (ECO)       
 eco-008  2026-12-21 slack checks   +13.2      0          +8.3       (ECO)          0     (not read)
 eco-009  2026-12-21 slack checks   +10.7      0          +8.6       (ECO)          0     (not read)
 eco-010  2026-12-21 slack checks   +10.7      0          +8.6       (ECO)          0     (not read)
-eco-011  2026-12-21 slack checks   +10.7      0          +8.6       (ECO)          0     (not read)
+eco-011  2026-12-21 sign-off       +10.7      0          +8.6       (ECO)          0     10,289
 ======== ========== ============== ========== ========== ========== ============== ===== ==========

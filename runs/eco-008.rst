@@ -1,5 +1,5 @@
 eco-008: start gates sized on the slowed paths, and taps left undriven
-=====================================================================
+======================================================================
 
 Run eco-008 opened the start gates on the paths that still missed setup, and
 on the nets past a slew limit, to sizing in the last repair step. The repair

@@ -1,5 +1,5 @@
 eco-009: every new input driven, and the new flops' names
-========================================================
+=========================================================
 
 Run eco-009 took each start signal only behind buffers that stay. The
 isolation buffers are the same 219, and the repair then sized 13 start gates
@@ -15,8 +15,7 @@ equiv        pass, 6 of 6, the final netlist against the patched synthesis
 frozen       pass, 7 of 7, with 396 names under ``except`` and the 32 new flops
 slack        pass, 36 of 36, setup +10.7 ps (SS), hold +8.6 ps (FF)
 electrical   pass, 13 of 13
-lock, design, size, placement, grid, crossings, corners, rtl, lvs
-             pass
+others       pass: lock, design, size, placement, grid, crossings, corners, rtl, lvs
 parasitics   fail at every corner: 76 of 66,036 loaded nets have no or partial
              parasitics, among them ``_00923_`` and ``clknet_leaf_177__04968_``
 ============ ======================================================================

@@ -25,5 +25,67 @@ Hold at FF, sign-off                +8.6 ps        +8.6 ps
 
 Sign-off's structure, equiv, frozen, electrical, parasitics and slack checks
 pass on this layout, and the goal of no moved start cell is met
-(``cells_moved`` = 0). This is the layout of release 1.2; the whole sign-off
-run and the project's checks on it are in the release record.
+(``cells_moved`` = 0). This is the layout of release 1.2.
+
+Whole sign-off and the project's checks
+---------------------------------------
+
+The ECO's whole sign-off run (``signoff run signoff/forktail_eco.toml
+--record``, commit e1874c5) read this layout, which a second run of the ECO
+script rebuilt byte for byte, on a top that the frozen flow had rebuilt from
+the committed files in the same build folder. It ended in SIGNOFF PASS:
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF PASS forktail_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The partition's whole run on the same GDS (``levels``) passed before it,
+with SIGNOFF PASS and 28 checks. ``make eco-handoff eco-checks`` on the same
+layout passed every check: the hand-off read of both levels in both modes,
+scan shift through all 28 chains (36,803 flops, the four top chains now
+3,910, 3,922, 3,926 and 3,909 long), four-state, the layout targets, flat
+timing in both modes at both corners, the Gray report (24 buses), the
+hold-buffer report and the drift run on the patched RTL (63,018 sectors, 4
+cycles to the queue write in every case). The mutants that survive are 17
+and 105, the same as release 1.1's, and none lies in the new logic.
+
+=================================== ============== ==============
+Figure                              top-022 (1.1)  eco-011 (1.2)
+=================================== ============== ==============
+Cells added / removed               (start)        1,007 / 394
+Start cells resized / moved         (start)        9 / 0
+Nets with new wires                 (start)        5,571
+Placed cells of the top's own       61,348         61,961
+Cell area of the top's own cells    10,223 um2     10,289 um2
+Wire length                         961,592 um     984,728 um
+Hold buffers in the layout          4,712          4,712
+Setup, func SS (sign-off)           +13.2 ps       +10.7 ps
+Setup, shift SS (sign-off)          +643.2 ps      +643.2 ps
+Hold, func and shift FF (sign-off)  +9.2 ps        +8.6 ps
+IR drop, VDD / VSS (mV)             9.62 / 9.91    9.64 / 9.92
+Power, full-rate workload           148.1 mW       148.5 mW
+Flat timing, func: setup SS /       +1.2 / +11.5   +3.1 / +11.2
+hold FF
+Flat timing, counted shift hold FF  +13.0 ps       +13.0 ps
+Scan flops on the 28 chains         36,771         36,803
+=================================== ============== ==============
+
+The worst setup path at sign-off is a start path whose wires the router
+drew again, and the 5,571 nets with new wires include the 1,729 that the
+script dropped and the neighbours that the detailed router moved while it
+cleared violations around them. The script added no hold buffer. The static
+drop on VSS is 9.92 mV at ``u_scoreboard1``'s register file, where release
+1.1 had 9.91 mV, so the top's worst drop still reads 1.42% of the supply but
+rose by 0.01 mV. VDD's worst drop is 9.64 mV at ``u_scoreboard2``'s register
+file, against 9.62 mV. Which of the new cells draw the added current was not
+traced. The figures of release 1.1 come from its whole sign-off run on a
+clean checkout of commit 5047070 in this session, which gave top-022's
+recorded figures again (setup +13.2 ps, hold +9.2 ps, 148.1 mW, 61,348
+placed cells); its shift-mode setup at SS is +643.2 ps, as after the ECO.

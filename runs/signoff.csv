@@ -13,6 +13,20 @@ forktail,setup_slack_ns,0.013165
 forktail,synth_cells,44998
 forktail,timed_endpoints,71256
 forktail,wire_length_um,961592
+forktail_eco,bench_bytes_per_cycle,128
+forktail_eco,cell_area_um2,10288.8
+forktail_eco,core_area_um2,53806.5
+forktail_eco,die_area_um2,55104
+forktail_eco,excepted_endpoints,164
+forktail_eco,exceptions,13
+forktail_eco,hold_slack_ns,0.008649
+forktail_eco,max_delays_ns,0.8
+forktail_eco,period_ns,1
+forktail_eco,power_mw,148.542
+forktail_eco,setup_slack_ns,0.010672
+forktail_eco,synth_cells,45175
+forktail_eco,timed_endpoints,71384
+forktail_eco,wire_length_um,984728
 read_channel,bench_bytes_per_cycle,128
 read_channel,cell_area_um2,3076.1
 read_channel,core_area_um2,4618.94

@@ -19,6 +19,52 @@ under the consumer pins, the scoreboard files (sb) above channel 0, and the
 crossbar and grant arbiter between them. The routed partition alone (run
 ch-010) is in `doc/images/read_channel_routed.png`.*
 
+## Release 1.2
+
+Release 1.2 is commit e1874c5. It adds `CH_UNRECOVERED` at index 0x14 + c:
+bits [7:0] count channel c's retry-limit responses (kind 1) that the
+scheduler has taken, saturating at 255, cleared with `CH_STATUS` and by the
+core reset (see the interface, register map, and the specification,
+Retries). The change was made after release 1.1 was signed off, so it is a
+functional ECO on release 1.1's routed top (see the specification, Functional
+ECO). The frozen RTL, testbench, constraints and flow are unchanged and still
+build release 1.1. The RTL and bench changes are patches in `eco/`, which
+`make` applies to a copy under `build/`. A script puts the changed cones into
+the routed database, places and routes only what changed, and keeps every
+start cell in its place. The partition is unchanged.
+
+The ECO has its own sign-off configuration, `signoff/forktail_eco.toml`,
+with the same limits, a frozen table whose start is release 1.1's routed top,
+and the ECO's own goals. Its whole sign-off run on the layout of run eco-011
+ends in **SIGNOFF PASS** (30 checks) and is recorded in `runs/signoff.csv`,
+and the project's checks pass on the same layout (`make eco-handoff
+eco-checks`). Both ran on a top that the frozen flow had rebuilt from the
+committed files. The release run itself, `make signoff RECORD=1` on a clean
+checkout of e1874c5, which rebuilds release 1.1 and then the ECO in one run
+of 27 steps, was not made, so release 1.2 is not signed off by that run. A
+release run on a clean checkout of the commit before the last ECO change
+(5047070) rebuilt release 1.1 and passed each of its steps up to flat timing,
+including both whole sign-off runs with release 1.1's recorded figures, and
+was stopped before its ECO steps, whose layout that commit still moved two
+start cells (run records `runs/eco-010.rst` and `runs/eco-011.rst`). The
+drop rose by 0.01 mV on VSS and 0.02 mV on VDD, and the top's worst drop
+still reads 1.42%.
+
+| Figure | 1.1 (top-022) | 1.2 (eco-011) |
+|---|---|---|
+| Cells added, removed | | 1,007, 394 |
+| Start cells resized (threshold swaps), moved | | 9, 0 |
+| Nets with new wires | | 5,571 |
+| Placed cells of the top's own, cell area | 61,348, 10,223 um2 | 61,961, 10,289 um2 |
+| Setup at SS, func (sign-off) | +13.2 ps | +10.7 ps |
+| Hold at FF, both modes (sign-off) | +9.2 ps | +8.6 ps |
+| Static IR drop, VDD and VSS | 9.62 and 9.91 mV (1.37%, 1.42%) | 9.64 and 9.92 mV (1.38%, 1.42%) |
+| Power, full-rate workload | 148.1 mW | 148.5 mW |
+| Flat timing, func setup SS and hold FF | +1.2 ps, +11.5 ps | +3.1 ps, +11.2 ps |
+| Scan flops on the 28 chains | 36,771 | 36,803 |
+
+## Both levels
+
 The RTL is frozen (see the specification, RTL freeze), with the outlines that
 the utilizations give: the partition 99.36 x 49.68 um and the top an L of
 448 x 123 um with a 112 x 41 um notch. The top's RTL changed after the freeze
@@ -140,6 +186,8 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, routed DEF, both modes' SDC with its port references resolved, and the final database of both levels in `build/handoff` |
 | `make handoff-check` | the hand-off of both levels read back in OpenSTA, failing on any unmatched name, unannotated net or missing view, with each mode's worst slack under the hand-off SDC compared with the project's SDC |
 | `make signoff` | every level rebuilt and signed off whole, then the project's checks (outside CI) |
+| `make eco-final` | the release 1.2 ECO on release 1.1's routed top, through fill and GDS, in `build/eco` |
+| `make eco-handoff` | the ECO top's hand-off views beside the partition's in `build/handoff_eco`, read back in OpenSTA |
 | `make eco-checks` | the project's checks on the release 1.2 ECO's routed top and patched sources, in `build/checks_eco` |
 | `make drift` | the 40,000-cycle run with drifting recovered clocks |
 | `make drift-netlist` | the same run with the routed partition netlist in all four channels, on own register and clock-gate models |
