@@ -89,3 +89,36 @@ traced. The figures of release 1.1 come from its whole sign-off run on a
 clean checkout of commit 5047070 in this session, which gave top-022's
 recorded figures again (setup +13.2 ps, hold +9.2 ps, 148.1 mW, 61,348
 placed cells); its shift-mode setup at SS is +643.2 ps, as after the ECO.
+
+Release run of commit 5047070
+-----------------------------
+
+``make signoff RECORD=1`` ran on a clean checkout of commit 5047070, whose
+ECO still sized start gates up (run eco-010), on 8 threads and beside the
+runs above. It rebuilt release 1.1 and passed all 17 of release 1.1's steps,
+and was stopped as its ECO step began, because that commit's ECO layout
+fails the goal of no moved start cell. The release run of e1874c5 was not
+made.
+
+::
+
+    channel                PASS in 106 s
+    handoff_channel        PASS in 250 s
+    signoff_channel        PASS in 1059 s (SIGNOFF PASS read_channel: 27 passed)
+    top                    PASS in 574 s
+    handoff_top            PASS in 304 s
+    handoff_read           PASS in 930 s (PASS handoff_read)
+    signoff_top            PASS in 5613 s (SIGNOFF PASS forktail: 29 passed)
+    checks_gray_channel    PASS in 31 s
+    checks_gray_top        PASS in 111 s
+    checks_scan            PASS in 5 s
+    checks_scan_top        PASS in 22 s
+    checks_four_state      PASS in 1 s
+    checks_targets_channel PASS in 10 s
+    checks_targets_top     PASS in 49 s
+    checks_flat_timing     PASS in 97 s
+    checks_hold_classes    PASS in 66 s (PASS hold_classes)
+    drift                  PASS in 511 s (DRIFT PASS)
+
+Its partition and top netlists and DEFs are the same files, byte for byte, as
+those from which run eco-011 started.

@@ -43,12 +43,11 @@ committed files. The release run itself, `make signoff RECORD=1` on a clean
 checkout of e1874c5, which rebuilds release 1.1 and then the ECO in one run
 of 27 steps, was not made, so release 1.2 is not signed off by that run. A
 release run on a clean checkout of the commit before the last ECO change
-(5047070) rebuilt release 1.1 and passed each of its steps up to flat timing,
-including both whole sign-off runs with release 1.1's recorded figures, and
-was stopped before its ECO steps, whose layout that commit still moved two
-start cells (run records `runs/eco-010.rst` and `runs/eco-011.rst`). The
-drop rose by 0.01 mV on VSS and 0.02 mV on VDD, and the top's worst drop
-still reads 1.42%.
+(5047070) rebuilt release 1.1 byte for byte as the ECO's start and passed
+all 17 of release 1.1's steps, both whole sign-off runs among them with
+release 1.1's recorded figures. It was stopped before its ECO steps, because
+that commit's ECO still moved two start cells (run records `runs/eco-010.rst`
+and `runs/eco-011.rst`).
 
 | Figure | 1.1 (top-022) | 1.2 (eco-011) |
 |---|---|---|
@@ -62,6 +61,11 @@ still reads 1.42%.
 | Power, full-rate workload | 148.1 mW | 148.5 mW |
 | Flat timing, func setup SS and hold FF | +1.2 ps, +11.5 ps | +3.1 ps, +11.2 ps |
 | Scan flops on the 28 chains | 36,771 | 36,803 |
+
+The static drop rose by 0.01 mV on VSS and 0.02 mV on VDD with the change,
+and the top's worst drop still reads 1.42% of the supply. Which new cells
+draw the added current was not traced. The flow's own flat timing at SS
+gives +3.1 ps, where release 1.1 gave +1.2 ps.
 
 ## Both levels
 
