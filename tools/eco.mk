@@ -26,7 +26,7 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CHANNEL_LEF=$(CHANNEL_LEF) CHANNEL_SLOW_LIB=$(CHANNEL_SLOW_LIB) \
 	CHANNEL_FAST_LIB=$(CHANNEL_FAST_LIB) CHANNEL_GDS=$(CHANNEL_GDS)
 
-.PHONY: eco eco-sources eco-synth eco-edits eco-route eco-final eco-frozen eco-handoff clean-eco
+.PHONY: eco eco-sources eco-synth eco-edits eco-route eco-final eco-frozen eco-image eco-handoff clean-eco
 
 eco: eco-final
 eco-synth: $(ECO_STAMPS)/synth.done
@@ -94,6 +94,18 @@ eco-frozen: $(ECO_STAMPS)/final.done
 	$(PYTHON) eco/frozen_except.py --cells $(ECO_RESULTS)/5_5_eco_cells.txt \
 		--start $(patsubst $(CURDIR)/%,%,$(TOP_RESULTS))/6_final.def --layout $(ECO_RESULTS)/6_final.def \
 		--out signoff/forktail_eco.frozen.toml
+
+# Picture of the changed top, with the new cells and the resized start gates marked
+ECO_PNG ?= doc/images/forktail_eco.png
+ECO_RUN ?= unnamed
+
+eco-image: $(ECO_STAMPS)/final.done eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(CHANNEL_LEF)" \
+	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_CELLS=$(ECO_RESULTS)/5_5_eco_cells.txt \
+	PICTURE_PNG=$(CURDIR)/$(ECO_PNG) PICTURE_RUN=$(ECO_RUN) \
+		$(OPENROAD) -gui -exit -no_splash eco/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+		|| { tail -5 $(ECO_BUILD)/picture.log; exit 1; }
+	@grep "^picture:" $(ECO_BUILD)/picture.log
 
 # Hand-off views of the changed top beside the unchanged partition's, read back in the
 # timer. The sub-make takes the ECO's final database for the top's and builds no stage.
