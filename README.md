@@ -49,6 +49,13 @@ release 1.1's recorded figures. It was stopped before its ECO steps, because
 that commit's ECO still moved two start cells (run records `runs/eco-010.rst`
 and `runs/eco-011.rst`).
 
+![Release 1.2 ECO](doc/images/forktail_eco.png)
+
+*The ECO's routed top (run eco-011), drawn without its wiring: the 1,007
+added cells in cyan, most of them beside the configuration registers above
+channel 1, and the isolation buffers at the start nets that the new read data
+takes. `make eco-image ECO_RUN=eco-011` draws it.*
+
 | Figure | 1.1 (top-022) | 1.2 (eco-011) |
 |---|---|---|
 | Cells added, removed | | 1,007, 394 |
