@@ -1556,7 +1556,10 @@ cells go beside the configuration logic, away from the scoreboard files where
 the drop peaks. After the change the worst drop is 9.92 mV on VSS at
 ``u_scoreboard1``'s register file, 1.42% of the supply, against 9.91 mV in
 release 1.1, and 9.64 mV (1.38%) on VDD against 9.62 mV (1.37%), run eco-011.
-The drop rose by 0.01 mV and 0.02 mV, and the rise was not traced to cells.
+The drop rose by 0.01 mV and 0.02 mV. 37 new cells, 33 of them isolation
+buffers, stand within 25 um of the worst VSS point, where the replaced read
+cones took the scoreboards' status, and their share of the rise was not
+measured.
 
 The change adds 1,007 cells and removes 394 (run eco-011): 32 count flops,
 657 gates of the new cones, 202 isolation buffers and 116 cells of the

@@ -84,8 +84,11 @@ cleared violations around them. The script added no hold buffer. The static
 drop on VSS is 9.92 mV at ``u_scoreboard1``'s register file, where release
 1.1 had 9.91 mV, so the top's worst drop still reads 1.42% of the supply but
 rose by 0.01 mV. VDD's worst drop is 9.64 mV at ``u_scoreboard2``'s register
-file, against 9.62 mV. Which of the new cells draw the added current was not
-traced. The figures of release 1.1 come from its whole sign-off run on a
+file, against 9.62 mV. Of the new cells, 37 stand within 25 um of the worst
+VSS point (33 isolation buffers, where the replaced read cones took the
+scoreboards' status) and 64 within 25 um of the worst VDD point (25
+isolation buffers, 21 repair cells and 18 gates of the new cones). Their
+share of the rise was not measured. The figures of release 1.1 come from its whole sign-off run on a
 clean checkout of commit 5047070 in this session, which gave top-022's
 recorded figures again (setup +13.2 ps, hold +9.2 ps, 148.1 mW, 61,348
 placed cells); its shift-mode setup at SS is +643.2 ps, as after the ECO.

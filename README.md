@@ -70,8 +70,10 @@ takes. `make eco-image ECO_RUN=eco-011` draws it.*
 | Scan flops on the 28 chains | 36,771 | 36,803 |
 
 The static drop rose by 0.01 mV on VSS and 0.02 mV on VDD with the change,
-and the top's worst drop still reads 1.42% of the supply. Which new cells
-draw the added current was not traced. The flow's own flat timing at SS
+and the top's worst drop still reads 1.42% of the supply. 37 of the new
+cells, 33 of them isolation buffers, stand within 25 um of the worst VSS
+point at `u_scoreboard1`'s file, where the replaced read cones took the
+scoreboards' status, but their share of the rise was not measured. The flow's own flat timing at SS
 gives +3.1 ps, where release 1.1 gave +1.2 ps.
 
 ## Both levels
