@@ -34,11 +34,13 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)
 # (DFFHQx4 and DFFASRHQNx1 have none), and scan flops come only from the scan swap.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF*
 
-# Content stamp: rewrite $@ only when the hash of its inputs changes
+# Content stamp: rewrite $@ only when the hash of its inputs changes. The hash goes
+# to a file of this shell's own first, since the release run starts makes side by
+# side that check the same stamps.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ $(foreach f,$(1),sha256sum $(f);) printf '%s\n' $(2); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+	@{ $(foreach f,$(1),sha256sum $(f);) printf '%s\n' $(2); } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "inputs changed: $@"; fi
 endef
 
 FORCE:

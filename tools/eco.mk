@@ -90,10 +90,14 @@ $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/route.done
 	@touch $@
 
 # Frozen table of the ECO's sign-off from the cells that the layout run added, removed and resized
+# ECO_FROZEN names another file, for a comparison with the committed table.
+ECO_FROZEN ?= signoff/forktail_eco.frozen.toml
+
 eco-frozen: $(ECO_STAMPS)/final.done
+	@mkdir -p $(dir $(ECO_FROZEN))
 	$(PYTHON) eco/frozen_except.py --cells $(ECO_RESULTS)/5_5_eco_cells.txt \
 		--start $(patsubst $(CURDIR)/%,%,$(TOP_RESULTS))/6_final.def --layout $(ECO_RESULTS)/6_final.def \
-		--out signoff/forktail_eco.frozen.toml
+		--out $(ECO_FROZEN)
 
 # Picture of the changed top, with the new cells and the resized start gates marked
 ECO_PNG ?= doc/images/forktail_eco.png
