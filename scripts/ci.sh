@@ -75,6 +75,9 @@ step synth_top make top-synth CHANNEL_SLOW_LIB="$PWD/$placed_views/read_channel_
 step views_top make top-views
 step early_top signoff run signoff/forktail.toml --early build/top/synth/forktail.v -D channel_views=$placed_views --out build/ci/signoff_early_top
 
+# The release run's plan: every step declared, with its needs before it
+step release_plan make -n signoff
+
 wait_step function_channel $channel_pid $begin
 wait_step function_top $top_pid $begin
 wait_step bench_eco $eco_pid $begin

@@ -198,7 +198,7 @@ Other targets:
 | `make checks` | the project's own checks: Gray report, scan shift at both levels, four-state, targets, flat timing |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, routed DEF, both modes' SDC with its port references resolved, and the final database of both levels in `build/handoff` |
 | `make handoff-check` | the hand-off of both levels read back in OpenSTA, failing on any unmatched name, unannotated net or missing view, with each mode's worst slack under the hand-off SDC compared with the project's SDC |
-| `make signoff` | every level rebuilt and signed off whole, then the project's checks (outside CI) |
+| `make signoff` | the release run (outside CI): the partition, release 1.1's top as the ECO's start and the release 1.2 ECO rebuilt and compared with their recorded layouts, the partition and the ECO's top signed off whole, and the project's checks, with independent steps side by side; `REPLACED=1` adds release 1.1's top's own sign-off and checks |
 | `make eco-final` | the release 1.2 ECO on release 1.1's routed top, through fill and GDS, in `build/eco` |
 | `make eco-handoff` | the ECO top's hand-off views beside the partition's in `build/handoff_eco`, read back in OpenSTA |
 | `make eco-checks` | the project's checks on the release 1.2 ECO's routed top and patched sources, in `build/checks_eco` |
