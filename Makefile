@@ -7,6 +7,7 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/eco_checks.mk
+include tools/recovery.mk
 
 .DEFAULT_GOAL := place
 
