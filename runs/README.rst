@@ -12,6 +12,15 @@ that of eco-006. An ECO run's setup and hold are the flow's own extraction at
 the end of the ECO script, or sign-off's slack check where the row says so,
 and its area is the top's own cells after the change.
 
+The runs ``rec-*`` are the release 1.3 recovery on eco-011's routed database
+(record ``rec-001.rst`` for all of them). Their setup and hold are the flow's
+timer on the correlated parasitics of the start (``eco/extraction.tcl``) at
+the end of the recovery's sizing, or sign-off's slack check where the row says
+so.
+
+The release runs, ``make signoff RECORD=1`` on a clean checkout, have records
+of their own: ``release-1.0.rst``, ``release-1.1.rst`` and ``release-1.2.rst``.
+
 Setup is the worst functional slack at the slow corner (SS) and hold the worst
 functional slack at the fast corner (FF). They come from sign-off where the
 run reached it, else from the last stage's own timing at each corner. For a
@@ -73,4 +82,13 @@ eco-008  2026-12-21 slack checks   +13.2      0          +8.3       (ECO)       
 eco-009  2026-12-21 slack checks   +10.7      0          +8.6       (ECO)          0     (not read)
 eco-010  2026-12-21 slack checks   +10.7      0          +8.6       (ECO)          0     (not read)
 eco-011  2026-12-21 sign-off       +10.7      0          +8.6       (ECO)          0     10,289
+rec-001  2026-12-21 sizing         +10.6      0          +8.0       (ECO)                (not read)
+rec-002  2026-12-21 sizing         +10.6      0          +8.0       (ECO)                (not read)
+rec-003  2026-12-21 sizing         +12.9      0          (not read) (ECO)                (not read)
+rec-004  2026-12-21 routed         +10.6      0          +8.0       (ECO)          0     (not read)
+rec-005  2026-12-21 sizing         -22.3      (not read) +8.9       (ECO)                (not read)
+rec-006  2026-12-21 routed         +11.5      0          +8.9       (ECO)                (not read)
+rec-007  2026-12-21 routed         +11.5      0          +8.9       (ECO)          226   (not read)
+rec-008  2026-12-21 routed         +10.8      0          +8.0       (ECO)          1,582 (not read)
+rec-009  2026-12-21 slack checks   +11.5      0          +5.7       (ECO)          0     (not read)
 ======== ========== ============== ========== ========== ========== ============== ===== ==========

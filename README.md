@@ -21,7 +21,20 @@ ch-010) is in `doc/images/read_channel_routed.png`.*
 
 ## Release 1.2
 
-Release 1.2 is commit e1874c5. It adds `CH_UNRECOVERED` at index 0x14 + c:
+Release 1.2 is commit b63faa7, and it is **signed off** by its release run:
+`make signoff RECORD=1` on a clean checkout of that commit passed all 22
+steps in 2 h 9 min on 15 cores, beside other work (run record
+`runs/release-1.2.rst`). It rebuilt the partition, release 1.1's top and the
+ECO byte for byte as runs ch-011, top-022 and eco-011, signed off the
+partition and the ECO's top whole (SIGNOFF PASS, both recorded), wrote and
+read back the ECO's hand-off views, and passed the project's checks on the
+ECO: scan shift through all 28 chains, four-state, targets, flat timing,
+Gray report, hold-buffer report and the drift run on the patched RTL. By
+default the release run leaves out release 1.1's top's own sign-off and
+checks, which its own release run covers; `make signoff REPLACED=1` puts
+them back.
+
+Release 1.2 adds `CH_UNRECOVERED` at index 0x14 + c:
 bits [7:0] count channel c's retry-limit responses (kind 1) that the
 scheduler has taken, saturating at 255, cleared with `CH_STATUS` and by the
 core reset (see the interface, register map, and the specification,
@@ -35,28 +48,17 @@ start cell in its place. The partition is unchanged.
 
 The ECO has its own sign-off configuration, `signoff/forktail_eco.toml`,
 with the same limits, a frozen table whose start is release 1.1's routed top,
-and the ECO's own goals. Its whole sign-off run on the layout of run eco-011
-ends in **SIGNOFF PASS** (30 checks) and is recorded in `runs/signoff.csv`,
-and the project's checks pass on the same layout (`make eco-handoff
-eco-checks`). Both ran on a top that the frozen flow had rebuilt from the
-committed files. The release run itself, `make signoff RECORD=1` on a clean
-checkout of e1874c5, which rebuilds release 1.1 and then the ECO in one run
-of 27 steps, was not made, so release 1.2 is not signed off by that run. A
-release run on a clean checkout of the commit before the last ECO change
-(5047070) rebuilt release 1.1 byte for byte as the ECO's start and passed
-all 17 of release 1.1's steps, both whole sign-off runs among them with
-release 1.1's recorded figures. It was stopped before its ECO steps, because
-that commit's ECO still moved two start cells (run records `runs/eco-010.rst`
-and `runs/eco-011.rst`).
+and the ECO's own goals. Its whole sign-off run ends in **SIGNOFF PASS**
+(30 checks) and is recorded in `runs/signoff.csv`.
 
 ![Release 1.2 ECO](doc/images/forktail_eco.png)
 
-*The ECO's routed top (run eco-011), drawn without its wiring: the 1,007
+*The ECO's routed top (run eco-011, which the release run rebuilt byte for byte), drawn without its wiring: the 1,007
 added cells in cyan, most of them beside the configuration registers above
 channel 1, and the isolation buffers at the start nets that the new read data
 takes. `make eco-image ECO_RUN=eco-011` draws it.*
 
-| Figure | 1.1 (top-022) | 1.2 (eco-011) |
+| Figure | 1.1 (top-022) | 1.2 (release run of b63faa7, = eco-011) |
 |---|---|---|
 | Cells added, removed | | 1,007, 394 |
 | Start cells resized (threshold swaps), moved | | 9, 0 |
