@@ -30,7 +30,8 @@ rec_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CHANNEL_FAST_LIB=$(CHANNEL_FAST_LIB) CHANNEL_GDS=$(CHANNEL_GDS)
 
 .PHONY: recovery recovery-start recovery-buffers recovery-route recovery-final recovery-frozen \
-	recovery-handoff recovery-checks clean-recovery
+	recovery-handoff recovery-checks recovery-checks-scan-top recovery-checks-flat-timing recovery-checks-gray \
+	recovery-checks-targets recovery-checks-hold-classes recovery-image clean-recovery
 
 recovery: recovery-final
 recovery-start: $(REC_STAMPS)/start.done
@@ -107,16 +108,42 @@ recovery-handoff: $(REC_STAMPS)/final.done
 		handoff-channel handoff-top handoff-check
 
 # The project's checks on the recovered top, each under build/checks_recovery. Hold buffers
-# count against the start's tree and global route stages, as for release 1.2.
+# count against the start's tree and global route stages, as for release 1.2. Flat timing
+# takes its shift-mode evidence from the scan shift of the same layout, so it comes after it.
 REC_CHECKS := build/checks_recovery
 rec_check = $(MAKE) --no-print-directory $(1) CHECKS=$(REC_CHECKS)
 
-recovery-checks: $(REC_STAMPS)/final.done
+recovery-checks-scan-top: $(REC_STAMPS)/final.done
 	+$(call rec_check,checks-scan-top) SCAN_TOP_RESULTS=$(REC_RESULTS)
+
+rec_scan_first := $(if $(filter recovery-checks recovery-checks-scan-top,$(MAKECMDGOALS)),recovery-checks-scan-top)
+
+recovery-checks-flat-timing: $(REC_STAMPS)/final.done | $(rec_scan_first)
 	+$(call rec_check,checks-flat-timing) FLAT_TOP_RESULTS=$(REC_RESULTS) SCAN_TOP_RESULTS=$(REC_RESULTS)
+
+recovery-checks-gray: $(REC_STAMPS)/final.done
 	+$(call rec_check,checks-gray) GRAY_LEVEL=top GRAY_TOP_RESULTS=$(REC_RESULTS)
+
+recovery-checks-targets: $(REC_STAMPS)/final.done
 	+$(call rec_check,checks-targets) TARGETS_DEF=$(REC_RESULTS)/6_final.def
+
+recovery-checks-hold-classes: $(REC_STAMPS)/final.done
 	+$(call rec_check,checks-hold-classes) HOLD_RESULTS=$(REC_RESULTS) HOLD_STAGES=$(TOP_RESULTS)
+
+recovery-checks: recovery-checks-scan-top recovery-checks-flat-timing recovery-checks-gray recovery-checks-targets \
+	recovery-checks-hold-classes
 
 clean-recovery:
 	rm -rf $(REC_BUILD)
+
+# Picture of the recovered top: the resized cells marked, and VSS on M9 with the new straps
+REC_PNG ?= doc/images/forktail_recovery.png
+REC_RUN ?= unnamed
+
+recovery-image: $(REC_STAMPS)/final.done eco/recovery_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(CHANNEL_LEF)" \
+	PICTURE_DEF=$(REC_RESULTS)/6_final.def PICTURE_CELLS=$(REC_RESULTS)/5_5_recovery_cells.txt \
+	PICTURE_PNG=$(CURDIR)/$(REC_PNG) PICTURE_RUN=$(REC_RUN) \
+		$(OPENROAD) -gui -exit -no_splash eco/recovery_picture.tcl > $(REC_BUILD)/picture.log 2>&1 \
+		|| { tail -5 $(REC_BUILD)/picture.log; exit 1; }
+	@grep "^picture:" $(REC_BUILD)/picture.log
