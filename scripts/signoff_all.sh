@@ -10,9 +10,11 @@
 # when several are ready, so the longest chain comes first.
 #
 # RECORD=1 writes each level's figures to runs/signoff.csv when its whole run passes.
-# REPLACED=1 also runs the whole sign-off and the checks of the release 1.1 top,
-# which the release 1.2 ECO replaces. By default that top is rebuilt only as the
-# ECO's start and compared with the recorded start (eco/layouts.txt).
+# REPLACED=1 also runs the whole sign-off and the checks of the tops that a later
+# release replaces: release 1.1's top, which the release 1.2 ECO replaces, and
+# release 1.2's, which the release 1.3 recovery replaces. By default each is rebuilt
+# only as the next change's start and compared with its recorded layout
+# (eco/layouts.txt).
 
 set -u
 cd "$(dirname "$0")/.."
@@ -33,6 +35,7 @@ build_threads=${THREADS:-8}
 out=build/handoff/signoff
 top_results=build/top/orfs/results/asap7/forktail/base
 eco_results=build/eco/orfs/results/asap7/forktail/eco
+recovery_results=build/recovery/orfs/results/asap7/forktail/recovery
 channel_results=build/channel/orfs/results/asap7/read_channel/base
 
 names=()
@@ -92,31 +95,57 @@ needs=eco mem=1 step eco_frozen "make eco-frozen ECO_FROZEN=build/eco/frozen/for
     cmp build/eco/frozen/forktail_eco.frozen.toml signoff/forktail_eco.frozen.toml && \
     echo 'eco_frozen: the rebuilt frozen table equals signoff/forktail_eco.frozen.toml'"
 
-# Whole sign-off runs: the partition beside the top's build, then the ECO's top,
+# Release 1.3: the recovery on release 1.2's routed top, its layout against run
+# rec-010's and its frozen table against the committed one
+needs=eco threads=4 mem=6 step recovery make recovery-final
+needs=recovery expect="PASS layout_match:" mem=1 step recovery_layout \
+    python3 scripts/layout_match.py check --name forktail_recovery --table eco/layouts.txt \
+    --def $recovery_results/6_final.def --netlist $recovery_results/6_final.v
+needs=recovery mem=1 step recovery_frozen "make recovery-frozen REC_FROZEN=build/recovery/frozen/forktail_recovery.frozen.toml && \
+    cmp build/recovery/frozen/forktail_recovery.frozen.toml signoff/forktail_recovery.frozen.toml && \
+    echo 'recovery_frozen: the rebuilt frozen table equals signoff/forktail_recovery.frozen.toml'"
+
+# Whole sign-off runs: the partition beside the top's build, then the recovered top,
 # which reads the partition's run
 needs=channel threads=6 mem=10 expect="SIGNOFF PASS" step signoff_channel \
     signoff run signoff/read_channel.toml -j 6 ${record:+--record}
-needs=eco,signoff_channel threads=8 mem=22 expect="SIGNOFF PASS" step signoff_eco \
-    signoff run signoff/forktail_eco.toml -j 8 ${record:+--record}
+needs=recovery,signoff_channel threads=8 mem=22 expect="SIGNOFF PASS" step signoff_recovery \
+    signoff run signoff/forktail_recovery.toml -j 8 ${record:+--record}
 
-# Hand-off views of the ECO's top beside the partition's, read back in the timer
-needs=eco,handoff_channel threads=4 mem=10 expect="PASS handoff_read" step handoff_eco \
-    make eco-handoff HANDOFF_THREADS=4
+# Hand-off views of the recovered top beside the partition's, read back in the timer
+needs=recovery,handoff_channel threads=4 mem=10 expect="PASS handoff_read" step handoff_recovery \
+    make recovery-handoff HANDOFF_THREADS=4
 
 # Project checks of the partition
 needs=channel threads=2 mem=4 step checks_gray_channel make checks-gray
 needs=channel threads=1 mem=2 step checks_scan make checks-scan
 needs=handoff_channel threads=1 mem=2 step checks_targets_channel make checks-targets
 
-# Project checks of the ECO's top, each writing under build/checks_eco
-needs=eco threads=4 mem=6 step eco_checks_scan_top make eco-checks-scan-top SCAN_TOP_THREADS=4
+# Project checks of the recovered top, each writing under build/checks_recovery, and
+# of the patched sources, which release 1.3 keeps, under build/checks_eco
+needs=recovery threads=4 mem=6 step recovery_checks_scan_top make recovery-checks-scan-top SCAN_TOP_THREADS=4
+needs=recovery_checks_scan_top threads=4 mem=10 step recovery_checks_flat_timing \
+    make recovery-checks-flat-timing FLAT_THREADS=4
+needs=recovery threads=2 mem=6 step recovery_checks_gray make recovery-checks-gray
+needs=recovery threads=1 mem=3 step recovery_checks_targets make recovery-checks-targets
+needs=recovery threads=8 mem=12 expect="PASS hold_classes" step recovery_checks_hold_classes \
+    make recovery-checks-hold-classes HOLD_THREADS=2
 needs=eco_sources threads=2 mem=3 step eco_checks_four_state make eco-checks-four-state ECO_FOUR_STATE_THREADS=2
-needs=eco threads=1 mem=3 step eco_checks_targets make eco-checks-targets
-needs=eco_checks_scan_top threads=4 mem=10 step eco_checks_flat_timing make eco-checks-flat-timing FLAT_THREADS=4
-needs=eco threads=2 mem=6 step eco_checks_gray make eco-checks-gray
-needs=eco threads=8 mem=12 expect="PASS hold_classes" step eco_checks_hold_classes \
-    make eco-checks-hold-classes HOLD_THREADS=2
 needs=eco_sources threads=1 mem=3 expect="DRIFT PASS" step eco_drift make eco-drift
+
+# Release 1.2's top, replaced by the recovery: its whole sign-off, hand-off and checks,
+# only with REPLACED=1. Its own release run is recorded (release 1.2).
+replaced_step=1 needs=eco,signoff_channel threads=8 mem=22 expect="SIGNOFF PASS" step signoff_eco \
+    signoff run signoff/forktail_eco.toml -j 8 ${record:+--record}
+replaced_step=1 needs=eco,handoff_channel threads=4 mem=10 expect="PASS handoff_read" step handoff_eco \
+    make eco-handoff HANDOFF_THREADS=4
+replaced_step=1 needs=eco threads=4 mem=6 step eco_checks_scan_top make eco-checks-scan-top SCAN_TOP_THREADS=4
+replaced_step=1 needs=eco threads=1 mem=3 step eco_checks_targets make eco-checks-targets
+replaced_step=1 needs=eco_checks_scan_top threads=4 mem=10 step eco_checks_flat_timing \
+    make eco-checks-flat-timing FLAT_THREADS=4
+replaced_step=1 needs=eco threads=2 mem=6 step eco_checks_gray make eco-checks-gray
+replaced_step=1 needs=eco threads=8 mem=12 expect="PASS hold_classes" step eco_checks_hold_classes \
+    make eco-checks-hold-classes HOLD_THREADS=2
 
 # Release 1.1's top, replaced by the ECO: its views, whole sign-off and checks,
 # only with REPLACED=1. Its own release run is recorded (release 1.1). Checks that
