@@ -1750,3 +1750,14 @@ pins, pin order, outline, logic (only sizes and buffers may differ),
 placement and clock tree, except the removed hold buffers. The resized cells
 keep their places, so they need no exception, and sign-off fails an
 exception that matches no change.
+
+The recovery's layout is run rec-010, and its whole sign-off run passes with
+every goal met: 148.09 mW against 148.54 mW (0.42 mW of the 0.45 mW from the
+1,730 hold buffers taken out), a drop of 1.38% on VDD and 1.35% on VSS
+(9.92 mV down to 9.42 mV at ``u_scoreboard1``'s file), setup +12.1 ps at SS
+and hold +8.8 ps at FF. The top's own cells fall from 61,961 to 60,231 and
+their area from 10,289 to 10,156 um2; 2,440 cells changed threshold flavour
+in place (2,319 from LVT to RVT), and no cell moved. The threshold swaps save
+2 uW of leakage at TT and little else, so the other groups' share that the
+derivation left open stays unclaimed. Run record ``rec-001.rst`` has the
+figures by group.

@@ -91,4 +91,5 @@ rec-006  2026-12-21 routed         +11.5      0          +8.9       (ECO)       
 rec-007  2026-12-21 routed         +11.5      0          +8.9       (ECO)          226   (not read)
 rec-008  2026-12-21 routed         +10.8      0          +8.0       (ECO)          1,582 (not read)
 rec-009  2026-12-21 slack checks   +11.5      0          +5.7       (ECO)          0     (not read)
+rec-010  2026-12-21 sign-off       +12.1      0          +8.8       (ECO)          0     10,156
 ======== ========== ============== ========== ========== ========== ============== ===== ==========

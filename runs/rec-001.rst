@@ -44,8 +44,10 @@ rec-009 a mirrored cell put back in its place      2,440 cells resized (2,319 LV
                                                    with no violation, no cell moved; setup
                                                    +10.6 ps and hold +8.0 ps on the start's
                                                    parasitics
-rec-010 the 26 hold buffers behind the register   see below
-        files' read data kept
+rec-010 the 26 hold buffers behind the register   1,730 hold buffers removed, 2,440 resized,
+        files' read data kept                      895 nets routed again with no violation,
+                                                   no cell moved; whole sign-off run: SIGNOFF
+                                                   PASS, goals included
 ======= ========================================== ============================================
 
 Sign-off's slack and electrical checks on rec-009 (``--only``) passed, with
@@ -73,6 +75,59 @@ What they showed:
   the script now puts every start cell back in its place and orientation after
   each swap.
 
-Run rec-009 is the recovery's layout. Its sizing keeps only swaps within a
+Run rec-010 is the recovery's layout. Its sizing keeps only swaps within a
 cell's footprint, whose pins keep their shapes, so that only the nets of the
-removed hold buffers are routed again.
+removed hold buffers are routed again. A rebuild from synthesis in another
+folder (top, ECO and recovery, at the pinned thread counts) gave its DEF and
+netlist again byte for byte.
+
+Run rec-010 against release 1.2
+-------------------------------
+
+Its whole sign-off run, ``signoff run signoff/forktail_recovery.toml -j 6
+--record``, ended in SIGNOFF PASS (30 passed; not applicable: antenna,
+rebuilt, faults, record), with every goal met. It ran beside the release run
+of release 1.2. The project's checks pass on its layout: scan shift through
+36,803 flops on 28 chains, flat timing in both modes at both corners, Gray
+(24 buses), targets (4 of 4), the hold-buffer report, and the hand-off read
+(``make recovery-handoff``, every view and name matched).
+
+=================================== ================== ==================
+Figure                              1.2 (eco-011)      1.3 (rec-010)
+=================================== ================== ==================
+Power, full-rate workload           148.54 mW          148.09 mW (goal
+                                                       148.2 at most)
+Internal, switching, leakage        17.39, 17.42,      17.05, 17.31,
+                                    0.023 mW           0.021 mW
+Clock, sequential, combinational    7.55, 12.61,       7.55, 12.60,
+                                    13.74 mW           13.30 mW
+Top's own cells by group: clock     7.52, 12.57,       7.52, 12.56,
+tree, registers, hold buffers,      1.25, 8.17,        0.83, 8.16,
+other repair buffers, ECO cells,    0.28, 4.12 mW      0.27, 4.10 mW
+other logic
+Leakage of the top's own cells      23.3 uW            21.3 uW
+Placed cells, cell area             61,961,            60,231,
+                                    10,289 um2         10,156 um2
+Hold buffers: needed, margin, not   2,199, 594, 1,919  2,207, 594, 181
+(flow's own extraction)             (4,712)            (2,982)
+LVT cells                           10,185             7,977
+Setup at SS, func and shift         +10.7, +643.2 ps   +12.1, +643.2 ps
+Hold at FF, func and shift          +8.6, +8.6 ps      +8.8, +8.8 ps
+Hold at SS (func)                   +17.5 ps           +17.7 ps
+Flat timing: func setup SS, hold    +3.1, +11.2,       +2.7, +9.3,
+FF, shift counted hold FF           +13.0 ps           +12.0 ps
+Static drop, VDD and VSS            9.64 mV (1.38%),   9.64 mV (1.38%),
+                                    9.92 mV (1.42%)    9.42 mV (1.35%)
+Worst rail (goal 1.40% at most)     1.42%              1.38%
+Cells added, removed, resized,      (the ECO's)        0, 1,730, 2,440, 0
+moved
+Nets rerouted (sign-off's count)    (the ECO's)        6,802
+=================================== ================== ==================
+
+The power fell by 0.45 mW, 0.42 mW of it in the hold buffers, as derived.
+The threshold swaps took 2 uW of leakage and nearly nothing else, since
+sign-off's power corner is TT. Sign-off counts 6,802 rerouted nets, where the
+script routed 895 again: the router also redraws neighbours as it clears its
+violations. The new M9 straps took VSS's drop at ``u_scoreboard1``'s file
+from 9.92 to 9.42 mV; VDD's, now the worst rail, did not change, and leaves
+0.12% of the top's share free.

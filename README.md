@@ -29,10 +29,10 @@ ECO byte for byte as runs ch-011, top-022 and eco-011, signed off the
 partition and the ECO's top whole (SIGNOFF PASS, both recorded), wrote and
 read back the ECO's hand-off views, and passed the project's checks on the
 ECO: scan shift through all 28 chains, four-state, targets, flat timing,
-Gray report, hold-buffer report and the drift run on the patched RTL. By
-default the release run leaves out release 1.1's top's own sign-off and
-checks, which its own release run covers; `make signoff REPLACED=1` puts
-them back.
+Gray report, hold-buffer report and the drift run on the patched RTL. At
+that commit the release run leaves out release 1.1's top's own sign-off and
+checks by default, which its own release run covers; `make signoff
+REPLACED=1` puts them back.
 
 Release 1.2 adds `CH_UNRECOVERED` at index 0x14 + c:
 bits [7:0] count channel c's retry-limit responses (kind 1) that the
@@ -78,6 +78,39 @@ point at `u_scoreboard1`'s file, where the replaced read cones took the
 scoreboards' status, but their share of the rise was not measured. The flow's own flat timing at SS
 gives +3.1 ps, where release 1.1 gave +1.2 ps.
 
+## Release 1.3, in work
+
+Release 1.3 recovers power and area on release 1.2's routed top, as a sizing
+ECO with the same function (see the specification, Power recovery). It times
+on an extraction that correlates with sign-off's, takes out the 1,730 hold
+buffers whose endpoints meet hold by 10 ps or more without any, swaps 2,440
+cells' threshold flavour in place, and adds ten VSS straps on M9 over the
+scoreboard row, where the top's drop built up. No cell is added or moved.
+Its whole sign-off run on the layout of run rec-010 (`make recovery-final`,
+configuration `signoff/forktail_recovery.toml`) ends in **SIGNOFF PASS**
+with its goals met, and the project's checks and the hand-off read pass on
+it. Its release run, `make signoff RECORD=1` on a clean checkout, which now
+builds release 1.3 by default, has not been made, so **release 1.3 is not
+released**; release 1.2 above is the signed-off release.
+
+![Release 1.3 recovery](doc/images/forktail_recovery.png)
+
+*The recovered top (run rec-010), drawn with VSS on M9 and without other
+wiring: the ten new VSS straps sit between the pairs over the scoreboard row
+(left), and the 2,440 cells with a new threshold flavour are marked.
+`make recovery-image REC_RUN=rec-010` draws it.*
+
+| Figure | 1.2 (eco-011) | 1.3 (rec-010) |
+|---|---|---|
+| Power, full-rate workload | 148.54 mW | 148.09 mW |
+| Hold buffers in the layout | 4,712 | 2,982 |
+| Placed cells of the top's own, cell area | 61,961, 10,289 um2 | 60,231, 10,156 um2 |
+| LVT cells | 10,185 | 7,977 |
+| Setup at SS, func (sign-off) | +10.7 ps | +12.1 ps |
+| Hold at FF, both modes (sign-off) | +8.6 ps | +8.8 ps |
+| Static IR drop, VDD and VSS | 1.38%, 1.42% | 1.38%, 1.35% |
+| Flat timing, func setup SS and hold FF | +3.1 ps, +11.2 ps | +2.7 ps, +9.3 ps |
+
 ## Both levels
 
 The RTL is frozen (see the specification, RTL freeze), with the outlines that
@@ -96,7 +129,8 @@ hold-buffer report) pass on the same layouts.
 
 Still open, and listed below the table: design review DR-30, whose directed
 run fails by design and stays in `signoff/pending`; the top's static drop,
-which passes but leaves 0.08% of its share free where 0.1% is wanted; and
+which passes but leaves 0.08% of its share free where 0.1% is wanted
+(release 1.3, in work, leaves 0.12%); and
 three mutants that survive without a test, each argued in the design review
 (DR-45, DR-48 and DR-52).
 
@@ -200,10 +234,12 @@ Other targets:
 | `make checks` | the project's own checks: Gray report, scan shift at both levels, four-state, targets, flat timing |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, routed DEF, both modes' SDC with its port references resolved, and the final database of both levels in `build/handoff` |
 | `make handoff-check` | the hand-off of both levels read back in OpenSTA, failing on any unmatched name, unannotated net or missing view, with each mode's worst slack under the hand-off SDC compared with the project's SDC |
-| `make signoff` | the release run (outside CI): the partition, release 1.1's top as the ECO's start and the release 1.2 ECO rebuilt and compared with their recorded layouts, the partition and the ECO's top signed off whole, and the project's checks, with independent steps side by side; `REPLACED=1` adds release 1.1's top's own sign-off and checks |
+| `make signoff` | the release run (outside CI): the partition, release 1.1's top, the release 1.2 ECO and the release 1.3 recovery rebuilt and compared with their recorded layouts, the partition and the recovered top signed off whole, and the project's checks, with independent steps side by side; `REPLACED=1` adds the replaced tops' own sign-off and checks |
 | `make eco-final` | the release 1.2 ECO on release 1.1's routed top, through fill and GDS, in `build/eco` |
 | `make eco-handoff` | the ECO top's hand-off views beside the partition's in `build/handoff_eco`, read back in OpenSTA |
 | `make eco-checks` | the project's checks on the release 1.2 ECO's routed top and patched sources, in `build/checks_eco` |
+| `make recovery-final` | the release 1.3 recovery on release 1.2's routed top, through fill and GDS, in `build/recovery` |
+| `make recovery-handoff recovery-checks` | the recovered top's hand-off views read back, and the project's checks on it, in `build/handoff_recovery` and `build/checks_recovery` |
 | `make drift` | the 40,000-cycle run with drifting recovered clocks |
 | `make drift-netlist` | the same run with the routed partition netlist in all four channels, on own register and clock-gate models |
 | `make queue-meet` | the directed run of design review DR-30, which fails on this RTL by design |
