@@ -13,7 +13,7 @@ the end of the ECO script, or sign-off's slack check where the row says so,
 and its area is the top's own cells after the change.
 
 The runs ``rec-*`` are the release 1.3 recovery on eco-011's routed database
-(record ``rec-001.rst`` for all of them). Their setup and hold are the flow's
+(record ``rec-001.rst`` for all of them; rec-011 ran in a scratch clone). Their setup and hold are the flow's
 timer on the correlated parasitics of the start (``eco/extraction.tcl``) at
 the end of the recovery's sizing, or sign-off's slack check where the row says
 so.
@@ -92,4 +92,5 @@ rec-007  2026-12-21 routed         +11.5      0          +8.9       (ECO)       
 rec-008  2026-12-21 routed         +10.8      0          +8.0       (ECO)          1,582 (not read)
 rec-009  2026-12-21 slack checks   +11.5      0          +5.7       (ECO)          0     (not read)
 rec-010  2026-12-21 sign-off       +12.1      0          +8.8       (ECO)          0     10,156
+rec-011  2026-12-21 slack checks   +13.2      0          +8.3       (ECO)          0     (not read)
 ======== ========== ============== ========== ========== ========== ============== ===== ==========

@@ -1,4 +1,4 @@
-rec-001 to rec-010: the release 1.3 recovery script
+rec-001 to rec-011: the release 1.3 recovery script
 ====================================================
 
 These runs built the recovery of release 1.3 (see the specification, Power
@@ -131,3 +131,25 @@ script routed 895 again: the router also redraws neighbours as it clears its
 violations. The new M9 straps took VSS's drop at ``u_scoreboard1``'s file
 from 9.92 to 9.42 mV; VDD's, now the worst rail, did not change, and leaves
 0.12% of the top's share free.
+
+Run rec-011: smaller sizes again
+--------------------------------
+
+Run rec-011 (a scratch clone, after rec-010's sign-off) kept the smaller
+sizes too: only cells made wider went back to their start masters, with
+every start cell put back in its place and orientation after each swap. With
+the mirrored cells in place, the 8,649 nets of the resized cells routed with
+no violation in three minutes, where rec-007 had left 226; so the overlaps
+of mirrored cells, not the number of nets, had kept rec-007's router from
+closing. 7,800 cells were resized, 1,730 hold buffers removed and no cell
+moved, with setup +11.5 ps and hold +8.9 ps on the start's parasitics.
+
+Sign-off's slack, electrical and frozen checks (``--only``) on rec-011 gave
+setup +13.2 ps, but hold +8.349 ps at FF, under the goal of +8.649 ps, and
+one slew of 0.342 ns at ``u_grant.grant_entry[1]``'s D pin, over the limit
+of 0.32 ns, behind a cell made smaller. Its power was not measured. The
+script's rounds restore start masters only along paths under the setup
+margin, and they do not look at hold or slew, which a smaller driver
+changes. The recovery of release 1.3 stays rec-010's, whose sizing keeps
+footprints; rec-011 is not committed as the layout.
+
