@@ -69,7 +69,8 @@ What they showed:
   effect. The flag that limits it to the same footprint does not reach the
   power recovery either.
 - Cells of another width change their pins' shapes, so their nets must be
-  routed again: some 9,000 nets in rec-007, which the router did not close.
+  routed again: some 9,000 nets in rec-007, which the router did not close
+  while mirrored cells overlapped (run rec-011 below routed as many clean).
 - A master swap keeps a mirrored cell's origin at its right edge, so the cell
   shifts by the change of width. That made the overlaps of rec-007 and rec-008;
   the script now puts every start cell back in its place and orientation after
