@@ -19,6 +19,12 @@ REC_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(CHANNEL_LEF)
 # Setup slack that the power recovery keeps (ps), and the M9 straps that it adds: one VSS
 # strap in the wide gap of each M9 pitch over the scoreboard row (net and left edge in um)
 REC_SETUP_MARGIN := 11
+# Cells of another width go back to their start master near the hold paths with less than
+# REC_HOLD_GUARD ps of hold slack (their data and clock nets, within REC_GUARD_DISTANCE um),
+# and where they drive a slew over REC_SLEW_GUARD ps (nine tenths of the limit of 320 ps)
+REC_HOLD_GUARD := 10
+REC_GUARD_DISTANCE := 2
+REC_SLEW_GUARD := 288
 REC_STRAPS := VSS 8.08 VSS 18.08 VSS 28.08 VSS 38.08 VSS 48.08 VSS 58.08 VSS 68.08 VSS 78.08 VSS 88.08 VSS 98.08
 
 # The recovery runs the top's own flow settings under a variant of its own
@@ -67,7 +73,7 @@ $(REC_STAMPS)/buffers.done: $(REC_STAMPS)/buffers.sum
 
 # The recovery on the routed top: buffers out, cells sized, straps added, routed incrementally
 $(REC_STAMPS)/route.sum: $(REC_STAMPS)/buffers.done FORCE
-	$(call content_stamp,$(REC_STAMPS)/buffers.sum $(ECO_STAMPS)/route.sum $(REC_BUFFERS) eco/recovery.tcl tools/recovery_repair.tcl,$(REC_SETUP_MARGIN) $(REC_STRAPS))
+	$(call content_stamp,$(REC_STAMPS)/buffers.sum $(ECO_STAMPS)/route.sum $(REC_BUFFERS) eco/recovery.tcl tools/recovery_repair.tcl,$(REC_SETUP_MARGIN) $(REC_HOLD_GUARD) $(REC_GUARD_DISTANCE) $(REC_SLEW_GUARD) $(REC_STRAPS))
 
 $(REC_STAMPS)/route.done: $(REC_STAMPS)/route.sum
 	@echo "recovery: forktail, power and area recovery on the routed top of release 1.2"
@@ -77,6 +83,7 @@ $(REC_STAMPS)/route.done: $(REC_STAMPS)/route.sum
 	$(rec_orfs) run RUN_SCRIPT=$(CURDIR)/eco/recovery.tcl RUN_LOG_NAME_STEM=5_5_recovery \
 		RECOVERY_REPAIR_TCL=$(CURDIR)/tools/recovery_repair.tcl RECOVERY_START_SPEF=$(REC_START_SPEF) \
 		RECOVERY_BUFFERS=$(CURDIR)/$(REC_BUFFERS) RECOVERY_SETUP_MARGIN=$(REC_SETUP_MARGIN) \
+		RECOVERY_HOLD_GUARD=$(REC_HOLD_GUARD) RECOVERY_GUARD_DISTANCE=$(REC_GUARD_DISTANCE) RECOVERY_SLEW_GUARD=$(REC_SLEW_GUARD) \
 		RECOVERY_STRAPS='$(REC_STRAPS)' > /dev/null
 	@grep -E "^recovery:|^worst slack|^tns" $(REC_LOGS)/5_5_recovery.log | tail -40
 	cp $(REC_RESULTS)/5_5_start.sdc $(REC_RESULTS)/5_route.sdc
