@@ -1,12 +1,14 @@
 # Release 1.3: power and area recovery on the routed top of release 1.2. It gives spare
-# setup slack to higher thresholds, keeping every cell's footprint, removes the listed hold
-# buffers, adds M9 straps where the static drop builds up above the signal layers, and
+# setup slack to smaller cells and higher thresholds, keeping start sizes near the paths
+# closest to the hold limit and where a smaller cell drives a slew near the limit, removes
+# the listed hold buffers, adds M9 straps where the static drop builds up above the signal layers, and
 # routes again only the nets whose pins changed. No register, clock gate or clock tree cell
 # changes, no connection other than a removed buffer's changes, and no cell moves.
 #
 # From the environment: RECOVERY_START_SPEF (correlated parasitics of the start),
 # RECOVERY_BUFFERS (hold buffers to remove), RECOVERY_STRAPS (pairs of net and the
-# left edge in um of an M9 strap to add), RECOVERY_SETUP_MARGIN (ps), RECOVERY_REPAIR_TCL.
+# left edge in um of an M9 strap to add), RECOVERY_SETUP_MARGIN (ps), RECOVERY_HOLD_GUARD
+# (ps), RECOVERY_GUARD_DISTANCE (um), RECOVERY_SLEW_GUARD (ps), RECOVERY_REPAIR_TCL.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_start.odb 5_5_start.sdc
@@ -234,10 +236,11 @@ recovery::report "after the power recovery, on the start's parasitics"
 # The repair's sizing changes cells' widths, its finish makes some cells wider again, and its
 # legalizer shifts neighbours to make room. Resized cells change their pins' shapes, and run
 # rec-007 had to route 8,990 nets again, ending with 226 router violations and 49 overlaps.
-# So the recovery keeps only the changes that keep each cell's footprint, the threshold
-# swaps: every start cell goes back to its place and orientation, every cell of another
-# width to its start master, and then each path that misses the margin gets its start
-# masters back, round by round.
+# Run rec-011 found the overlaps to come from mirrored cells, which shift on a master swap.
+# So every start cell goes back to its place and orientation, every cell made wider to its
+# start master, every start cell to its place again, and then each path that misses the
+# margin gets its start masters back, round by round. Smaller cells and threshold swaps
+# stay, but for the hold and slew guards below.
 proc recovery::restore_places {start_places} {
     variable block
     set moved 0
@@ -265,7 +268,7 @@ proc recovery::restore_widths {start_cells} {
             continue
         }
         set start_master [[ord::get_db] findMaster [dict get $start_cells $name]]
-        if {[[$inst getMaster] getWidth] != [$start_master getWidth]} {
+        if {[[$inst getMaster] getWidth] > [$start_master getWidth]} {
             $inst swapMaster $start_master
             incr restored
         }
@@ -305,15 +308,234 @@ proc recovery::restore_failing {start_cells margin} {
     }
 }
 
+# Guards for cells of another width (run rec-012). A smaller cell changes its pins' shapes,
+# so its nets are routed again, and the router redraws their neighbours too; in run rec-011
+# that moved clock wires beside the hold-critical paths from the partitions' outputs and
+# took 0.3 ps of hold, and one smaller driver left a slew over the limit.
+
+# The odb instance and terminal of a timer pin, by name
+proc recovery::db_iterm {pin} {
+    variable block
+    set name [get_full_name $pin]
+    set cut [string last / $name]
+    if {$cut < 0} {
+        return NULL
+    }
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    return [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+}
+
+# Every net of the clock paths into an instance: from each clock input back to the ports
+proc recovery::clock_nets {inst} {
+    set nets {}
+    set todo {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+            lappend todo $net
+        }
+    }
+    set seen {}
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+                continue
+            }
+            foreach input [[$iterm getInst] getITerms] {
+                set up [$input getNet]
+                if {$up ne "NULL" && [$up getSigType] eq "CLOCK" && [[$input getMTerm] getIoType] eq "INPUT"} {
+                    lappend todo $up
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# The box of a net's pins
+proc recovery::net_box {net} {
+    set box ""
+    foreach iterm [$net getITerms] {
+        set b [$iterm getBBox]
+        set r [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+        if {$box eq ""} {
+            set box $r
+        } else {
+            set box [list [expr {min([lindex $box 0], [lindex $r 0])}] [expr {min([lindex $box 1], [lindex $r 1])}] \
+                [expr {max([lindex $box 2], [lindex $r 2])}] [expr {max([lindex $box 3], [lindex $r 3])}]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set b [$bterm getBBox]
+        set r [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+        if {$box eq ""} {
+            set box $r
+        } else {
+            set box [list [expr {min([lindex $box 0], [lindex $r 0])}] [expr {min([lindex $box 1], [lindex $r 1])}] \
+                [expr {max([lindex $box 2], [lindex $r 2])}] [expr {max([lindex $box 3], [lindex $r 3])}]]
+        }
+    }
+    return $box
+}
+
+# Cells of another width than at the start go back to their start master where any of
+# their nets comes within the given distance of a net on a hold path with less slack than
+# the guard at either corner: its data nets and the clock nets into its start and end
+proc recovery::guard_hold {start_cells hold_guard distance} {
+    variable block
+    set guarded {}
+    set paths [find_timing_paths -path_delay min -slack_max $hold_guard -group_path_count 5000 -endpoint_path_count 1]
+    set insts {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set iterm [recovery::db_iterm [get_property $point pin]]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            dict set insts [[$iterm getInst] getName] [$iterm getInst]
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set guarded [$net getName] $net
+            }
+        }
+    }
+    dict for {name inst} $insts {
+        foreach net [recovery::clock_nets $inst] {
+            dict set guarded [$net getName] $net
+        }
+    }
+    # Guard boxes, binned on a 10 um grid
+    set bin 10000
+    set bins {}
+    dict for {name net} $guarded {
+        set box [recovery::net_box $net]
+        if {$box eq ""} {
+            continue
+        }
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {$x0 - $distance}]
+        set y0 [expr {$y0 - $distance}]
+        set x1 [expr {$x1 + $distance}]
+        set y1 [expr {$y1 + $distance}]
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                dict lappend bins "$bx,$by" [list $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_cells $name]} {
+            continue
+        }
+        set start_master [[ord::get_db] findMaster [dict get $start_cells $name]]
+        if {[[$inst getMaster] getWidth] == [$start_master getWidth]} {
+            continue
+        }
+        set near 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$near || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            lassign [recovery::net_box $net] x0 y0 x1 y1
+            for {set bx [expr {$x0 / $bin}]} {!$near && $bx <= $x1 / $bin} {incr bx} {
+                for {set by [expr {$y0 / $bin}]} {!$near && $by <= $y1 / $bin} {incr by} {
+                    if {![dict exists $bins "$bx,$by"]} {
+                        continue
+                    }
+                    foreach box [dict get $bins "$bx,$by"] {
+                        lassign $box gx0 gy0 gx1 gy1
+                        if {$x0 <= $gx1 && $x1 >= $gx0 && $y0 <= $gy1 && $y1 >= $gy0} {
+                            set near 1
+                            break
+                        }
+                    }
+                }
+            }
+        }
+        if {$near} {
+            $inst swapMaster $start_master
+            incr restored
+        }
+    }
+    puts "recovery: [llength $paths] hold ends under $hold_guard ps, [dict size $guarded] nets guarded, $restored cells of another width near them back to their start master"
+}
+
+# Cells of another width than at the start go back to their start master where a pin that
+# they drive has a slew over the guard (ps) at either corner, round by round
+proc recovery::guard_slew {start_cells slew_guard} {
+    variable block
+    for {set round 1} {$round <= 10} {incr round} {
+        set restored 0
+        set over 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $start_cells $name] || [[$inst getMaster] getName] eq [dict get $start_cells $name]} {
+                continue
+            }
+            set start_master [[ord::get_db] findMaster [dict get $start_cells $name]]
+            if {[[$inst getMaster] getWidth] == [$start_master getWidth]} {
+                continue
+            }
+            set worst 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+                    continue
+                }
+                foreach load [$net getITerms] {
+                    set pin [get_pins -quiet [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+                    if {$pin eq ""} {
+                        error "recovery: no timer pin for [[$load getInst] getName]/[[$load getMTerm] getName]"
+                    }
+                    set slew [get_property $pin slew_max]
+                    if {![string is double -strict $slew]} {
+                        error "recovery: no slew at [get_full_name $pin]: $slew"
+                    }
+                    set worst [expr {max($worst, $slew)}]
+                }
+            }
+            if {$worst > $slew_guard} {
+                incr over
+                $inst swapMaster $start_master
+                incr restored
+            }
+        }
+        puts "recovery: slew round $round, $over smaller cells drive a slew over $slew_guard ps, $restored back to their start master"
+        if {!$restored} {
+            return
+        }
+    }
+}
+
 # A master swap keeps a mirrored cell's origin, which is its right edge, so a cell of
-# another width comes back to its place once more after the swap
+# another width comes back to its place once more after each swap
 puts "recovery: [recovery::restore_places $start_places] start cells back in their places"
-puts "recovery: [recovery::restore_widths $start_cells] cells of another width back to their start master"
+puts "recovery: [recovery::restore_widths $start_cells] cells made wider back to their start master"
 puts "recovery: [recovery::restore_places $start_places] mirrored cells back in their places after the swap"
-recovery::report "after the power recovery with threshold swaps alone, on the start's parasitics"
+recovery::report "after the power recovery without the wider cells, on the start's parasitics"
 recovery::restore_failing $start_cells $::env(RECOVERY_SETUP_MARGIN)
 puts "recovery: [recovery::restore_places $start_places] mirrored cells back in their places after the swap"
 recovery::report "after the paths under the margin took their start masters back"
+recovery::guard_hold $start_cells $::env(RECOVERY_HOLD_GUARD) [expr {round($::env(RECOVERY_GUARD_DISTANCE) * $dbu)}]
+puts "recovery: [recovery::restore_places $start_places] mirrored cells back in their places after the swap"
+recovery::guard_slew $start_cells $::env(RECOVERY_SLEW_GUARD)
+puts "recovery: [recovery::restore_places $start_places] mirrored cells back in their places after the swap"
+recovery::restore_failing $start_cells $::env(RECOVERY_SETUP_MARGIN)
+puts "recovery: [recovery::restore_places $start_places] mirrored cells back in their places after the swap"
+recovery::report "after the hold and slew guards"
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
