@@ -1731,10 +1731,18 @@ database, on 4 threads, at which its layout repeats:
    it is, and every cell on a path with less than 11 ps of setup slack.
 #. Let the repair give the spare setup slack to power. Its sizing and its
    finish change cells' widths and shift neighbours, so every start cell
-   goes back to its place and orientation, every cell of another width back
-   to its start master, and each path under 11 ps gets its start masters
-   back, round by round. What stays are the threshold swaps and a few sizes
-   of the same width, which keep every cell's footprint and pins.
+   goes back to its place and orientation, every cell made wider back to its
+   start master, every start cell to its place again (a mirrored cell shifts
+   on a master swap), and each path under 11 ps gets its start masters back,
+   round by round. Smaller cells and threshold swaps stay, with two guards.
+   Near the hold paths with less than 10 ps of hold slack on the correlated
+   parasitics (within 2 um of their data nets and of the clock nets into
+   their start and end), a cell of another width takes its start master
+   back, since a smaller cell's nets are routed again and the router redraws
+   their neighbours too, which moved the clock wires of the partitions'
+   output paths in run rec-011 and cost them 1 ps of hold. A smaller cell
+   that drives a slew over 288 ps (nine tenths of the limit) takes its start
+   master back as well. The paths under 11 ps are then checked once more.
 #. Take out the listed hold buffers: each buffer's loads join the net that
    drives it.
 #. Add the VSS straps on M9 over the scoreboard row, with their M8 vias.
@@ -1751,13 +1759,18 @@ placement and clock tree, except the removed hold buffers. The resized cells
 keep their places, so they need no exception, and sign-off fails an
 exception that matches no change.
 
-The recovery's layout is run rec-010, and its whole sign-off run passes with
-every goal met: 148.09 mW against 148.54 mW (0.42 mW of the 0.45 mW from the
-1,730 hold buffers taken out), a drop of 1.38% on VDD and 1.35% on VSS
-(9.92 mV down to 9.42 mV at ``u_scoreboard1``'s file), setup +12.1 ps at SS
-and hold +8.8 ps at FF. The top's own cells fall from 61,961 to 60,231 and
-their area from 10,289 to 10,156 um2; 2,440 cells changed threshold flavour
-in place (2,319 from LVT to RVT), and no cell moved. The threshold swaps save
-2 uW of leakage at TT and little else, so the other groups' share that the
-derivation left open stays unclaimed. Run record ``rec-001.rst`` has the
-figures by group.
+The recovery's layout is run rec-012, and the release run of release 1.3
+signed it off whole with every goal met: 147.83 mW against 148.54 mW (0.42
+mW from the 1,730 hold buffers taken out, as derived, and 0.25 mW from the
+other repair buffers that the sizing made smaller), a drop of 1.38% on VDD
+and 1.35% on VSS (9.92 mV down to 9.42 mV at ``u_scoreboard1``'s file),
+setup +11.5 ps at SS and hold +8.670 ps at FF, 0.021 ps over its goal. The
+top's own cells fall from 61,961 to 60,231 and their area from 10,289 to
+10,105 um2; 5,397 cells changed size or threshold flavour in place (2,962
+of them smaller), LVT cells fell from 10,185 to 6,010, and no cell moved.
+Leakage fell from 23.3 to 19.1 uW at TT. Run rec-010, with the threshold
+swaps alone, also passed its whole sign-off (148.09 mW). The hold guard
+sent 2,403 cells of another width back to their start masters: it judges a
+net by its pins' box, and the clock trunks' boxes cover much of the die. A
+guard on the wires themselves was not tried. The record of runs rec-001 to
+rec-012 has the figures by group.

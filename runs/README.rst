@@ -13,13 +13,15 @@ the end of the ECO script, or sign-off's slack check where the row says so,
 and its area is the top's own cells after the change.
 
 The runs ``rec-*`` are the release 1.3 recovery on eco-011's routed database
-(record ``rec-001.rst`` for all of them; rec-011 ran in a scratch clone). Their setup and hold are the flow's
+(record ``rec-001.rst`` for all of them; rec-011 and rec-012 ran in a scratch clone, and
+rec-012's sign-off row is the release run of release 1.3). Their setup and hold are the flow's
 timer on the correlated parasitics of the start (``eco/extraction.tcl``) at
 the end of the recovery's sizing, or sign-off's slack check where the row says
 so.
 
 The release runs, ``make signoff RECORD=1`` on a clean checkout, have records
-of their own: ``release-1.0.rst``, ``release-1.1.rst`` and ``release-1.2.rst``.
+of their own: ``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst`` and
+``release-1.3.rst``.
 
 Setup is the worst functional slack at the slow corner (SS) and hold the worst
 functional slack at the fast corner (FF). They come from sign-off where the
@@ -93,4 +95,5 @@ rec-008  2026-12-21 routed         +10.8      0          +8.0       (ECO)       
 rec-009  2026-12-21 slack checks   +11.5      0          +5.7       (ECO)          0     (not read)
 rec-010  2026-12-21 sign-off       +12.1      0          +8.8       (ECO)          0     10,156
 rec-011  2026-12-21 slack checks   +13.2      0          +8.3       (ECO)          0     (not read)
+rec-012  2026-12-21 sign-off       +11.5      0          +8.7       (ECO)          0     10,105
 ======== ========== ============== ========== ========== ========== ============== ===== ==========

@@ -28,19 +28,19 @@ forktail_eco,synth_cells,45175
 forktail_eco,timed_endpoints,71384
 forktail_eco,wire_length_um,984728
 forktail_recovery,bench_bytes_per_cycle,128
-forktail_recovery,cell_area_um2,10156.2
+forktail_recovery,cell_area_um2,10104.6
 forktail_recovery,core_area_um2,53806.5
 forktail_recovery,die_area_um2,55104
 forktail_recovery,excepted_endpoints,164
 forktail_recovery,exceptions,13
-forktail_recovery,hold_slack_ns,0.008756
+forktail_recovery,hold_slack_ns,0.00867
 forktail_recovery,max_delays_ns,0.8
 forktail_recovery,period_ns,1
-forktail_recovery,power_mw,148.091
-forktail_recovery,setup_slack_ns,0.012111
+forktail_recovery,power_mw,147.826
+forktail_recovery,setup_slack_ns,0.011526
 forktail_recovery,synth_cells,45175
 forktail_recovery,timed_endpoints,71384
-forktail_recovery,wire_length_um,982813
+forktail_recovery,wire_length_um,982119
 read_channel,bench_bytes_per_cycle,128
 read_channel,cell_area_um2,3076.1
 read_channel,core_area_um2,4618.94

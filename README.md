@@ -19,6 +19,63 @@ under the consumer pins, the scoreboard files (sb) above channel 0, and the
 crossbar and grant arbiter between them. The routed partition alone (run
 ch-010) is in `doc/images/read_channel_routed.png`.*
 
+## Release 1.3
+
+Release 1.3 is commit b4db814, and it is **signed off** by its release run:
+`make signoff RECORD=1` on a clean checkout of that commit passed all 25
+steps in 2 h 12 min on 14 cores, beside other work (run record
+`runs/release-1.3.rst`). It rebuilt the partition, release 1.1's top,
+release 1.2's ECO and the release 1.3 recovery byte for byte as runs ch-011,
+top-022, eco-011 and rec-012, signed off the partition and the recovered top
+whole (SIGNOFF PASS, 27 and 30 passed, both recorded, every goal met), wrote
+and read back the recovered top's hand-off views, and passed the project's
+checks on it: scan shift through all 28 chains, targets, flat timing, Gray
+report, hold-buffer report, and the four-state and drift runs of the patched
+RTL. The release run leaves out the replaced tops' own sign-off and checks
+by default, which their own release runs cover; `make signoff REPLACED=1`
+puts them back.
+
+Release 1.3 recovers power and area on release 1.2's routed top, as a sizing
+ECO with the same function (see the specification, Power recovery). It times
+on an extraction that correlates with sign-off's, takes out the 1,730 hold
+buffers whose endpoints meet hold by 10 ps or more without any, gives spare
+setup slack to smaller cells and higher thresholds (5,397 cells resized in
+place, 2,962 of them smaller), keeps start sizes near the hold paths closest
+to their limit and where a smaller cell would drive a slew near its limit,
+and adds ten VSS straps on M9 over the scoreboard row, where the top's drop
+built up. No cell is added or moved, and only the nets whose pins changed
+were routed again. Its configuration is `signoff/forktail_recovery.toml`,
+with the same limits, goals derived before the first run, and a frozen
+table whose start is release 1.2's routed top.
+
+![Release 1.3 recovery](doc/images/forktail_recovery.png)
+
+*The recovered top (run rec-012, which the release run rebuilt byte for
+byte), drawn with VSS on M9 and without other wiring: the ten new VSS straps
+sit between the pairs over the scoreboard row (left), and the 5,397 resized
+cells are marked. `make recovery-image REC_RUN=rec-012` draws it.*
+
+| Figure | 1.2 (eco-011) | 1.3 (release run of b4db814, = rec-012) |
+|---|---|---|
+| Power, full-rate workload (goal 148.2 mW at most) | 148.54 mW | 147.83 mW |
+| Leakage of the top's own cells (TT) | 23.3 uW | 19.1 uW |
+| Hold buffers in the layout | 4,712 | 2,982 |
+| Placed cells of the top's own, cell area | 61,961, 10,289 um2 | 60,231, 10,105 um2 |
+| LVT cells | 10,185 | 6,010 |
+| Cells removed, resized, moved, added | | 1,730, 5,397, 0, 0 |
+| Setup at SS, func (sign-off; goal +10.672 ps) | +10.672 ps | +11.526 ps |
+| Hold at FF, both modes (sign-off; goal +8.649 ps) | +8.649 ps | +8.670 ps |
+| Static IR drop, VDD and VSS (goal 1.40% at most) | 1.38%, 1.42% | 1.38%, 1.35% |
+| Flat timing, func setup SS and hold FF | +3.1 ps, +11.2 ps | +1.7 ps, +9.4 ps |
+
+The power fell by 0.71 mW, 0.42 mW of it from the hold buffers and 0.25 mW
+from the smaller repair buffers; the register files (84 mW) and the
+partitions (29.7 mW) are untouched. Hold keeps 0.021 ps over its goal, which
+is release 1.2's exact figure. The worst rail is now VDD at
+`u_scoreboard2`'s file, which the recovery did not change. Run rec-010, the
+threshold swaps alone, passed the same release run on commit c386b7d
+(148.09 mW) before rec-012 was adopted.
+
 ## Release 1.2
 
 Release 1.2 is commit b63faa7, and it is **signed off** by its release run:
@@ -78,39 +135,6 @@ point at `u_scoreboard1`'s file, where the replaced read cones took the
 scoreboards' status, but their share of the rise was not measured. The flow's own flat timing at SS
 gives +3.1 ps, where release 1.1 gave +1.2 ps.
 
-## Release 1.3, in work
-
-Release 1.3 recovers power and area on release 1.2's routed top, as a sizing
-ECO with the same function (see the specification, Power recovery). It times
-on an extraction that correlates with sign-off's, takes out the 1,730 hold
-buffers whose endpoints meet hold by 10 ps or more without any, swaps 2,440
-cells' threshold flavour in place, and adds ten VSS straps on M9 over the
-scoreboard row, where the top's drop built up. No cell is added or moved.
-Its whole sign-off run on the layout of run rec-010 (`make recovery-final`,
-configuration `signoff/forktail_recovery.toml`) ends in **SIGNOFF PASS**
-with its goals met, and the project's checks and the hand-off read pass on
-it. Its release run, `make signoff RECORD=1` on a clean checkout, which now
-builds release 1.3 by default, has not been made, so **release 1.3 is not
-released**; release 1.2 above is the signed-off release.
-
-![Release 1.3 recovery](doc/images/forktail_recovery.png)
-
-*The recovered top (run rec-010), drawn with VSS on M9 and without other
-wiring: the ten new VSS straps sit between the pairs over the scoreboard row
-(left), and the 2,440 cells with a new threshold flavour are marked.
-`make recovery-image REC_RUN=rec-010` draws it.*
-
-| Figure | 1.2 (eco-011) | 1.3 (rec-010) |
-|---|---|---|
-| Power, full-rate workload | 148.54 mW | 148.09 mW |
-| Hold buffers in the layout | 4,712 | 2,982 |
-| Placed cells of the top's own, cell area | 61,961, 10,289 um2 | 60,231, 10,156 um2 |
-| LVT cells | 10,185 | 7,977 |
-| Setup at SS, func (sign-off) | +10.7 ps | +12.1 ps |
-| Hold at FF, both modes (sign-off) | +8.6 ps | +8.8 ps |
-| Static IR drop, VDD and VSS | 1.38%, 1.42% | 1.38%, 1.35% |
-| Flat timing, func setup SS and hold FF | +3.1 ps, +11.2 ps | +2.7 ps, +9.3 ps |
-
 ## Both levels
 
 The RTL is frozen (see the specification, RTL freeze), with the outlines that
@@ -128,9 +152,9 @@ hierarchy, scan shift, Gray pointers, the targets, the hand-off read and the
 hold-buffer report) pass on the same layouts.
 
 Still open, and listed below the table: design review DR-30, whose directed
-run fails by design and stays in `signoff/pending`; the top's static drop,
-which passes but leaves 0.08% of its share free where 0.1% is wanted
-(release 1.3, in work, leaves 0.12%); and
+run fails by design and stays in `signoff/pending`; the top's static drop in
+releases 1.1 and 1.2, which passes but leaves 0.08% of its share free where
+0.1% is wanted (release 1.3 leaves 0.12%); and
 three mutants that survive without a test, each argued in the design review
 (DR-45, DR-48 and DR-52).
 
@@ -181,7 +205,7 @@ test since the release.
 |---|---|---|---|
 | Throughput, `test=workload` | 128 bytes per cycle | 128.0 | bench, whole sign-off of top-022 |
 | Top outline | at most 55,104.1 um2 | 448 x 123 um bounding box, 55,104 um2 | top-022, sign-off's goals |
-| Top power, full-rate workload | none | 148.1 mW, with 7.4 mW for each partition | top-022, sign-off |
+| Top power, full-rate workload | none | 147.8 mW in release 1.3 (148.1 mW in 1.1), with 7.4 mW for each partition | release run of b4db814 (rec-012) and top-022, sign-off |
 | Data latency, read to queue write | at most 7 cycles | 4 cycles in every case, 63,018 to 64,946 sectors a run | drift run, seeds 1 to 3, on the RTL (211fef4) and on the routed partition netlist in all four channels (2005e19) |
 | Kill latency, read to poison bit | at most 9 cycles | 7 cycles at worst | drift run, seeds 1 to 3, RTL and routed partition netlist |
 | Partition setup, SS, functional | 0 ps or better | +27.9 ps | ch-011, recorded again at 5b94ae4 |
@@ -192,21 +216,22 @@ test since the release.
 | PHY clock insertion and skew from the top's pins | 350 ps, 80 ps | 294 ps and 45 ps at worst (SS), 163 ps and 23 ps (FF) | top-022, `make checks-flat-timing` |
 | Partition static IR drop | 0.5% of the 2% | 0.24% | ch-011 |
 | Gray pointer buses (24), each bit and bit-to-bit skew | under 800 ps, within 100 ps | 236.2 ps and 36.3 ps at worst (SS), flat top | top-022, `make checks-gray`, Gray pointer report |
-| Top setup, SS | 0 ps or better | +15.5 ps between registers, and the scan outputs +13.2 ps within their 800 ps bound | top-022, sign-off |
-| Top hold, SS and FF, both modes | 0 ps or better | +9.2 ps at worst (FF) | top-022, sign-off |
+| Top setup, SS | 0 ps or better | +11.5 ps at worst in release 1.3; in 1.1 +15.5 ps between registers, and the scan outputs +13.2 ps within their 800 ps bound | release run of b4db814 (rec-012), top-022, sign-off |
+| Top hold, SS and FF, both modes | 0 ps or better | +8.7 ps at worst (FF) in release 1.3, +9.2 ps in 1.1 | release run of b4db814 (rec-012), top-022, sign-off |
 | Core clock insertion and skew through the hierarchy | 600 ps, 100 ps | 455 ps and 53 ps (SS) | top-022, final report |
 | Register-file clock lead | 50 to 60 ps (FF), at most 90 ps (SS) | 54 ps, 74 ps | top-022, final report |
-| Top static IR drop | 1.5% of the 2%, with 0.1% kept free | **1.42%** (9.9 mV) on `VSS` | top-022, sign-off |
+| Top static IR drop | 1.5% of the 2%, with 0.1% kept free | 1.38% (9.6 mV) on `VDD` in release 1.3; **1.42%** (9.9 mV) on `VSS` in 1.1 and 1.2 | release run of b4db814 (rec-012), top-022, sign-off |
 | Top routing layers, channels between partitions | M7, at most 12 um | M7, 9.50 um | top-022, `make checks-targets` |
 | SLVT share | at most 25% of cells | 0% at both levels | ch-011, top-022 |
-| Flat timing across the hierarchy | 0 ps or better, and hold +3 ps or better, both modes and corners | pass; setup +1.2 ps at SS, hold +11.5 ps (func) and +13.0 ps (shift, SI pins) at FF | top-022, `make checks-flat-timing` |
+| Flat timing across the hierarchy | 0 ps or better, and hold +3 ps or better, both modes and corners | pass; release 1.3: setup +1.7 ps at SS, hold +9.4 ps (func) and +11.8 ps (shift) at FF; 1.1: setup +1.2 ps, hold +11.5 ps and +13.0 ps (shift, SI pins) | release run of b4db814, top-022, `make checks-flat-timing` |
 | Scan shift through every chain | every chain shifts its pattern | pass: 5,284 flops on 6 chains, and 36,771 on the top's 28 | ch-011, top-022 |
 | Partition cells | 22,000 planned | 11,155 after synthesis | `runs/synthesis.rst` |
-| Top cells of its own | 18,000 planned | 44,998 after synthesis, 61,348 placed with 4,712 hold buffers | top-022 |
+| Top cells of its own | 18,000 planned | 44,998 after synthesis, 61,348 placed with 4,712 hold buffers (1.1); 60,231 placed with 2,982 hold buffers (1.3) | top-022, release run of b4db814 |
 
-Figures in bold miss their target. The top's drop passes sign-off's 1.5%,
-but the 0.1% of the share that should stay free for later changes is not
-left: two other grids over the scoreboard files were tried (`runs/top-023.rst`).
+Figures in bold miss their target. In releases 1.1 and 1.2 the top's drop
+passes sign-off's 1.5%, but the 0.1% of the share that should stay free for
+later changes is not left: two other grids over the scoreboard files were
+tried (`runs/top-023.rst`). Release 1.3's M9 straps leave 0.12% free.
 The register files have a typical-only
 Liberty view, so their timing is an estimate at every corner. DR-30 of the
 design review stays open as a listed miss: without the scheduler contract's
