@@ -221,9 +221,8 @@ To bring a copy up:
 2. Assert ``core_rst_n`` and the twelve PHY resets, and set ``test_mode`` to
    0 while they are asserted.
 3. Release the PHY resets, no later than ``core_rst_n``.
-4. Release ``core_rst_n``. Each ``sched_req_ready[c]`` rises 286 core cycles
-   later (one cycle more or less with the synchronizer's sampling), provided
-   no word arrives on channel c meanwhile.
+4. Release ``core_rst_n``. Each ``sched_req_ready[c]`` rises when the flush
+   after the reset ends (*Forktail-EDC interface*, Reset).
 
 A request offered before ready rises waits and is then accepted as usual. The
 scheduler and the consumers must be reset with the core, because nothing is
@@ -358,8 +357,9 @@ The block is correct only while its neighbours keep to the contracts in
        contract)
      - a sector that completes while the channel has no read outstanding
        sets ``ERROR[4+c]`` and flushes the channel. At any other time it is
-       taken for the oldest read's sector, and only the CRC check finds the
-       mismatch.
+       taken for the oldest read's sector, and each later read gets the
+       sector of the read before it, with a matching CRC, until a sector
+       completes while the channel has no read outstanding.
    * - The scheduler issues a device read only after its request is accepted
        (Scheduler contract)
      - as for a stray sector above

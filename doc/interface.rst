@@ -472,9 +472,9 @@ and ignore writes, and indices not listed read 0 and ignore writes.
      - read only
    * - 0x08 + c
      - ``CH_STATUS``
-     - [2:0] overflow of the ``dqa``, ``dqb`` and ``edc`` buffers. [3]
-       missing CRC. [4] lost alignment. [7:5] the ``dqa``, ``dqb`` and
-       ``edc`` writers in reset.
+     - [0], [1] and [2] overflow of the ``dqa``, ``dqb`` and ``edc``
+       buffers. [3] missing CRC. [4] lost alignment. [5], [6] and [7] the
+       ``dqa``, ``dqb`` and ``edc`` writers in reset.
      - 0
      - read, and any write clears bits [4:0] and the three counters of channel c
    * - 0x0C + c
@@ -592,8 +592,12 @@ For each channel the PHY must keep to these rules.
 * Each reset pulse lasts at least three cycles of its own clock with the clock
   running.
 
-The dq clocks run at 1.0 GHz and the EDC clock at 500 MHz, each at any phase,
-which may drift slowly.
+The dq clocks run at 1.0 GHz and the EDC clock at 500 MHz, each within
+500 ppm of that frequency and at any phase, and each phase may walk by up to
+500 ppm more. The design is verified at these figures over 40,000 cycles (the
+drift run, *Forktail-EDC specification*, Pipeline and latency), and in the
+testbench's shorter random runs at up to 3,000 ppm off frequency or with walks
+of up to 4,000 ppm.
 
 
 Scheduler contract
@@ -681,7 +685,8 @@ A release makes room for a reservation from the next cycle on. A queue takes
 one reservation an edge. Each queue rotates its priority over the four lanes,
 starting at lane 0 after a core reset. After a lane wins, priority starts at
 the next lane. The others wait in their skids and compete again at the next
-edge.
+edge. A channel's scoreboard holds 128 reads, from the edge at which each
+leaves its skid until its verdict retires it.
 
 For example, if lanes 0, 2 and 3 have a read for queue 1 at their heads and
 priority starts at lane 2, the three reserve at consecutive edges in the order
@@ -816,11 +821,10 @@ No port accepts a transfer while the logic behind it is in reset.
        from the first edge that samples it low. Transfers at the four edges
        before are discarded, and nothing is owed for any request accepted
        before the reset.
-     - The flush after the reset ends. ``sched_req_ready[c]`` rises 286 core
-       cycles after the pin rises (one cycle more or less with the
-       synchronizer's sampling), if channel c's PHY resets end no later than
-       the core reset and no word arrives on its lanes meanwhile. Each word
-       restarts the quiet count.
+     - The flush after the reset ends. ``sched_req_ready[c]`` is first
+       sampled 1 at an edge 285 to 287 core cycles after the pin rises, if
+       channel c's PHY resets end no later than the core reset and no word
+       arrives on its lanes meanwhile. Each word restarts the quiet count.
    * - ``ch{c}_dqa_rst_n``, ``ch{c}_dqb_rst_n``, ``ch{c}_edc_rst_n``
      - Words of that domain are dropped while it is in reset.
        ``sched_req_ready[c]`` is 0 no later than 10 core cycles after a
@@ -829,7 +833,14 @@ No port accepts a transfer while the logic behind it is in reset.
        channels and lanes are not affected.
      - All three domains of channel c are out of reset, the channel has been
        quiet for ``FLUSH_QUIET`` + 16 core cycles, and the top has finished
-       its walk.
+       its walk. ``sched_req_ready[c]`` is then first sampled 1
+       ``FLUSH_QUIET`` + 22 to 25 core cycles after the later of the last
+       reset pin's rise and the channel's last word at the pins. The walk
+       hands each read of the channel that was not granted to the response
+       port through the channel's 8-entry reissue list, one a cycle at most,
+       and waits while that list is full. With more such reads than the
+       quiet time has cycles, or with ``sched_rsp_ready`` held at 0, ready
+       therefore rises later, once the walk has handed over its last read.
 
 Reads of channel c accepted before its ready falls end in (a), (b) or (c) as
 for any flush. A packet offered in the first cycle after a reset ends waits
