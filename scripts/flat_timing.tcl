@@ -1038,6 +1038,26 @@ if {[llength $all_values]} {
         $clock [llength $all_values] $low $mean $high [expr {$high - $low}]]
 }
 
+# Check the core clock's insertion and skew at the registers of every level against their targets.
+# The register files are left out, because their clock leads the registers' on purpose.
+if {$mode eq "func"} {
+    set core_insertion_target [setting CORE_INSERTION_TARGET]
+    set core_skew_target [setting CORE_SKEW_TARGET]
+    if {![string is double -strict $core_insertion_target] || ![string is double -strict $core_skew_target]} {
+        problem "CORE_INSERTION_TARGET '$core_insertion_target' and CORE_SKEW_TARGET '$core_skew_target' must both be numbers of ps"
+    } elseif {![llength $all_values]} {
+        problem "no register of $clock to hold against its insertion and skew targets"
+    } else {
+        set core_check [format "clock %s through the hierarchy: insertion %.1f ps and skew %.1f ps, against %s ps and %s ps" \
+            $clock $high [expr {$high - $low}] $core_insertion_target $core_skew_target]
+        if {$high <= $core_insertion_target && $high - $low <= $core_skew_target} {
+            puts "flat_timing: $core_check, met"
+        } else {
+            problem $core_check
+        }
+    }
+}
+
 # Report the register files' clock offset beside the registers
 if {[llength $file_values] && [llength $all_values]} {
     lassign [spread $file_values] file_low file_mean file_high
