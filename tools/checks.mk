@@ -126,6 +126,8 @@ checks-scan-top: $(SCAN_TOP)/forktail_$(SCAN_TOP_STAGE).v $(SCAN_TOP_PARTITION)
 # simulation of the same chains, which checks-scan-top makes of the same layout
 # beforehand. Functional mode writes each PHY clock's insertion and skew from
 # its top port to phy_clocks.txt and fails a clock above either target (ps).
+# It also fails the core clock above its insertion or skew target (ps), taken
+# at the registers of the top and all four partitions.
 FLAT_TOP_RESULTS ?= $(CURDIR)/build/top/orfs/results/$(PLATFORM)/forktail/base
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
@@ -133,6 +135,8 @@ FLAT_SCAN_EVIDENCE ?= $(if $(filter $(FLAT_TOP_RESULTS),$(SCAN_TOP_RESULTS)),$(S
 FLAT_THREADS ?= 4
 FLAT_PHY_INSERTION ?= 350
 FLAT_PHY_SKEW ?= 80
+FLAT_CORE_INSERTION ?= 600
+FLAT_CORE_SKEW ?= 100
 FLAT := $(CHECKS)/flat
 
 .PHONY: checks-flat-timing
@@ -151,6 +155,7 @@ flat_session = echo "checks-flat-timing: $(1) mode, $(2) corner"; \
 	PARTITION_SPEF=$(CHANNEL_RESULTS)/6_final.spef PREFIXES="u_channel0 u_channel1 u_channel2 u_channel3" \
 	REPORT=$(FLAT)/flat_timing.txt HOLD_REPORT=$(FLAT)/shift_hold.txt SCAN_EVIDENCE=$(FLAT_SCAN_EVIDENCE) \
 	PHY_REPORT=$(FLAT)/phy_clocks.txt PHY_INSERTION_TARGET=$(FLAT_PHY_INSERTION) PHY_SKEW_TARGET=$(FLAT_PHY_SKEW) \
+	CORE_INSERTION_TARGET=$(FLAT_CORE_INSERTION) CORE_SKEW_TARGET=$(FLAT_CORE_SKEW) \
 	$(PNR) -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1 || status=1; \
 	grep -E "^flat_timing: (parasitics|exceptions|port reference|unconstrained|setup|hold|clock|scan chains|evidence|shift hold|set aside|[0-9]+ problems)|^(PASS|FAIL) " $(FLAT)/$(1)_$(2).log | \
 		grep -v " worst .* ps$$"; \
