@@ -92,6 +92,8 @@ def main():
     parser.add_argument("--start-netlist", required=True,
                         help="the frozen synthesis netlist")
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--prefix", default="eco",
+                        help="prefix of the new cells and nets, clear of an earlier change's")
     arguments = parser.parse_args()
 
     # Read the patched netlist and its cells
@@ -152,12 +154,12 @@ def main():
     print(f"cones: {len(cone)} gates in the cones, {len(boundaries)} boundary nets")
 
     # Name the new cells and nets
-    cell_names = {inst: f"eco_{index}" for index, inst in enumerate(sorted(cone))}
+    cell_names = {inst: f"{arguments.prefix}_{index}" for index, inst in enumerate(sorted(cone))}
     net_names = {}
     for inst in sorted(cone):
         for pin, net in sorted(instances[inst][1].items()):
             if net not in boundaries and net not in net_names:
-                net_names[net] = f"eco_net_{len(net_names)}"
+                net_names[net] = f"{arguments.prefix}_net_{len(net_names)}"
 
     def reference(net):
         if net in boundaries:

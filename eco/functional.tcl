@@ -1,4 +1,4 @@
-# Top functional ECO on the routed database
+# Functional ECO on a routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_start.odb 5_5_start.sdc
@@ -10,11 +10,13 @@ set dbu [$block getDbUnitsPerMicron]
 source $::env(ECO_REPAIR_TCL)
 
 set ::clock_tree_built 1
-read_sdc $::env(FORKTAIL_CONSTRAINTS)
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# New cells and nets take the prefix that ECO_PREFIX names, so that they keep clear of an earlier ECO's
 namespace eval eco {
+    variable prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
     variable block [ord::get_db_block]
     variable db [ord::get_db]
     variable added {}
@@ -116,6 +118,7 @@ proc eco::tapped {net} {
 # Give the new loads of a start net a buffer of their own, so that the start net keeps its load
 # and slew. Without it, the new read-data cones took a skid's read index past the slew limit.
 proc eco::isolated {net} {
+    variable prefix
     variable block
     variable added
     variable start_nets
@@ -126,9 +129,9 @@ proc eco::isolated {net} {
     }
     if {![dict exists $isolation [$net getName]]} {
         set index [dict size $isolation]
-        set buffer [odb::dbInst_create $block [master BUFx2_ASAP7_75t_R] "eco_tap_$index"]
+        set buffer [odb::dbInst_create $block [master BUFx2_ASAP7_75t_R] "${prefix}_tap_$index"]
         [$buffer findITerm A] connect $net
-        set output [odb::dbNet_create $block "eco_tap_net_$index"]
+        set output [odb::dbNet_create $block "${prefix}_tap_net_$index"]
         [$buffer findITerm Y] connect $output
         lappend added $buffer
         dict set isolation [$net getName] $output
@@ -156,6 +159,7 @@ proc eco::tap_place {net} {
 }
 
 proc eco::pin_net {inst_name pin} {
+    variable prefix
     variable block
     set iterm [[find_inst $inst_name] findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -163,7 +167,7 @@ proc eco::pin_net {inst_name pin} {
     }
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "eco_net_[$iterm getInst]_$pin"]
+        set net [odb::dbNet_create $block "${prefix}_net_[$iterm getInst]_$pin"]
         $iterm connect $net
     }
     return [isolated [tapped $net]]
@@ -204,6 +208,7 @@ proc eco::database_name {name} {
 
 # Add a new register as the scan twin of its synthesized flop, with its output net
 proc eco::add_register {name cell} {
+    variable prefix
     variable block
     variable added
     variable registers
@@ -211,7 +216,7 @@ proc eco::add_register {name cell} {
         error "eco: no scan twin for $cell of $name"
     }
     set inst [odb::dbInst_create $block [master $twin] [database_name $name]]
-    [$inst findITerm QN] connect [new_net "eco_net_q[llength $registers]"]
+    [$inst findITerm QN] connect [new_net "${prefix}_net_q[llength $registers]"]
     lappend added $inst
     lappend registers $inst
 }
@@ -351,7 +356,9 @@ foreach inst $eco::added {
 }
 
 # Place each new cell at the mean of the pins that it joins, taking only the driver of a start
-# net, over some rounds so that cells of the new cones pull each other in
+# net, over some rounds so that cells of the new cones pull each other in. They start at the
+# centre of the unit that ECO_UNIT names.
+set unit [expr {[info exists ::env(ECO_UNIT)] ? $::env(ECO_UNIT) : "u_config"}]
 set new_cells {}
 foreach inst $eco::added {
     dict set new_cells [$inst getName] 1
@@ -360,7 +367,7 @@ set unit_x 0
 set unit_y 0
 set unit_count 0
 foreach inst [$block getInsts] {
-    if {[string match u_config.* [$inst getName]] && ![dict exists $new_cells [$inst getName]]} {
+    if {[string match $unit.* [$inst getName]] && ![dict exists $new_cells [$inst getName]]} {
         lassign [eco::centre $inst] x y
         incr unit_x $x
         incr unit_y $y
@@ -559,14 +566,15 @@ proc eco::release_start {statuses} {
 # Name the repair's cells as the change's own. Hold buffers keep the repair's names, by which
 # the hold-buffer report finds them.
 proc eco::name_repairs {start_cells} {
+    variable prefix
     variable block
     variable added
     set count 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $start_cells $name] && ![string match eco_* $name] && ![string match FILLER* $name]
+        if {![dict exists $start_cells $name] && ![string match ${prefix}_* $name] && ![string match FILLER* $name]
             && ![string match u_config.unrecovered* $name] && ![regexp {^hold[0-9]+$} $name]} {
-            set new_name "eco_repair_[llength $added]"
+            set new_name "${prefix}_repair_[llength $added]"
             $inst rename $new_name
             lappend added $inst
             incr count
