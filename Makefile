@@ -8,6 +8,7 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/eco_checks.mk
 include tools/recovery.mk
+include tools/fix.mk
 
 .DEFAULT_GOAL := place
 
