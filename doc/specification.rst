@@ -689,8 +689,7 @@ still answered.
 ``CONTROL.check_enable`` at 0 suppresses only kills for a CRC mismatch. The
 channel still reads and pairs the CRCs and counts mismatches, and deadline
 kills and flush kills stay kills. If a flush kill became a pass, data that the
-channel read while its pointers were jumping would reach the consumer
-unpoisoned.
+channel read during the flush would reach the consumer unpoisoned.
 
 
 Flush
@@ -734,8 +733,10 @@ the flush belong to the channel, and reads not yet granted belong to the top.
      - Action during the flush
    * - Channel
      - Raises ``flush_active`` (registered) and sends no credit. Each reader
-       sets its read pointer to the synchronized write pointer in each cycle
-       and counts the words that it skips. The EDC half selector and the
+       steps its read pointer one code a cycle until it reaches the
+       synchronized write pointer, so that the read pointer bus that the
+       writer synchronizes changes one bit at an edge, and the channel counts
+       the words that it skips. The EDC half selector and the
        complete-sector count clear, and no CRC is taken. Each grant received
        is answered with a sector write (any data) and a kill verdict, which
        enters the verdict register at R+3 at the earliest. Sectors read
@@ -799,11 +800,13 @@ device and the PHY are not reset and can still return reads that the scheduler
 issued under a larger setting, up to 255 cycles after their acceptance. A flush
 that starts at the end of a core reset keeps this limit until it ends.
 
-Note that the read pointer can move by more than one code in a cycle during a
-flush, so a writer can sample a value that the pointer did not hold. All words
-are dropped during the flush, so the only effect is a spurious overflow flag,
-which restarts the quiet count. The pointers stop moving many cycles before the
-flush ends, so the writer's copy is exact again by then.
+A reader passes over at most a buffer's 12 words at one a cycle, so it
+reaches the write pointer within 12 cycles of the last arrival, long before
+the quiet count (at least 64 + 16) can end the flush. A word counts as
+arrived when the synchronized write pointer moves, not while the reader is
+still passing over it, so the flush ends ``FLUSH_QUIET`` + 16 cycles after its
+last cause or word. A buffer that stays full while its reader catches up
+overflows for real, and the overflow flag then restarts the quiet count.
 
 
 Resets
@@ -823,13 +826,15 @@ Core reset
 synchronizer. It then passes one register stage per destination (the
 ``core_reset`` input of each channel and the top's own logic) and one more
 stage inside each channel and inside the top. All core registers therefore
-enter and leave reset at the same edge. If E is the first ``core_clk`` edge
-at which the synchronizer samples the pin low, the core registers clear at
-E+4, and ``sched_req_ready``, ``sched_rsp_valid`` and ``cons_valid`` are 0
-from that edge. *Forktail-EDC interface*, Reset, gives the resulting bound in
-cycles after the pin falls.
+leave reset at the same edge. If E is the first ``core_clk`` edge at which
+the synchronizer samples the pin low, the core registers clear at E+4. The
+registers that offer a transfer at the ports (``sched_req_ready``,
+``sched_rsp_valid`` and ``cons_valid``) also take the stage before the top's
+reset register, so they clear at E+3 and read 0 when sampled at E+4, and E+3
+is the last edge at which a transfer can take place. *Forktail-EDC
+interface*, Reset, gives the resulting bound in cycles after the pin falls.
 
-Transfers in the cycles before E+4 are discarded with the rest of the state.
+Transfers at the edges E to E+3 are discarded with the rest of the state.
 All outstanding requests are dropped without a response or a pop, and the
 scheduler and the consumers are reset with the core. The reset clears the
 position bits, pointers, counts and valid flags. It leaves tags, sector data

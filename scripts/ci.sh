@@ -62,6 +62,16 @@ step eco_sources make eco-sources
 start_step bench_eco signoff run signoff/forktail_eco.toml --only lock,design,bench --out build/ci/signoff_bench_eco
 eco_pid=$!
 
+# The release 1.4 fix's patched bench on its patched RTL at both levels, and the same bench with
+# its internal probes, which watch every Gray pointer step
+step fix_sources make fix-sources
+start_step bench_fix signoff run signoff/forktail_fix.toml --only lock,design,bench --out build/ci/signoff_bench_fix
+fix_pid=$!
+start_step bench_fix_channel signoff run signoff/read_channel_fix.toml --only lock,design,bench \
+    --out build/ci/signoff_bench_fix_channel
+fix_channel_pid=$!
+step probe_bench make fix-probe-bench
+
 # The partition through global placement, its floorplan check and equivalence
 step place_channel make channel-place
 step check_channel make channel-check
@@ -81,6 +91,8 @@ step release_plan make -n signoff
 wait_step function_channel $channel_pid $begin
 wait_step function_top $top_pid $begin
 wait_step bench_eco $eco_pid $begin
+wait_step bench_fix $fix_pid $begin
+wait_step bench_fix_channel $fix_channel_pid $begin
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

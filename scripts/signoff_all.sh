@@ -10,11 +10,11 @@
 # when several are ready, so the longest chain comes first.
 #
 # RECORD=1 writes each level's figures to runs/signoff.csv when its whole run passes.
-# REPLACED=1 also runs the whole sign-off and the checks of the tops that a later
-# release replaces: release 1.1's top, which the release 1.2 ECO replaces, and
-# release 1.2's, which the release 1.3 recovery replaces. By default each is rebuilt
-# only as the next change's start and compared with its recorded layout
-# (eco/layouts.txt).
+# REPLACED=1 also runs the whole sign-off and the checks of the levels that a later
+# release replaces: release 1.1's top, which the release 1.2 ECO replaces, release
+# 1.2's, which the release 1.3 recovery replaces, and release 1.3's top and partition,
+# which the release 1.4 fix replaces. By default each is rebuilt only as the next
+# change's start and compared with its recorded layout (eco/layouts.txt).
 
 set -u
 cd "$(dirname "$0")/.."
@@ -37,6 +37,8 @@ top_results=build/top/orfs/results/asap7/forktail/base
 eco_results=build/eco/orfs/results/asap7/forktail/eco
 recovery_results=build/recovery/orfs/results/asap7/forktail/recovery
 channel_results=build/channel/orfs/results/asap7/read_channel/base
+fix_channel_results=build/fix/channel/orfs/results/asap7/read_channel/fix
+fix_top_results=build/fix/top/orfs/results/asap7/forktail/fix
 
 names=()
 left_out=()
@@ -68,9 +70,8 @@ step() {
     done
 }
 
-# Partition to GDS and its hand-off views, its layout against run ch-011's, and its
-# whole sign-off. Each level's run keeps the default folder, build/signoff/NAME,
-# where a top's check of its levels finds the partition's run.
+# Partition to GDS and its hand-off views, and its layout against run ch-011's. Each
+# level's whole run keeps the default folder, build/signoff/NAME.
 threads=$build_threads mem=6 step channel make channel-final THREADS=$build_threads
 needs=channel threads=4 mem=4 step handoff_channel make handoff-channel THREADS=$build_threads
 needs=channel expect="PASS layout_match:" mem=1 step layout_channel \
@@ -105,33 +106,68 @@ needs=recovery mem=1 step recovery_frozen "make recovery-frozen REC_FROZEN=build
     cmp build/recovery/frozen/forktail_recovery.frozen.toml signoff/forktail_recovery.frozen.toml && \
     echo 'recovery_frozen: the rebuilt frozen table equals signoff/forktail_recovery.frozen.toml'"
 
-# Whole sign-off runs: the partition beside the top's build, then the recovered top,
-# which reads the partition's run
-needs=channel threads=6 mem=10 expect="SIGNOFF PASS" step signoff_channel \
+# Release 1.4: the fix on the routed partition and on the recovered top, their layouts against
+# runs fix-001 and fix-003 and their frozen tables against the committed ones
+mem=1 step fix_sources make fix-sources
+needs=channel,fix_sources threads=4 mem=4 step fix_channel make fix-channel-views
+needs=fix_channel expect="PASS layout_match:" mem=1 step fix_channel_layout \
+    python3 scripts/layout_match.py check --name read_channel_fix --table eco/layouts.txt \
+    --def $fix_channel_results/6_final.def --netlist $fix_channel_results/6_final.v
+needs=fix_channel,recovery threads=4 mem=8 step fix_top make fix-top
+needs=fix_top expect="PASS layout_match:" mem=1 step fix_top_layout \
+    python3 scripts/layout_match.py check --name forktail_fix --table eco/layouts.txt \
+    --def $fix_top_results/6_final.def --netlist $fix_top_results/6_final.v
+needs=fix_top mem=1 step fix_frozen "make fix-frozen FIX_CHANNEL_FROZEN=build/fix/frozen/read_channel_fix.frozen.toml \
+    FIX_TOP_FROZEN=build/fix/frozen/forktail_fix.frozen.toml && \
+    cmp build/fix/frozen/read_channel_fix.frozen.toml signoff/read_channel_fix.frozen.toml && \
+    cmp build/fix/frozen/forktail_fix.frozen.toml signoff/forktail_fix.frozen.toml && \
+    echo 'fix_frozen: the rebuilt frozen tables equal the committed ones'"
+
+# Whole sign-off runs of both changed levels: the partition first, since the top's check of
+# its levels reads the partition's run
+needs=fix_channel threads=6 mem=10 expect="SIGNOFF PASS" step signoff_fix_channel \
+    signoff run signoff/read_channel_fix.toml -j 6 ${record:+--record}
+needs=fix_top,signoff_fix_channel threads=8 mem=22 expect="SIGNOFF PASS" step signoff_fix \
+    signoff run signoff/forktail_fix.toml -j 8 ${record:+--record}
+
+# Hand-off views of both changed levels, read back in the timer
+needs=fix_top threads=4 mem=10 expect="PASS handoff_read" step handoff_fix make fix-handoff HANDOFF_THREADS=4
+
+# Project checks of both changed levels and of the patched sources, each writing under
+# build/checks_fix. Checks that write the same folder as a partition check come after it.
+needs=fix_channel threads=2 mem=4 step fix_checks_gray_channel make fix-checks-gray-channel
+needs=fix_channel threads=1 mem=2 step fix_checks_scan make fix-checks-scan
+needs=fix_channel threads=1 mem=2 step fix_checks_targets_channel make fix-checks-targets-channel
+needs=fix_top,fix_checks_scan threads=4 mem=6 step fix_checks_scan_top make fix-checks-scan-top SCAN_TOP_THREADS=4
+needs=fix_checks_scan_top threads=4 mem=10 step fix_checks_flat_timing make fix-checks-flat-timing FLAT_THREADS=4
+needs=fix_top,fix_checks_gray_channel threads=2 mem=6 step fix_checks_gray_top make fix-checks-gray-top
+needs=fix_top,fix_checks_targets_channel threads=1 mem=3 step fix_checks_targets_top make fix-checks-targets-top
+needs=fix_top threads=8 mem=12 expect="PASS hold_classes" step fix_checks_hold_classes \
+    make fix-checks-hold-classes HOLD_THREADS=2
+needs=fix_sources threads=2 mem=3 step fix_checks_four_state make fix-checks-four-state
+needs=fix_sources threads=1 mem=3 expect="DRIFT PASS" step fix_drift make fix-drift
+needs=fix_sources threads=1 mem=2 expect="PASS probe_bench" step fix_probe_bench make fix-probe-bench
+
+# Release 1.3's top and the unchanged partition, replaced by the fix: their whole sign-off,
+# hand-off and checks, only with REPLACED=1. Release 1.3's own release run is recorded.
+replaced_step=1 needs=channel threads=6 mem=10 expect="SIGNOFF PASS" step signoff_channel \
     signoff run signoff/read_channel.toml -j 6 ${record:+--record}
-needs=recovery,signoff_channel threads=8 mem=22 expect="SIGNOFF PASS" step signoff_recovery \
+replaced_step=1 needs=recovery,signoff_channel threads=8 mem=22 expect="SIGNOFF PASS" step signoff_recovery \
     signoff run signoff/forktail_recovery.toml -j 8 ${record:+--record}
-
-# Hand-off views of the recovered top beside the partition's, read back in the timer
-needs=recovery,handoff_channel threads=4 mem=10 expect="PASS handoff_read" step handoff_recovery \
+replaced_step=1 needs=recovery,handoff_channel threads=4 mem=10 expect="PASS handoff_read" step handoff_recovery \
     make recovery-handoff HANDOFF_THREADS=4
-
-# Project checks of the partition
-needs=channel threads=2 mem=4 step checks_gray_channel make checks-gray
-needs=channel threads=1 mem=2 step checks_scan make checks-scan
-needs=handoff_channel threads=1 mem=2 step checks_targets_channel make checks-targets
-
-# Project checks of the recovered top, each writing under build/checks_recovery, and
-# of the patched sources, which release 1.3 keeps, under build/checks_eco
-needs=recovery threads=4 mem=6 step recovery_checks_scan_top make recovery-checks-scan-top SCAN_TOP_THREADS=4
-needs=recovery_checks_scan_top threads=4 mem=10 step recovery_checks_flat_timing \
+replaced_step=1 needs=channel threads=2 mem=4 step checks_gray_channel make checks-gray
+replaced_step=1 needs=channel threads=1 mem=2 step checks_scan make checks-scan
+replaced_step=1 needs=handoff_channel threads=1 mem=2 step checks_targets_channel make checks-targets
+replaced_step=1 needs=recovery threads=4 mem=6 step recovery_checks_scan_top make recovery-checks-scan-top SCAN_TOP_THREADS=4
+replaced_step=1 needs=recovery_checks_scan_top threads=4 mem=10 step recovery_checks_flat_timing \
     make recovery-checks-flat-timing FLAT_THREADS=4
-needs=recovery threads=2 mem=6 step recovery_checks_gray make recovery-checks-gray
-needs=recovery threads=1 mem=3 step recovery_checks_targets make recovery-checks-targets
-needs=recovery threads=8 mem=12 expect="PASS hold_classes" step recovery_checks_hold_classes \
+replaced_step=1 needs=recovery threads=2 mem=6 step recovery_checks_gray make recovery-checks-gray
+replaced_step=1 needs=recovery threads=1 mem=3 step recovery_checks_targets make recovery-checks-targets
+replaced_step=1 needs=recovery threads=8 mem=12 expect="PASS hold_classes" step recovery_checks_hold_classes \
     make recovery-checks-hold-classes HOLD_THREADS=2
-needs=eco_sources threads=2 mem=3 step eco_checks_four_state make eco-checks-four-state ECO_FOUR_STATE_THREADS=2
-needs=eco_sources threads=1 mem=3 expect="DRIFT PASS" step eco_drift make eco-drift
+replaced_step=1 needs=eco_sources threads=2 mem=3 step eco_checks_four_state make eco-checks-four-state ECO_FOUR_STATE_THREADS=2
+replaced_step=1 needs=eco_sources threads=1 mem=3 expect="DRIFT PASS" step eco_drift make eco-drift
 
 # Release 1.2's top, replaced by the recovery: its whole sign-off, hand-off and checks,
 # only with REPLACED=1. Its own release run is recorded (release 1.2).
