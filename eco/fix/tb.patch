@@ -345,6 +345,17 @@
    // Hold a channel's dqb words 8 ns behind its dqa words at full rate, four times the skew that the PHY
    // contract allows. The pairing lag then needs more entries than the buffer has, so the dqa buffer overflows
    // while grants and passing verdicts are in flight.
+@@ -3132,8 +3417,8 @@
+ 
+     // Send unsolicited sectors
+     sent = words_sent[0];
+-    device_unsolicited(0, 16);
+-    disturb_channel(0, "sixteen sectors with no request");
++    device_unsolicited(0, 32);
++    disturb_channel(0, "thirty-two sectors with no request");
+     wait_flush_over(0);
+     read_register(REGISTER_ERROR, value, 1);
+     if (value[4] !== 1'b1) begin
 @@ -3872,8 +4157,10 @@
          "crossing": run_crossing();
          "queue_meet": run_queue_meet();
