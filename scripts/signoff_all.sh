@@ -146,7 +146,7 @@ needs=fix_top threads=8 mem=12 expect="PASS hold_classes" step fix_checks_hold_c
     make fix-checks-hold-classes HOLD_THREADS=2
 needs=fix_sources threads=2 mem=3 step fix_checks_four_state make fix-checks-four-state
 needs=fix_sources threads=1 mem=3 expect="DRIFT PASS" step fix_drift make fix-drift
-needs=fix_sources threads=1 mem=2 expect="PASS probe_bench" step fix_probe_bench make fix-probe-bench
+needs=fix_sources threads=1 mem=2 expect="PASS probe_bench:" step fix_probe_bench make fix-probe-bench
 
 # Release 1.3's top and the unchanged partition, replaced by the fix: their whole sign-off,
 # hand-off and checks, only with REPLACED=1. Release 1.3's own release run is recorded.
