@@ -1779,3 +1779,50 @@ sent 2,403 cells of another width back to their start masters: it judges a
 net by its pins' box, and the clock trunks' boxes cover much of the die. A
 guard on the wires themselves was not tried. The record of runs rec-001 to
 rec-012 has the figures by group.
+
+
+Release 1.4 fix
+===============
+
+Release 1.4 mends two faults after release 1.3 was signed off, as a
+functional ECO at both levels: the partition's on the routed partition of
+run ch-011, and the top's on release 1.3's routed top (run rec-012), with the
+changed partition's views. The frozen RTL, testbench, constraints and
+scripts stay as they are and still rebuild releases 1.1 to 1.3 byte for byte.
+The RTL and bench changes are patches in ``eco/fix/``, applied after release
+1.2's.
+
+In the top, the nine registers that offer a transfer at the ports (each
+lane's ``in_ready``, ``sched_rsp_valid`` and each queue's ``head_valid``)
+clear on the stage before the core reset as well (see `Core reset`_). Each
+one's next state is its old one ANDed with that stage's inverted output,
+which the stage's scan flop already gives on its QN pin. The ECO therefore
+puts an AND gate beside each of the nine registers, in front of its data
+input, and keeps every old cone. One buffer takes the stage's output to the
+nine gates.
+
+In the partition, each reader steps its read pointer one code a cycle while
+it follows a flush, and the quiet count restarts on arrivals rather than
+while a reader still has words to pass over (see `Quiet time`_). The changed
+registers are the three readers' pointers and entry selects (51 flops) and
+the flush's quiet count and state (11 flops). Their fan-in cones are taken
+from the patched partition's synthesized netlist and put in place of the old
+ones, as release 1.2's ECO did in the top (see `Functional ECO`_): 452 gates
+in and 295 out, with no start cell moved.
+
+Each level has its own sign-off configuration with the locked limits, a
+frozen table on its release 1.3 start (ports, pins, pin order, outline,
+placement and clock tree, with the removed gates as exceptions) and its own
+goals: no start cell moves, setup keeps 10 ps and hold 8 ps, the margins to
+which the ECO's repair works, and the top keeps release 1.3's power and drop
+goals (148.2 mW and 1.40%). Sign-off's bench sees the ports alone, so the
+bench's checks on the buffer pointers run in a build of their own with the
+bench's internal probes (``make fix-probe-bench``): every Gray pointer moves
+by at most one code at an edge of its own clock, other than a reset to code
+0, and each reader has caught up with its write pointer when a flush ends.
+
+The top's layout is run fix-003 and the partition's run fix-001. Before the
+release run, sign-off's slack check read setup +11.529 ps and hold +8.688 ps
+on the top (release 1.3: +11.526 ps and +8.670 ps), and the partition's
+whole run read +25.3 ps and +12.4 ps (ch-011: +27.9 ps and +12.5 ps). The
+record of runs fix-001 to fix-003 has the runs that were tried.

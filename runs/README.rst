@@ -19,9 +19,14 @@ timer on the correlated parasitics of the start (``eco/extraction.tcl``) at
 the end of the recovery's sizing, or sign-off's slack check where the row says
 so.
 
+The runs ``fix-*`` are the release 1.4 fix: the partition's change on
+ch-011's routed database and the top's on rec-012's (record ``fix-001.rst`` for
+all three). The partition's layout is fix-001's in every run. Their setup and
+hold are the flow's own extraction at the end of the top's ECO script, or
+sign-off's slack check where the row says so.
+
 The release runs, ``make signoff RECORD=1`` on a clean checkout, have records
-of their own: ``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst`` and
-``release-1.3.rst``.
+of their own: ``release-1.0.rst`` to ``release-1.4.rst``.
 
 Setup is the worst functional slack at the slow corner (SS) and hold the worst
 functional slack at the fast corner (FF). They come from sign-off where the
@@ -96,4 +101,7 @@ rec-009  2026-12-21 slack checks   +11.5      0          +5.7       (ECO)       
 rec-010  2026-12-21 sign-off       +12.1      0          +8.8       (ECO)          0     10,156
 rec-011  2026-12-21 slack checks   +13.2      0          +8.3       (ECO)          0     (not read)
 rec-012  2026-12-21 sign-off       +11.5      0          +8.7       (ECO)          0     10,105
+fix-001  2026-12-22 routed         -6.9       -9.0       +5.5       (ECO)          0     (not read)
+fix-002  2026-12-22 routed         -94.3      -456       +5.9       (ECO)          0     (not read)
+fix-003  2026-12-22 slack checks   +11.5      0          +8.7       (ECO)          0     (not read)
 ======== ========== ============== ========== ========== ========== ============== ===== ==========

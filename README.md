@@ -218,7 +218,7 @@ test since the release.
 | Gray pointer buses (24), each bit and bit-to-bit skew | under 800 ps, within 100 ps | 236.2 ps and 36.3 ps at worst (SS), flat top | top-022, `make checks-gray`, Gray pointer report |
 | Top setup, SS | 0 ps or better | +11.5 ps at worst in release 1.3; in 1.1 +15.5 ps between registers, and the scan outputs +13.2 ps within their 800 ps bound | release run of b4db814 (rec-012), top-022, sign-off |
 | Top hold, SS and FF, both modes | 0 ps or better | +8.7 ps at worst (FF) in release 1.3, +9.2 ps in 1.1 | release run of b4db814 (rec-012), top-022, sign-off |
-| Core clock insertion and skew through the hierarchy | 600 ps, 100 ps | 455 ps and 53 ps (SS) | top-022, final report |
+| Core clock insertion and skew through the hierarchy | 600 ps, 100 ps | 463.9 ps and 59.7 ps at SS, 290.6 ps and 49.3 ps at FF, at the registers of all levels | fix-003, `make fix-checks-flat-timing`, which fails above either target |
 | Register-file clock lead | 50 to 60 ps (FF), at most 90 ps (SS) | 54 ps, 74 ps | top-022, final report |
 | Top static IR drop | 1.5% of the 2%, with 0.1% kept free | 1.38% (9.6 mV) on `VDD` in release 1.3; **1.42%** (9.9 mV) on `VSS` in 1.1 and 1.2 | release run of b4db814 (rec-012), top-022, sign-off |
 | Top routing layers, channels between partitions | M7, at most 12 um | M7, 9.50 um | top-022, `make checks-targets` |
@@ -244,7 +244,8 @@ hold stage that would remove the rule cannot keep every queue write within
 
 The test command is `make ci`. It runs sign-off's bench, coverage and mutant
 checks on both levels, runs the release 1.2 ECO's patched bench on its
-patched RTL, takes the partition through placement with its floorplan check
+patched RTL, the release 1.4 fix's patched bench at both levels and the same
+bench with its internal probes, takes the partition through placement with its floorplan check
 and equivalence proof, and checks both levels' constraints before routing. The bench's twelve runs pass at both levels, and so do
 coverage (at least 90% of lines and branches, with each exclusion's reason in
 `signoff/`) and mutants.
@@ -259,12 +260,15 @@ Other targets:
 | `make checks` | the project's own checks: Gray report, scan shift at both levels, four-state, targets, flat timing |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, routed DEF, both modes' SDC with its port references resolved, and the final database of both levels in `build/handoff` |
 | `make handoff-check` | the hand-off of both levels read back in OpenSTA, failing on any unmatched name, unannotated net or missing view, with each mode's worst slack under the hand-off SDC compared with the project's SDC |
-| `make signoff` | the release run (outside CI): the partition, release 1.1's top, the release 1.2 ECO and the release 1.3 recovery rebuilt and compared with their recorded layouts, the partition and the recovered top signed off whole, and the project's checks, with independent steps side by side; `REPLACED=1` adds the replaced tops' own sign-off and checks |
+| `make signoff` | the release run (outside CI): the partition, release 1.1's top, the release 1.2 ECO, the release 1.3 recovery and the release 1.4 fix rebuilt and compared with their recorded layouts, both fixed levels signed off whole, and the project's checks, with independent steps side by side; `REPLACED=1` adds the replaced levels' own sign-off and checks |
 | `make eco-final` | the release 1.2 ECO on release 1.1's routed top, through fill and GDS, in `build/eco` |
 | `make eco-handoff` | the ECO top's hand-off views beside the partition's in `build/handoff_eco`, read back in OpenSTA |
 | `make eco-checks` | the project's checks on the release 1.2 ECO's routed top and patched sources, in `build/checks_eco` |
 | `make recovery-final` | the release 1.3 recovery on release 1.2's routed top, through fill and GDS, in `build/recovery` |
 | `make recovery-handoff recovery-checks` | the recovered top's hand-off views read back, and the project's checks on it, in `build/handoff_recovery` and `build/checks_recovery` |
+| `make fix-final` | the release 1.4 fix on the routed partition and on release 1.3's routed top, through fill and GDS, in `build/fix` |
+| `make fix-handoff fix-checks` | both changed levels' hand-off views read back, and the project's checks on them and on the patched sources, in `build/handoff_fix` and `build/checks_fix` |
+| `make fix-probe-bench` | the patched bench with its internal probes, which check every Gray pointer step, on every run of its list and on the runs that need the probes |
 | `make drift` | the 40,000-cycle run with drifting recovered clocks |
 | `make drift-netlist` | the same run with the routed partition netlist in all four channels, on own register and clock-gate models |
 | `make queue-meet` | the directed run of design review DR-30, which fails on this RTL by design |
