@@ -834,8 +834,12 @@ No port accepts a transfer while the logic behind it is in reset.
      - All three domains of channel c are out of reset, the channel has been
        quiet for ``FLUSH_QUIET`` + 16 core cycles, and the top has finished
        its walk. ``sched_req_ready[c]`` is then first sampled 1
-       ``FLUSH_QUIET`` + 22 to 25 core cycles after the later of the last
-       reset pin's rise and the channel's last word at the pins. The walk
+       ``FLUSH_QUIET`` + 21 edges after the last restart of the quiet count,
+       which comes 2 to 4 cycles after the channel's last word at the pins
+       and 3.5 to 4.5 cycles after a ``dqa`` or ``dqb`` reset pin's rise, so
+       ``FLUSH_QUIET`` + 23 to 26 core cycles after the later of the two. An
+       ``edc`` reset pin's rise passes synchronizers in the 500 MHz EDC clock
+       and restarts the count about 3 cycles later than a dq pin's. The walk
        hands each read of the channel that was not granted to the response
        port through the channel's 8-entry reissue list, one a cycle at most,
        and waits while that list is full. With more such reads than the
