@@ -27,6 +27,20 @@ forktail_eco,setup_slack_ns,0.010672
 forktail_eco,synth_cells,45175
 forktail_eco,timed_endpoints,71384
 forktail_eco,wire_length_um,984728
+forktail_fix,bench_bytes_per_cycle,128
+forktail_fix,cell_area_um2,10105.7
+forktail_fix,core_area_um2,53806.5
+forktail_fix,die_area_um2,55104
+forktail_fix,excepted_endpoints,164
+forktail_fix,exceptions,13
+forktail_fix,hold_slack_ns,0.008688
+forktail_fix,max_delays_ns,0.8
+forktail_fix,period_ns,1
+forktail_fix,power_mw,148.021
+forktail_fix,setup_slack_ns,0.011529
+forktail_fix,synth_cells,45123
+forktail_fix,timed_endpoints,71384
+forktail_fix,wire_length_um,982557
 forktail_recovery,bench_bytes_per_cycle,128
 forktail_recovery,cell_area_um2,10104.6
 forktail_recovery,core_area_um2,53806.5
@@ -55,3 +69,17 @@ read_channel,setup_slack_ns,0.027905
 read_channel,synth_cells,11199
 read_channel,timed_endpoints,20779
 read_channel,wire_length_um,77401.9
+read_channel_fix,bench_bytes_per_cycle,128
+read_channel_fix,cell_area_um2,3106.63
+read_channel_fix,core_area_um2,4618.94
+read_channel_fix,die_area_um2,4936.2
+read_channel_fix,excepted_endpoints,1566
+read_channel_fix,exceptions,23
+read_channel_fix,hold_slack_ns,0.012352
+read_channel_fix,max_delays_ns,1.2
+read_channel_fix,period_ns,1
+read_channel_fix,power_mw,7.47471
+read_channel_fix,setup_slack_ns,0.025317
+read_channel_fix,synth_cells,11088
+read_channel_fix,timed_endpoints,20779
+read_channel_fix,wire_length_um,80002.5

@@ -19,6 +19,61 @@ under the consumer pins, the scoreboard files (sb) above channel 0, and the
 crossbar and grant arbiter between them. The routed partition alone (run
 ch-010) is in `doc/images/read_channel_routed.png`.*
 
+## Release 1.4
+
+Release 1.4 is commit 50edcf8, and it is **signed off** by its release run:
+`make signoff RECORD=1` on a clean checkout of that commit passed all 32
+steps in 1 h 16 min on 14 cores (run record `runs/release-1.4.rst`). It rebuilt
+the partition, release 1.1's top, release 1.2's ECO and release 1.3's
+recovery byte for byte as their starts, and the release 1.4 fix at both
+levels byte for byte as runs fix-001 (partition) and fix-003 (top), signed
+off both fixed levels whole (SIGNOFF PASS, 28 and 30 passed, both recorded,
+every goal met), wrote and read back their hand-off views, and passed the
+project's checks on them: scan shift, Gray report, targets, flat timing with
+the core clock's insertion and skew, hold-buffer report, four-state, the
+drift run, and the bench with its internal probes.
+
+Release 1.4 mends two faults, as a functional ECO on release 1.3's routed
+partition and top (see the specification, Release 1.4 fix):
+
+* The ports that offer a transfer (`sched_req_ready`, `sched_rsp_valid` and
+  `cons_valid`) now read 0 when sampled at the fifth core edge of a core
+  reset, E+4, so no request, response or pop is taken at the edge that
+  clears the logic behind it. In the top, an AND gate beside each of the
+  nine registers clears it one edge early.
+* Each elastic buffer's reader now follows a flush one code a cycle, so the
+  read pointer into the writer's synchronizer changes one bit at an edge and
+  a writer no longer sees a false full buffer, and `CH_STATUS` reports only
+  real overflows. In the partition, the changed cones of the readers and the
+  flush's quiet count replace the old ones.
+
+The frozen RTL, testbench and constraints and release 1.2's patches stay as
+they are; the fix's patches are in `eco/fix/`. Each fixed level has its own
+configuration, `signoff/read_channel_fix.toml` and
+`signoff/forktail_fix.toml`, with the locked limits, a frozen table on its
+release 1.3 start and its own goals. Sign-off's bench sees the ports alone,
+so the bench's checks on the buffer pointers run with the bench's internal
+probes in `make fix-probe-bench`, in CI and in the release run.
+
+| Figure | 1.3 (rec-012 on ch-011) | 1.4 (release run of 50edcf8, = fix-003 on fix-001) |
+|---|---|---|
+| Power, full-rate workload (goal 148.2 mW at most) | 147.83 mW | 148.02 mW |
+| Top cells added, removed, moved | | 13, 0, 0 |
+| Partition cells added, removed, moved | | 679, 295, 0 |
+| Setup at SS, func (sign-off; goal +10 ps) | +11.526 ps | +11.529 ps |
+| Hold at FF, both modes (sign-off; goal +8 ps) | +8.670 ps | +8.688 ps |
+| Partition setup and hold (sign-off) | +27.9 ps, +12.5 ps | +25.3 ps, +12.4 ps |
+| Static IR drop (goal 1.40% at most) | 1.38% | 1.38% |
+| Core clock through the hierarchy, SS (600 ps, 100 ps) | 463.9 ps, 59.6 ps | 463.9 ps, 59.7 ps |
+
+The top's power rose by 0.19 mW with the partitions' (7.47 mW each against
+7.43 mW). The layout pictures above are not drawn again, because the fix
+adds 13 cells to the top and adds 679 and removes 295 in the partition. The fixed
+partition's mutant check caught 26 of 30 drawn mutants (at least 85%
+needed), and its four survivors have no test yet (run record
+`runs/release-1.4.rst`). The changed levels' layouts are runs fix-001 and
+fix-003 (`runs/fix-001.rst`).
+
 ## Release 1.3
 
 Release 1.3 is commit b4db814, and it is **signed off** by its release run:
@@ -156,7 +211,8 @@ run fails by design and stays in `signoff/pending`; the top's static drop in
 releases 1.1 and 1.2, which passes but leaves 0.08% of its share free where
 0.1% is wanted (release 1.3 leaves 0.12%); and
 three mutants that survive without a test, each argued in the design review
-(DR-45, DR-48 and DR-52).
+(DR-45, DR-48 and DR-52), and four survivors of the fixed partition's own
+draw of mutants in release 1.4, which passes with 26 of 30 caught.
 
 ## Release 1.1
 
@@ -205,25 +261,25 @@ test since the release.
 |---|---|---|---|
 | Throughput, `test=workload` | 128 bytes per cycle | 128.0 | bench, whole sign-off of top-022 |
 | Top outline | at most 55,104.1 um2 | 448 x 123 um bounding box, 55,104 um2 | top-022, sign-off's goals |
-| Top power, full-rate workload | none | 147.8 mW in release 1.3 (148.1 mW in 1.1), with 7.4 mW for each partition | release run of b4db814 (rec-012) and top-022, sign-off |
+| Top power, full-rate workload | none | 148.0 mW in release 1.4 (147.8 mW in 1.3, 148.1 mW in 1.1), with 7.5 mW for each partition | release run of 50edcf8 (fix-003), release run of b4db814 (rec-012), top-022, sign-off |
 | Data latency, read to queue write | at most 7 cycles | 4 cycles in every case, 63,018 to 64,946 sectors a run | drift run, seeds 1 to 3, on the RTL (211fef4) and on the routed partition netlist in all four channels (2005e19) |
 | Kill latency, read to poison bit | at most 9 cycles | 7 cycles at worst | drift run, seeds 1 to 3, RTL and routed partition netlist |
-| Partition setup, SS, functional | 0 ps or better | +27.9 ps | ch-011, recorded again at 5b94ae4 |
-| Partition hold, FF | 0 ps or better | +12.5 ps | ch-011 |
+| Partition setup, SS, functional | 0 ps or better | +25.3 ps in release 1.4, +27.9 ps before | release run of 50edcf8 (fix-001), ch-011 |
+| Partition hold, FF | 0 ps or better | +12.4 ps in release 1.4, +12.5 ps before | release run of 50edcf8 (fix-001), ch-011 |
 | Partition utilization at floorplan | 56% | 56.0% | ch-011 |
 | Partition aspect and outline | 2:1, long side on the PHY, at most 4,936.3 um2 | 99.36 x 49.68 um, 4,936.2 um2 | ch-011 |
 | PHY clock insertion and skew in the partition | 350 ps, 80 ps | 234 ps and 45 ps at worst (SS) | ch-011 |
 | PHY clock insertion and skew from the top's pins | 350 ps, 80 ps | 294 ps and 45 ps at worst (SS), 163 ps and 23 ps (FF) | top-022, `make checks-flat-timing` |
-| Partition static IR drop | 0.5% of the 2% | 0.24% | ch-011 |
+| Partition static IR drop | 0.5% of the 2% | 0.24% | ch-011, fix-001 |
 | Gray pointer buses (24), each bit and bit-to-bit skew | under 800 ps, within 100 ps | 236.2 ps and 36.3 ps at worst (SS), flat top | top-022, `make checks-gray`, Gray pointer report |
-| Top setup, SS | 0 ps or better | +11.5 ps at worst in release 1.3; in 1.1 +15.5 ps between registers, and the scan outputs +13.2 ps within their 800 ps bound | release run of b4db814 (rec-012), top-022, sign-off |
-| Top hold, SS and FF, both modes | 0 ps or better | +8.7 ps at worst (FF) in release 1.3, +9.2 ps in 1.1 | release run of b4db814 (rec-012), top-022, sign-off |
-| Core clock insertion and skew through the hierarchy | 600 ps, 100 ps | 463.9 ps and 59.7 ps at SS, 290.6 ps and 49.3 ps at FF, at the registers of all levels | fix-003, `make fix-checks-flat-timing`, which fails above either target |
+| Top setup, SS | 0 ps or better | +11.5 ps at worst in releases 1.4 and 1.3; in 1.1 +15.5 ps between registers, and the scan outputs +13.2 ps within their 800 ps bound | release run of 50edcf8 (fix-003), release run of b4db814 (rec-012), top-022, sign-off |
+| Top hold, SS and FF, both modes | 0 ps or better | +8.7 ps at worst (FF) in releases 1.4 and 1.3, +9.2 ps in 1.1 | release run of 50edcf8 (fix-003), release run of b4db814 (rec-012), top-022, sign-off |
+| Core clock insertion and skew through the hierarchy | 600 ps, 100 ps | 463.9 ps and 59.7 ps at SS, 290.6 ps and 49.3 ps at FF, at the registers of all levels | release run of 50edcf8 (fix-003), `make fix-checks-flat-timing`, which fails above either target |
 | Register-file clock lead | 50 to 60 ps (FF), at most 90 ps (SS) | 54 ps, 74 ps | top-022, final report |
-| Top static IR drop | 1.5% of the 2%, with 0.1% kept free | 1.38% (9.6 mV) on `VDD` in release 1.3; **1.42%** (9.9 mV) on `VSS` in 1.1 and 1.2 | release run of b4db814 (rec-012), top-022, sign-off |
+| Top static IR drop | 1.5% of the 2%, with 0.1% kept free | 1.38% (9.6 mV) on `VDD` in releases 1.4 and 1.3; **1.42%** (9.9 mV) on `VSS` in 1.1 and 1.2 | release run of b4db814 (rec-012), top-022, sign-off |
 | Top routing layers, channels between partitions | M7, at most 12 um | M7, 9.50 um | top-022, `make checks-targets` |
 | SLVT share | at most 25% of cells | 0% at both levels | ch-011, top-022 |
-| Flat timing across the hierarchy | 0 ps or better, and hold +3 ps or better, both modes and corners | pass; release 1.3: setup +1.7 ps at SS, hold +9.4 ps (func) and +11.8 ps (shift) at FF; 1.1: setup +1.2 ps, hold +11.5 ps and +13.0 ps (shift, SI pins) | release run of b4db814, top-022, `make checks-flat-timing` |
+| Flat timing across the hierarchy | 0 ps or better, and hold +3 ps or better, both modes and corners | pass; release 1.4: setup +1.7 ps at SS, hold +9.5 ps (func) at FF; release 1.3: setup +1.7 ps, hold +9.4 ps (func) and +11.8 ps (shift) at FF; 1.1: setup +1.2 ps, hold +11.5 ps and +13.0 ps (shift, SI pins) | release run of 50edcf8, release run of b4db814, top-022, `make checks-flat-timing` |
 | Scan shift through every chain | every chain shifts its pattern | pass: 5,284 flops on 6 chains, and 36,771 on the top's 28 | ch-011, top-022 |
 | Partition cells | 22,000 planned | 11,155 after synthesis | `runs/synthesis.rst` |
 | Top cells of its own | 18,000 planned | 44,998 after synthesis, 61,348 placed with 4,712 hold buffers (1.1); 60,231 placed with 2,982 hold buffers (1.3) | top-022, release run of b4db814 |
