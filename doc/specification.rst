@@ -1821,8 +1821,11 @@ bench's internal probes (``make fix-probe-bench``): every Gray pointer moves
 by at most one code at an edge of its own clock, other than a reset to code
 0, and each reader has caught up with its write pointer when a flush ends.
 
-The top's layout is run fix-003 and the partition's run fix-001. Before the
-release run, sign-off's slack check read setup +11.529 ps and hold +8.688 ps
-on the top (release 1.3: +11.526 ps and +8.670 ps), and the partition's
-whole run read +25.3 ps and +12.4 ps (ch-011: +27.9 ps and +12.5 ps). The
-record of runs fix-001 to fix-003 has the runs that were tried.
+The top's layout is run fix-003 and the partition's run fix-001, and the
+release run of release 1.4 rebuilt both byte for byte and signed both off
+whole with every goal met: the top at setup +11.529 ps and hold +8.688 ps
+(release 1.3: +11.526 ps and +8.670 ps), 148.02 mW (147.83 mW) and a drop of
+1.38%, the partition at +25.3 ps and +12.4 ps (ch-011: +27.9 ps and
++12.5 ps) and 7.47 mW (7.43 mW). The partitions' power rises because each
+reader now steps through a flush. The record of runs fix-001 to fix-003 has
+the runs that were tried.
