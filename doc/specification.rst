@@ -1826,6 +1826,6 @@ release run of release 1.4 rebuilt both byte for byte and signed both off
 whole with every goal met: the top at setup +11.529 ps and hold +8.688 ps
 (release 1.3: +11.526 ps and +8.670 ps), 148.02 mW (147.83 mW) and a drop of
 1.38%, the partition at +25.3 ps and +12.4 ps (ch-011: +27.9 ps and
-+12.5 ps) and 7.47 mW (7.43 mW). The partitions' power rises because each
-reader now steps through a flush. The record of runs fix-001 to fix-003 has
++12.5 ps) and 7.47 mW (7.43 mW). The partition holds 384 more cells than
+before, and how its power rise splits among them was not measured. The record of runs fix-001 to fix-003 has
 the runs that were tried.
