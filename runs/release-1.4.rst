@@ -104,8 +104,8 @@ Top cells placed, cell area    60,231,        16,808,         60,244,
 
 Every goal was met: no start cell moved, setup and hold over +10 ps and
 +8 ps at both levels, and the top within 148.2 mW and 1.40%. The top's power
-rose by 0.19 mW with the partitions' (7.47 mW each against 7.43 mW), whose
-readers now step during flushes. The partition's mutant check caught 26 of
+rose by 0.19 mW with the partitions' (7.47 mW each against 7.43 mW), which
+hold 384 more cells; how that rise splits among them was not measured. The partition's mutant check caught 26 of
 30 drawn mutants (86.7%, at least 85% needed); the four survivors are a
 reader hold count bit (whose mutant counts the same eight cycles in another
 order), the reset value of a write pointer synchronizer's first flop, and two
