@@ -822,8 +822,9 @@ No port accepts a transfer while the logic behind it is in reset.
        before are discarded, and nothing is owed for any request accepted
        before the reset.
      - The flush after the reset ends. ``sched_req_ready[c]`` is first
-       sampled 1 at an edge 285 to 287 core cycles after the pin rises, if
-       channel c's PHY resets end no later than the core reset and no word
+       sampled 1 at the 285th to 287th core edge after the first edge that
+       samples the pin high, so 285 to 288 core cycles after the pin rises,
+       if channel c's PHY resets end no later than the core reset and no word
        arrives on its lanes meanwhile. Each word restarts the quiet count.
    * - ``ch{c}_dqa_rst_n``, ``ch{c}_dqb_rst_n``, ``ch{c}_edc_rst_n``
      - Words of that domain are dropped while it is in reset.
@@ -834,17 +835,18 @@ No port accepts a transfer while the logic behind it is in reset.
      - All three domains of channel c are out of reset, the channel has been
        quiet for ``FLUSH_QUIET`` + 16 core cycles, and the top has finished
        its walk. ``sched_req_ready[c]`` is then first sampled 1
-       ``FLUSH_QUIET`` + 21 edges after the last restart of the quiet count,
-       which comes 2 to 4 cycles after the channel's last word at the pins
-       and 3.5 to 4.5 cycles after a ``dqa`` or ``dqb`` reset pin's rise, so
-       ``FLUSH_QUIET`` + 23 to 26 core cycles after the later of the two. An
-       ``edc`` reset pin's rise passes synchronizers in the 500 MHz EDC clock
-       and restarts the count about 3 cycles later than a dq pin's. The walk
-       hands each read of the channel that was not granted to the response
-       port through the channel's 8-entry reissue list, one a cycle at most,
-       and waits while that list is full. With more such reads than the
-       quiet time has cycles, or with ``sched_rsp_ready`` held at 0, ready
-       therefore rises later, once the walk has handed over its last read.
+       ``FLUSH_QUIET`` + 23 to 26 core cycles after the later of the
+       channel's last word at the pins and a ``dqa`` or ``dqb`` reset pin's
+       rise, or ``FLUSH_QUIET`` + 26 to 29 core cycles after an ``edc`` reset
+       pin's rise, whichever comes later. The walk hands each read of the
+       channel that was not granted to the response port through the
+       channel's 8-entry reissue list, and waits while that list is full. The
+       port takes one response a cycle from the four lists and the
+       configuration reads, so ready rises later, once the walk has handed
+       over its last read, whenever the walk still has reads to hand over
+       when the quiet time ends: with more such reads than the quiet time has
+       cycles, with other channels' reissues at the port, or with
+       ``sched_rsp_ready`` held at 0.
 
 Reads of channel c accepted before its ready falls end in (a), (b) or (c) as
 for any flush. A packet offered in the first cycle after a reset ends waits
